@@ -1,6 +1,6 @@
-=========================
+==========================
 Trancoso-DFP Specification
-=========================
+==========================
 
 1 Design
 ========
@@ -10,6 +10,70 @@ complex baseband samples from four hydrophone elements, compresses each element'
 512-sample window against the transmitted chirp, reports each element's correlation
 peak, and estimates the delay on each of the six element baselines from the phase
 slope of their cross-spectra.
+
+2 Sizes and names
+=================
+
+The block has two levels. Four copies of one hardened partition, the element
+(``dfp_element``), each process one hydrophone channel. The top (``dfp_top``) holds
+the shared tables, the cross-spectrum unit, the fit, the sample and result ports and
+the AHB-Lite control port. The elements run in lockstep from one command stream.
+Table 1 gives the planned size of each level. Counts are placed cells after global
+placement and timing repair, with scan flops and without fill, and synthesized
+counts are recorded beside them in the run records.
+
+.. table:: Table 1. Planned sizes
+
+   ===============  =====================  ==================  ===============================
+   Level            Instances              Cells (estimate)    SRAM macros
+   ===============  =====================  ==================  ===============================
+   dfp_element      u_element0 to 3        15,000 each         1 of 512x32, 2 of 256x32
+   dfp_top, own     1                      17,000              2 of 256x32, 2 of 256x48,
+                                                               3 of 256x64
+   Block                                   77,000 placed       19
+   ===============  =====================  ==================  ===============================
+
+The parameter ``LANES`` of ``dfp_top`` sets the number of cross-spectrum lanes. It
+is 1 or 2, and is set once to the value that brings the block's placed count
+nearest 77,000. The design is never padded or cut to reach a count.
+
+The element contains the units of Table 2.
+
+.. table:: Table 2. Element units
+
+   ====================  ============================================================
+   Unit                  Function
+   ====================  ============================================================
+   dfp_capture           Circular buffer of the last 512 samples, LOAD into the banks
+   dfp_fft_control       Bank addresses for LOAD, FFT, MULT, IFFT and PEAK
+   dfp_butterfly         Radix-2 butterfly and the MULT product, one complex multiplier
+   dfp_transpose_port    In-band bin reads for the top during HANDOFF
+   dfp_peak              Squared magnitude, peak and lag, sum and peak-to-mean
+   ====================  ============================================================
+
+The top contains the units of Table 3.
+
+.. table:: Table 3. Top units
+
+   ====================  ============================================================
+   Unit                  Function
+   ====================  ============================================================
+   dfp_sample_in         Sample port at the west edge, two-beat transfer to the hub
+   dfp_sequencer         Frame phases, lockstep check, configuration in the core
+   dfp_broadcast         Twiddle and replica reads, fanout to the four elements
+   dfp_cross_spectrum    Transpose reads, six cross-spectra, CORDIC, calibration
+   dfp_fit               Unwrap, weighted line fit and refit for each baseline
+   dfp_result            The eleven records of a frame on the result port
+   dfp_ahb_slave         Register file, interrupt and memory windows on hclk
+   dfp_bridge            Configuration, memory and event crossings
+   ====================  ============================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are used only through
+the wrappers ``dfp_sram_*``, ``dfp_clock_gate``, ``dfp_sync`` and
+``dfp_reset_sync``. Every SRAM's read data is registered at the macro with no logic
+in front, because the macros' clock-to-output time at the slow corner is 5.2 ns
+(6.4 ns for the 512x32). The A_DLY input of every macro is tied to 1 and the BIST
+port is tied inactive.
 
 3 Processing
 ============
@@ -175,6 +239,317 @@ Pass 2 takes every kept bin whose residual passes. The residual is
 
    r(i) = u(i) - (a + ((b i) >> 8))      (24 bits, modulo 2^24, read as signed)
 
-and a bin enters pass 2 when |r(i)| <= residual_threshold. Pass 2 is solved in the
+and a bin enters pass 2 when the magnitude of r(i) is at most residual_threshold. Pass 2 is solved in the
 same way, and its det, a, b and n give the record. A zero det in pass 2 gives a
 no-fit record with n of pass 2 and a and b as 0.
+
+4 Frame schedule
+================
+
+A frame starts at a trigger point (the interface, section 3). At 250 kS/s a
+trigger point comes every 256 samples, which is 120,832 cycles of clk. Table 4
+gives the cycle budget with one lane. The frame time runs from the trigger to the
+acceptance of the last record with res_ready held high, and must not exceed
+16,000 cycles.
+
+.. table:: Table 4. Cycle budget with one lane
+
+   =====================================================  ================  ========
+   Phase                                                  Where             Cycles
+   =====================================================  ================  ========
+   LOAD, 512 words                                        elements          520
+   FFT, 9 stages of 256 butterflies at 2 cycles, plus 8   elements          4,680
+   MULT, 512 bins                                         elements          520
+   HANDOFF, 256 bins at 6 cycles (3 with two lanes)       elements, top     1,544
+   IFFT, 9 stages as FFT                                  elements          4,680
+   PEAK, 512 outputs and the divide                       elements          560
+   FIT, 6 baselines of 2 passes and 2 solves              top               4,968
+   Records, 11                                            top               16
+   Frame, with FIT under IFFT and PEAK                                      12,520
+   =====================================================  ================  ========
+
+Each bank is single-port, so a butterfly takes one cycle to read both operands
+and one to write both results, and a stage needs 8 more cycles to drain the
+butterfly pipeline before the next stage reads. FIT starts when HANDOFF ends and
+its 4,968 cycles hide under IFFT and PEAK (5,240). The 22% margin to 16,000 covers
+the phase hand-overs, and a two-cycle capture read (LOAD then takes 1,040 cycles)
+if placed timing shows that the 512x32 read cannot close in one cycle.
+
+5 Memories
+==========
+
+Table 5 lists the 19 SRAM macros. Each is a kit macro of the family
+RM_IHPSG13_1P_*_c2_bm_bist with its pins on the bottom edge, and each blocks
+Metal1 to Metal4.
+
+.. table:: Table 5. Memories
+
+   ==================  =======  =====  ==============================  ==================  ====================
+   Instance            Macro    Count  Contents                        Written by          Read by
+   ==================  =======  =====  ==============================  ==================  ====================
+   u_capture_ram       512x32   4      Last 512 samples                sample port         LOAD
+   u_bank_ram0, 1      256x32   8      Spectrum, in place              butterfly           butterfly, HANDOFF,
+                                                                                           PEAK
+   u_twiddle_ram       256x32   1      W^t, t = 0 to 255               AHB                 broadcast
+   u_replica_ram       256x32   1      Replica at the in-band bins     AHB                 broadcast
+   u_cal_ram0, 1       256x48   2      Calibration phase, 3 baselines  AHB                 cross-spectrum
+   u_pw_ram0 to 2      256x64   3      Phase and weight, 2 baselines   cross-spectrum      fit, AHB
+   ==================  =======  =====  ==============================  ==================  ====================
+
+Table 6 gives the macro sizes from the kit's abstracts, which the floorplan uses.
+
+.. table:: Table 6. Macro sizes
+
+   =======  ================  ===========
+   Macro    Size (um)         Area (um2)
+   =======  ================  ===========
+   512x32   416.64 x 191.34   79,720
+   256x32   416.64 x 118.78   49,488
+   256x48   596.48 x 118.78   70,850
+   256x64   784.48 x 118.78   93,180
+   =======  ================  ===========
+
+6 Hard paths
+============
+
+The transpose must bring 128 bits from four elements' banks to the multiplier
+within seven cycles of the bin address. Table 7 places each register. Edges 1 to 4
+lie inside the element, so each element port is registered on both sides of the
+boundary.
+
+.. table:: Table 7. Transpose registers
+
+   ====  ==============================  ========================================
+   Edge  Register                        Place
+   ====  ==============================  ========================================
+   0     Bin address                     Hub
+   1     Element input register          Element pin cluster
+   2     Bank address, in the macro      Element
+   3     Bank read data                  Next to the bank's pins
+   4     Element output register         Element pin cluster
+   5     Receive register, 4 x 32 bits   Hub, next to the four pin clusters
+   6     Multiplier input register       Hub
+   ====  ==============================  ========================================
+
+The broadcast reaches all four elements within five cycles of the top SRAM read.
+The macros capture the address at edge 0, the read data is registered at the
+macro pins at edge 1, a fanout register beside each element's pin cluster loads at
+edge 2, the element input register at edge 3 and the butterfly's operand register
+at edge 4.
+
+The fit's recurrence takes one bin per cycle with its feedback in one cycle. The
+unwrapped phase is one 24-bit adder and an enabled reference register in a loop.
+The products for the weighted sums are computed in a pipeline ahead of the
+accumulators, and each accumulator is one adder in a loop.
+
+Long paths are cut in the RTL, not by the flow. The first placed run is timed at
+the slow corner with scan flops, clock gates, 5% OCV and the stated uncertainty,
+and the RTL is changed until the worst setup slack is within 5% of the period
+(-0.42 ns). RTL freeze also needs the placement stage to hold its 0.4 ns guard
+(section 11), so a path class that repair cannot bring there is fixed in the RTL
+before freeze.
+
+7 Clocks, resets and crossings
+==============================
+
+clk drives both levels, and hclk only the AHB slave and the fabric side of the
+bridge. No clock is divided or muxed. Both clocks are gated only through
+``dfp_clock_gate``, which maps to sg13g2_slgcp_1 with its test enable driven by
+scan_en.
+
+rst_n is synchronized once, in the hub, and its output drives all four elements,
+so every element leaves reset in the same cycle. hresetn has its own synchronizer
+on hclk. In test_mode both synchronizers are bypassed and the reset ports drive the
+flops directly. What a reset of each domain alone does is given in the interface,
+section 6.
+
+The bridge uses a four-phase request and acknowledge handshake through ``dfp_sync``
+in each direction. The configuration crosses as one 65-bit snapshot (Table 8), and
+memory accesses cross under the same kind of handshake. Data cross as words held
+stable under the request, and the data registers of the handshake have no reset,
+so a reset on one side cannot change data that the other side is sampling. Events
+from the core cross as request levels held until the fabric side acknowledges.
+The fabric side sets status only on a rising request seen after its synchronizer
+has filled and the request has been seen low, so a reset on either side cannot
+create an event.
+
+.. table:: Table 8. Configuration snapshot
+
+   =======  ====================
+   Bits     Field
+   =======  ====================
+   0        ENABLE
+   9:1      Band start b0
+   18:10    Forward shift
+   27:19    Inverse shift
+   32:28    Weight shift
+   48:33    Weight floor
+   64:49    Residual threshold
+   =======  ====================
+
+The core's ready level rises 16 clk cycles after the core reset ends. That is more
+than two hclk periods, so the fabric side always sees a core reset, and it sends
+the registers again when it sees the level rise.
+
+8 Test
+======
+
+Every flop is a scan flop, and chains never mix clocks. Each element has 2 chains,
+the top's clk logic 2 and the hclk logic 1, so the top has 11 scan_in and 11
+scan_out ports. The element chains are wired at the top from scan_in[2e + c]
+through chain c of element e to scan_out[2e + c]. The scan ports stand in the RTL
+of both levels with their outputs tied low, and scan insertion connects them. In
+shift mode scan_en and test_mode are 1 and both clocks run at 25 MHz. No chain
+ends on the first stage of a synchronizer.
+
+9 Power
+=======
+
+The block idles most of each frame interval, so the clock is gated near the root
+of each tree. With samples flowing and no frame in process, standard-cell power
+must be at most 15% of the power during a frame. Each element gates its engine
+(everything but the capture write path and the command registers) and its bank
+SRAM clocks. The top gates the broadcast, the cross-spectrum unit, the fit and the
+result unit. Register writes on hclk are gated by their write enables. The idle and
+busy windows are marked by FIGURE lines of the workload run, and both powers are
+computed from the final netlists with extracted parasitics at the typical corner.
+
+The element's grid has Metal1 rails, Metal5 straps that cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps that are its supply pins. The top has Metal1
+rails where it places cells, Metal5 straps over its own SRAMs, TopMetal1 straps in
+the spine, channels and margins, TopMetal2 straps across the whole die joined to
+the elements' TopMetal1 pins, and a ring. The static drop limit of 3% per rail is
+shared as 1.5% in each element and 1.5% in the top, because the drops of the two
+levels add. The top is fed at its ring on all four sides, where the chip grid will
+attach.
+
+10 Floorplan
+============
+
+The outline is a 3:2 rectangle, wider than tall, with the four elements 2x2 around
+a vertical spine that holds the top (Figure 1, north at the top).
+
+::
+
+   +---------------------------------------------------------------+
+   |                         margin, ring                          |
+   |  +--------------+  +---------------------+  +--------------+  |
+   |  | u_element0   |  | pw0          R0     |  | u_element2   |  |
+   |  | R0           |  | band F: fit         |  | MY           |  |
+   |  |              |  | pw1          MX     |  |              |  |
+   |  |              |  | twiddle  R0         |  |              |  |
+   |  |          pins|  |                     |  |pins          |  |
+   |  +--------------+  | HUB                 |  +--------------+  |
+   W  west channel ->   |                     |   -> east channel   E
+   |  +--------------+  |                     |  +--------------+  |
+   |  |          pins|  | replica  MX         |  |pins          |  |
+   |  |              |  | cal0     R0         |  |              |  |
+   |  |              |  | band C: cal readers |  |              |  |
+   |  | u_element1   |  | cal1     MX         |  | u_element3   |  |
+   |  | MX           |  | pw2          R0     |  | R180         |  |
+   |  |              |  | band S: AHB, bridge |  |              |  |
+   |  +--------------+  +---------------------+  +--------------+  |
+   |              margin, AHB from the east edge, ring             |
+   +---------------------------------------------------------------+
+
+One element layout is placed four times, in R0, MX, MY and R180, so that every
+element's pin cluster faces the spine at the die's mid-height. In R0 the pin
+cluster is at the south end of the element's east edge. The hub at mid-height
+holds the receive registers, the lanes, the broadcast fanout, the sample fanout,
+the sequencer and the result unit. The two channels between the northern and
+southern elements are 40 um wide. The west channel brings the samples from an
+input register at the west edge to the hub as two 64-bit beats, because 130
+signals do not fit a 40 um channel. The east channel takes the result port and irq
+to the east edge. The AHB port enters on the east edge at its southern end and
+runs in the south margin to band S.
+
+Each macro faces a logic band at least 40 um deep with its pin edge, only R0 and
+MX are used in the spine, and macros meet only back to back. Every row holds one
+macro, because two 256x32 macros side by side (833 um) leave no halo in the spine.
+Beside every macro narrower than the spine the free width is a routing corridor.
+Inside the element, the two banks face the butterfly datapath, their read
+registers sit between the banks and the pin cluster, and the capture SRAM, read
+only in LOAD, sits farthest from the pins.
+
+The sizes follow from the element's area. With A the element core area (placed
+standard cells and SRAMs at 52% utilization), W and H the element's width and
+height, a spine of 860 um (the 256x64 macro plus its halos), margins of 60 um and
+channels of 40 um:
+
+::
+
+   die width  = 2 W + 860 + 2 x 60
+   die height = 2 H + 40 + 2 x 60
+   3:2 outline:  2 (2 W + 980) = 3 (2 H + 160),  so W = 1.5 H - 370
+   W H = A
+
+With the estimated A of 1.01 mm2 this gives H = 953 um and W = 1,060 um, and a die
+of about 3,100 by 2,070 um. The first synthesis and placement replace the estimate
+(the run records give the figures in use).
+
+The spine's height less the margins is 2 H + 40. Its seven macro rows take
+7 x 118.78 = 831 um, and the bands F, C and S and the hub share the rest.
+
+clk enters on the north edge at the spine's centre line and runs as a trunk down
+the spine to the hub, where it feeds the four element clock pins and the top's own
+tree. hclk enters with the AHB port. The top's tree is balanced against the
+elements' clock latency as their timing views give it.
+
+11 Timing budgets
+=================
+
+Table 9 gives the top's port budgets in func mode. Each is counted from the mean
+clock arrival at the registers.
+
+.. table:: Table 9. Port budgets
+
+   =========  =====  ===========  ============
+   Ports      Clock  Input delay  Output delay
+   =========  =====  ===========  ============
+   smp_*      clk    3.4 ns       3.4 ns
+   res_*      clk    3.8 ns       3.8 ns
+   h*, irq    hclk   10 ns        10 ns
+   =========  =====  ===========  ============
+
+The reverse signal of each handshake (smp_ready, res_ready) is held to the budget
+of its interface. Every input is driven by sg13g2_buf_2 and every output is loaded
+with 20 fF. Each element port gives 60% of the period to the top and keeps 40%
+inside the element, so the element's input and output delays are 5.084 ns.
+Crossings are bounded by set_max_delay of one period of the faster clock,
+8.474 ns, with their hold checks cut. The setup uncertainty is 0.25 ns on clk and
+0.6 ns on hclk, the hold uncertainty 50 ps, and the timing is derated by 5% early
+and late on cells and nets.
+
+Placement must hold a setup guard of 0.4 ns and the clock-tree stage 0.2 ns. The
+extracted, routed design then meets every limit without a guard.
+
+12 Flow and sign-off
+====================
+
+The flow is a Tcl library with setup, floorplan, clock and ECO files for each
+level, driven by make, with Python for checks. The technology set-up is generated
+from the installed kit at build time and only removes or tightens. It lists the
+delay cells for hold repair only, the clock-tree buffers by drive, and the
+per-layer RC used for estimation, which must agree within 5% with extraction on
+the block's routed nets.
+
+Each level is signed off by the ``signoff`` command with its own configuration,
+dfp_element first and dfp_top after it. The project's own scripts cover the scan
+shift simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, flat timing across both levels, idle power,
+utilization, channel widths, skew and insertion delay, the RC correlation and the
+stage guards.
+
+13 Verification
+===============
+
+A bit-exact reference model in Python implements section 3 and the records. It
+generates the stimulus and the expected records that the testbench reads. The
+self-checking top-level testbench is written from this specification and the
+interface by a different author than the RTL. Its runs cover normal frames with a
+known correlation lag on each element, back-pressure on both ports, a burst of
+samples right after a frame trigger, each reset alone in mid-traffic and an access
+in the first cycle after it, configuration writes during a frame, memory accesses
+while not STOPPED, frame overrun, zero-weight bins inside the band, outliers that
+the second pass must reject, a zero determinant, and a sustained workload that
+prints the frame time and marks the idle and busy power windows.

@@ -1,0 +1,89 @@
+===========================
+Trancoso-DFP Design Review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Table 1 keeps each finding with its failing case, its
+fix and the test or run that covers it. Bench runs are named by their plusargs
+(for example test=normal), and the model's tests by their names in
+model/test_model.py.
+
+.. table:: Table 1. Review findings
+
+   ====  =================================  ========  ======================================  ==================================
+   Id    Failing case                       Severity  Fix                                     Covered by
+   ====  =================================  ========  ======================================  ==================================
+   R1    A DIT IFFT on natural-order input  Serious   IFFT by decimation in frequency with    Bench test=normal (known lag on
+         puts a peak at lag 37 at address             the conjugate twiddle after the         each element); model test of the
+         332 with 0.37 of its magnitude.              subtract. PEAK reports bitrev9 of the   lag 37 case.
+                                                      address as the lag.
+   R2    After a core reset alone the core  Serious   The configuration crosses as one        Bench test=core_reset and
+         stays stopped with defaults, and             snapshot, sent after every register     test=fabric_reset.
+         after a fabric reset alone the               write and once after either reset
+         core keeps running.                          ends. The core's copy resets to
+                                                      ENABLE low.
+   R3    An event toggle cleared by a       Serious   Events cross as request levels held     Bench test=core_reset and
+         reset of one side makes a false              until acknowledged, and status is set   test=fabric_reset (no status bit
+         interrupt.                                   only on a rising request.               or irq after either reset).
+   R4    One zero-weight bin with an        Serious   Bins below the weight floor leave       Bench test=zero_weight; model
+         arbitrary phase slips the unwrap             both passes, and only kept bins move    test of the zero-weight bin.
+         by one turn (about 12 us).                   the unwrap reference.
+   R5    Samples right after the trigger    Serious   A write to a slot that LOAD has not     Bench test=burst.
+         overwrite the window before LOAD             read is held with smp_ready low.
+         reads it.
+   R6    A configuration write takes        Serious   The core applies a snapshot only when   Bench test=config.
+         effect in the middle of a frame.             no frame is in process.
+   R7    Twiddle and replica side by side   Serious   One macro a row. The twiddle macro      Floorplan check in CI; first global
+         leave 13 um halos in the spine.              faces the hub from the north and the    route of the top.
+                                                      replica macro from the south.
+   R8    130 sample signals do not fit the  Serious   The sample port is registered at the    Bench test=normal (at most one
+         40 um west channel.                          west edge and crosses as two 64-bit     transfer every two cycles); global
+                                                      beats. The port takes at most one       route of the top; channel-width
+                                                      transfer every two cycles.              check.
+   R9    The element was sized from         Serious   All counts are placed cells, and the    Floorplan check in CI (utilization);
+         synthesized area, so the placed              core is sized so that placed cells      the freeze run record.
+         element reads 57 to 58%.                     and SRAMs fill 52%.
+   R10   The RTL exit rule (-0.42 ns) lies  Serious   RTL freeze also needs the placement     Stage-margin table of the freeze
+         below the placement guard                    guard held, so path classes that        run.
+         (+0.4 ns).                                   repair cannot fix are cut in the RTL.
+   M1    The frame interval is 120,832      Minor     Corrected in the specification.         None needed.
+         cycles, not 120,800.
+   M2    W^0 cannot be stored in Q1.15.     Minor     Stored as 0x7FFF, and the model uses    Every bench run (bit-exact records).
+                                                      the same table.
+   M3    Every LOAD meets sample writes,    Minor     A write delays LOAD by one cycle in     Bench test=normal (the lockstep bit
+         so lockstep rests on equal sample            all four elements alike, with equal     of every frame record is 0).
+         fanout depth.                                fanout depth to each element.
+   ====  =================================  ========  ======================================  ==================================
+
+2 Second review
+===============
+
+A second reading of the plan found three more cases, each worked by hand. Table 2
+gives them with their outcome on the design.
+
+.. table:: Table 2. Cases of the second review
+
+   ====  =================================  ========  ======================================  ==================================
+   Id    Failing case                       Severity  Fix                                     Covered by
+   ====  =================================  ========  ======================================  ==================================
+   S1    Pass 2 moves the unwrap reference  Serious   Only the weight floor moves the unwrap  Model test of the outlier case;
+         only on bins that pass the                   reference, in both passes. Residual     bench test=outlier.
+         residual test. Two outliers at               rejection masks the accumulators only.
+         bins 10 and 11 then make bins 12
+         to 255 unwrap a turn away, all are
+         rejected, and the record says no
+         fit.
+   S2    The first AHB write after hresetn  Serious   The address-phase registers have no     Bench test=fabric_reset, with
+         is lost with an OKAY response                reset, hreadyout is low while the       hready driven as if another
+         when hready comes from another               slave is in reset, and the held         subordinate answered.
+         subordinate.                                 transfer is carried out when the
+                                                      reset ends.
+   S3    A fabric reset during an event     Serious   The fabric side arms each edge          Bench test=fabric_reset (an event
+         handshake sets the status again              detector only after its synchronizer    just before hresetn).
+         for an event already reported.               has filled and the request has been
+                                                      seen low. A request already high is
+                                                      acknowledged without setting status.
+   ====  =================================  ========  ======================================  ==================================
