@@ -135,7 +135,8 @@ Table 5 gives the element record.
    ========  ==========================================================
 
 Table 6 gives the baseline record. Baseline m is the pair of elements (i, j) in
-Table 7, and its cross-spectrum is X_i(k) conj(X_j(k)).
+Table 7, and its cross-spectrum is Y_i(k) conj(Y_j(k)), where Y is an element's
+compressed spectrum after MULT.
 
 .. table:: Table 6. Baseline record
 
@@ -163,8 +164,10 @@ Table 7, and its cross-spectrum is X_i(k) conj(X_j(k)).
    5         2       3
    ========  ======  ======
 
-The delay of baseline m follows from the slope as slope / 256 / 65,536 turns per
-bin, so delay = slope / 2^24 x 512 / fs, with fs = 250 kHz.
+The slope gives the baseline's delay. A slope of s is s / 2^24 turns per bin,
+so the arrival at element j lags that at element i by s / 2^24 x 512 samples
+(s x 512 / 2^24 / fs, with fs = 250 kHz). The fit follows the phase over at most
+half a turn per bin, so the delay on one baseline must stay within 256 samples.
 
 5 AHB-Lite port
 ===============
