@@ -179,7 +179,7 @@ The slave supports 32-bit transfers (hsize = 2) to word-aligned addresses.
 Any other size, an unaligned address, an unmapped address or a write to a
 read-only location gives a two-cycle ERROR response and changes nothing.
 Register accesses complete with no wait state. Memory window accesses are carried
-to the core and insert wait states until the core answers, typically 12 to 20
+to the core and insert wait states until the core answers, typically 7 to 10
 hclk cycles. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 The address phase is registered whenever hready is 1, also while the slave is in
@@ -268,7 +268,7 @@ cycle later.
 --------------------------
 
 The register values reach the core as one snapshot. A snapshot is sent after every
-register write, once after the fabric reset ends, and once after the core becomes
+write to CONTROL, BAND, FFT_SHIFT, WEIGHT or RESIDUAL, once after the fabric reset ends, and once after the core becomes
 ready following a core reset. A write during a transfer marks the snapshot to be
 sent again, so the core always ends up with the last values written. A snapshot
 arrives in the core within 16 hclk cycles of the write when no transfer is in
@@ -317,8 +317,9 @@ it runs with the programmed ENABLE.
 hresetn low returns the registers to their defaults and clears IRQ_STATUS and
 irq. When it ends the defaults are sent to the core, which clears ENABLE, so the
 core finishes the frame in process, sends its records and then stops. A memory
-access in progress when hresetn falls is abandoned, and the core completes or
-drops it without a response.
+access in progress when hresetn falls is completed by the core, and its answer is
+discarded. A transfer held in its data phase over the reset is carried out when
+the reset ends.
 
 6.3 Sample hold
 ---------------
