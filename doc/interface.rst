@@ -401,7 +401,8 @@ Timing rules at the element boundary, all in clk edges as the element samples it
 inputs:
 
 * A sample write with sample_trigger marks the frame's newest sample. sample_hold
-  rises within two edges of it.
+  rises two edges after it. Writes that reach a slot not yet read by LOAD wait in
+  the element (up to four) until LOAD has read it.
 * The top sends no sample write for two edges after sample_hold was seen high at
   the hub, and keeps at most three writes in flight when it rises.
 * A command is a one-edge pulse of command_valid. phase_done follows every command
@@ -412,5 +413,8 @@ inputs:
   edges.
 * In HANDOFF a request sampled at edge n gives transpose_data that the hub samples
   at edge n + 4. Requests may come on every edge.
-* peak_lag, peak_power, peak_to_mean and overflow are stable from PEAK's phase_done
-  until the next LOAD command.
+* peak_lag, peak_power and peak_to_mean are stable from PEAK's phase_done until
+  the next PEAK. overflow is cleared by the LOAD command and is stable from PEAK's
+  phase_done until the next LOAD command.
+* The first broadcast word and the first transpose request of a phase come at
+  least one edge after the command.

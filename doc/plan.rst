@@ -98,7 +98,10 @@ different banks.
 The frame's samples are numbered n = 0 (oldest) to 511 (the trigger sample).
 LOAD writes sample n to bin address bitrev9(n), unchanged. A sample write to the
 capture SRAM has priority over a LOAD read, so LOAD waits one cycle whenever a
-sample is written.
+sample is written. Up to three writes can already be on their way from the
+hub when sample_hold rises. A write whose slot LOAD has not read yet therefore
+waits in a four-entry queue in the element until LOAD has read that slot, so the
+frame sees its own 512 samples and the new ones are kept.
 
 3.3 FFT
 -------
