@@ -34,6 +34,9 @@
       "rtl/dfp_sample_in.sv",
       "rtl/dfp_sequencer.sv",
       "rtl/dfp_broadcast.sv",
+      "rtl/dfp_cordic.sv",
+      "rtl/dfp_fit_product.sv",
+      "rtl/dfp_divider.sv",
       "rtl/dfp_cross_spectrum.sv",
       "rtl/dfp_fit.sv",
       "rtl/dfp_result.sv",

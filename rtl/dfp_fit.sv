@@ -1,0 +1,572 @@
+// --------------------------------------------------------------------------
+// dfp_fit.sv
+// Phase unwrap and weighted line fit per baseline
+// --------------------------------------------------------------------------
+
+module dfp_fit (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         start,
+    input  logic [15:0]  weight_floor,
+    input  logic [15:0]  residual_threshold,
+    output logic         done,
+    output logic [2:0]   pw_enable,
+    output logic [7:0]   pw_address,
+    input  logic [63:0]  pw_data0,
+    input  logic [63:0]  pw_data1,
+    input  logic [63:0]  pw_data2,
+    output logic         result_valid,
+    output logic [2:0]   result_baseline,
+    output logic         result_no_fit,
+    output logic [8:0]   result_count,
+    output logic [15:0]  result_intercept,
+    output logic [31:0]  result_slope
+);
+
+    // ----------------------------------------------------------------------
+    // Sequencer
+    // ----------------------------------------------------------------------
+
+    typedef enum logic [2:0] {
+        IDLE,
+        READ,
+        DRAIN,
+        PRODUCT,
+        CHECK,
+        DIVIDE,
+        RESULT,
+        FINISH
+    } state_t;
+
+    state_t      state;
+    logic [2:0]  baseline;
+    logic        second_pass;
+    logic [7:0]  read_index;
+    logic        pass_start;
+    logic        product_start;
+    logic        divide_start;
+    logic        accumulate_finished;
+    logic        product_done;
+    logic        divide_done;
+    logic        det_zero;
+    logic [8:0]  bin_count;
+    logic [31:0] intercept;
+    logic [31:0] slope;
+    logic [31:0] intercept_quotient;
+    logic [31:0] slope_quotient;
+
+    logic [1:0] memory;
+    logic       upper_half;
+
+    assign memory     = baseline[2:1];
+    assign upper_half = baseline[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state            <= IDLE;
+            baseline         <= '0;
+            second_pass      <= 1'b0;
+            read_index       <= '0;
+            pass_start       <= 1'b0;
+            product_start    <= 1'b0;
+            divide_start     <= 1'b0;
+            intercept        <= '0;
+            slope            <= '0;
+            result_valid     <= 1'b0;
+            result_baseline  <= '0;
+            result_no_fit    <= 1'b0;
+            result_count     <= '0;
+            result_intercept <= '0;
+            result_slope     <= '0;
+            done             <= 1'b0;
+        end else begin
+            pass_start    <= 1'b0;
+            product_start <= 1'b0;
+            divide_start  <= 1'b0;
+            result_valid  <= 1'b0;
+            done          <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state       <= READ;
+                        baseline    <= '0;
+                        second_pass <= 1'b0;
+                        read_index  <= '0;
+                        pass_start  <= 1'b1;
+                    end
+                end
+                READ: begin
+                    read_index <= read_index + 8'd1;
+                    if (read_index == 8'd255) begin
+                        state <= DRAIN;
+                    end
+                end
+                DRAIN: begin
+                    if (accumulate_finished) begin
+                        state         <= PRODUCT;
+                        product_start <= 1'b1;
+                    end
+                end
+                PRODUCT: begin
+                    if (product_done) begin
+                        state <= CHECK;
+                    end
+                end
+                CHECK: begin
+                    if (det_zero) begin
+                        state <= RESULT;
+                    end else begin
+                        state        <= DIVIDE;
+                        divide_start <= 1'b1;
+                    end
+                end
+                DIVIDE: begin
+                    if (divide_done) begin
+                        intercept <= intercept_quotient;
+                        slope     <= slope_quotient;
+                        if (second_pass) begin
+                            state <= RESULT;
+                        end else begin
+                            state       <= READ;
+                            second_pass <= 1'b1;
+                            read_index  <= '0;
+                            pass_start  <= 1'b1;
+                        end
+                    end
+                end
+                RESULT: begin
+                    result_valid     <= 1'b1;
+                    result_baseline  <= baseline;
+                    result_no_fit    <= det_zero;
+                    result_count     <= bin_count;
+                    result_intercept <= det_zero ? 16'd0 : intercept[15:0];
+                    result_slope     <= det_zero ? 32'd0 : slope;
+                    if (baseline == 3'd5) begin
+                        state <= FINISH;
+                    end else begin
+                        state       <= READ;
+                        baseline    <= baseline + 3'd1;
+                        second_pass <= 1'b0;
+                        read_index  <= '0;
+                        pass_start  <= 1'b1;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                    done  <= 1'b1;
+                end
+            endcase
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Phase/weight read
+    // ----------------------------------------------------------------------
+
+    // Read data of memories 0 and 1 is sampled three edges after the request.
+    // Memory 2 sits in the south band and its data passes two more registers,
+    // so its bins arrive two edges later.
+    logic       read_valid [5];
+    logic       read_last  [5];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pw_enable  <= '0;
+            pw_address <= '0;
+            for (int s = 0; s < 5; s++) begin
+                read_valid[s] <= 1'b0;
+                read_last[s]  <= 1'b0;
+            end
+        end else begin
+            pw_enable     <= (state == READ) ? 3'(1 << memory) : 3'd0;
+            pw_address    <= read_index;
+            read_valid[0] <= state == READ;
+            read_last[0]  <= state == READ && read_index == 8'd255;
+            for (int s = 1; s < 5; s++) begin
+                read_valid[s] <= read_valid[s-1];
+                read_last[s]  <= read_last[s-1];
+            end
+        end
+    end
+
+    logic [31:0] south_word [2];
+
+    always_ff @(posedge clk) begin
+        south_word[0] <= upper_half ? pw_data2[63:32] : pw_data2[31:0];
+        south_word[1] <= south_word[0];
+    end
+
+    logic        arrive;
+    logic        arrive_last;
+    logic [31:0] arrive_word;
+
+    always_comb begin
+        case (memory)
+            2'd0:    arrive_word = upper_half ? pw_data0[63:32] : pw_data0[31:0];
+            2'd1:    arrive_word = upper_half ? pw_data1[63:32] : pw_data1[31:0];
+            default: arrive_word = south_word[1];
+        endcase
+        if (memory == 2'd2) begin
+            arrive      = read_valid[4];
+            arrive_last = read_last[4];
+        end else begin
+            arrive      = read_valid[2];
+            arrive_last = read_last[2];
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Bin register
+    // ----------------------------------------------------------------------
+
+    logic        bin_valid;
+    logic        bin_last;
+    logic        bin_kept;
+    logic [7:0]  bin_index;
+    logic [15:0] bin_phase;
+    logic [7:0]  bin_fit_weight;
+    logic [7:0]  arrive_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bin_valid    <= 1'b0;
+            bin_last     <= 1'b0;
+            arrive_index <= '0;
+        end else begin
+            bin_valid <= arrive;
+            bin_last  <= arrive_last;
+            if (pass_start) begin
+                arrive_index <= '0;
+            end else if (arrive) begin
+                arrive_index <= arrive_index + 8'd1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        bin_kept       <= arrive_word[31:16] >= weight_floor;
+        bin_index      <= arrive_index;
+        bin_phase      <= arrive_word[15:0];
+        bin_fit_weight <= arrive_word[31:24];
+    end
+
+    // ----------------------------------------------------------------------
+    // Unwrap recurrence
+    // ----------------------------------------------------------------------
+
+    logic [15:0] reference_phase;
+    logic [23:0] reference_value;
+    logic [15:0] phase_step;
+    logic [23:0] unwrapped;
+    logic [31:0] slope_index;
+
+    assign phase_step = bin_phase - reference_phase;
+    assign unwrapped  = reference_value + {{8{phase_step[15]}}, phase_step};
+
+    always_ff @(posedge clk) begin
+        if (pass_start) begin
+            reference_phase <= '0;
+            reference_value <= '0;
+            slope_index     <= '0;
+        end else if (bin_valid) begin
+            slope_index <= slope_index + slope;
+            if (bin_kept) begin
+                reference_phase <= bin_phase;
+                reference_value <= unwrapped;
+            end
+        end
+    end
+
+    logic        unwrap_valid;
+    logic        unwrap_last;
+    logic        unwrap_kept;
+    logic [7:0]  unwrap_index;
+    logic [7:0]  unwrap_fit_weight;
+    logic [23:0] unwrap_value;
+    logic [23:0] unwrap_line;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            unwrap_valid <= 1'b0;
+            unwrap_last  <= 1'b0;
+        end else begin
+            unwrap_valid <= bin_valid;
+            unwrap_last  <= bin_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        unwrap_kept       <= bin_kept;
+        unwrap_index      <= bin_index;
+        unwrap_fit_weight <= bin_fit_weight;
+        unwrap_value      <= unwrapped;
+        unwrap_line       <= intercept[23:0] + slope_index[31:8];
+    end
+
+    // ----------------------------------------------------------------------
+    // Residual compare
+    // ----------------------------------------------------------------------
+
+    logic        residual_valid;
+    logic        residual_last;
+    logic        residual_kept;
+    logic [23:0] residual;
+    logic [24:0] residual_margin;
+    logic        residual_pass;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            residual_valid <= 1'b0;
+            residual_last  <= 1'b0;
+        end else begin
+            residual_valid <= unwrap_valid;
+            residual_last  <= unwrap_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        residual_kept <= unwrap_kept;
+        residual      <= unwrap_value - unwrap_line;
+    end
+
+    assign residual_margin = {residual[23], residual} + {9'd0, residual_threshold};
+
+    always_comb begin
+        if (residual[23]) begin
+            residual_pass = !residual_margin[24];
+        end else begin
+            residual_pass = residual <= {8'd0, residual_threshold};
+        end
+    end
+
+    // Accumulator enables, one per product stage
+    logic enter      [2];
+    logic enter_last [2];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int s = 0; s < 2; s++) begin
+                enter[s]      <= 1'b0;
+                enter_last[s] <= 1'b0;
+            end
+        end else begin
+            enter[0]      <= residual_valid && residual_kept && (!second_pass || residual_pass);
+            enter_last[0] <= residual_last;
+            for (int s = 1; s < 2; s++) begin
+                enter[s]      <= enter[s-1];
+                enter_last[s] <= enter_last[s-1];
+            end
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Product pipeline
+    // ----------------------------------------------------------------------
+
+    logic        [7:0]  weight_stage1;
+    logic        [7:0]  index_stage1;
+    logic        [23:0] value_stage1;
+    logic        [15:0] weight_index;
+    logic signed [27:0] weight_value_part [2];
+
+    always_ff @(posedge clk) begin
+        weight_stage1        <= unwrap_fit_weight;
+        index_stage1         <= unwrap_index;
+        value_stage1         <= unwrap_value;
+        weight_index         <= unwrap_fit_weight * unwrap_index;
+        weight_value_part[0] <= $signed(unwrap_value) * $signed({1'b0, unwrap_fit_weight[3:0]});
+        weight_value_part[1] <= $signed(unwrap_value) * $signed({1'b0, unwrap_fit_weight[7:4]});
+    end
+
+    logic        [7:0]  weight_stage2;
+    logic        [15:0] weight_index_stage2;
+    logic signed [31:0] weight_value;
+    logic        [19:0] weight_square_part [2];
+    logic signed [27:0] weight_index_value_part [4];
+
+    always_ff @(posedge clk) begin
+        weight_stage2         <= weight_stage1;
+        weight_index_stage2   <= weight_index;
+        weight_value          <= {{4{weight_value_part[0][27]}}, weight_value_part[0]}
+                               + {weight_value_part[1], 4'd0};
+        weight_square_part[0] <= weight_index * index_stage1[3:0];
+        weight_square_part[1] <= weight_index * index_stage1[7:4];
+        for (int q = 0; q < 4; q++) begin
+            weight_index_value_part[q] <= $signed(value_stage1) * $signed({1'b0, weight_index[4*q +: 4]});
+        end
+    end
+
+    logic        [23:0] weight_square;
+    logic signed [39:0] weight_index_value;
+
+    always_ff @(posedge clk) begin
+        weight_square      <= {4'd0, weight_square_part[0]} + {weight_square_part[1], 4'd0};
+        weight_index_value <= {{12{weight_index_value_part[0][27]}}, weight_index_value_part[0]}
+                            + {{8{weight_index_value_part[1][27]}}, weight_index_value_part[1], 4'd0}
+                            + {{4{weight_index_value_part[2][27]}}, weight_index_value_part[2], 8'd0}
+                            + {weight_index_value_part[3], 12'd0};
+    end
+
+    // ----------------------------------------------------------------------
+    // Accumulators
+    // ----------------------------------------------------------------------
+
+    logic [15:0] sum_weight;
+    logic [23:0] sum_index;
+    logic [31:0] sum_square;
+    logic [39:0] sum_value;
+    logic [23:0] sum_index_value_low;
+    logic [23:0] sum_index_value_high;
+    logic        sum_index_value_carry;
+    logic [47:0] sum_index_value;
+    logic [24:0] index_value_low_total;
+    logic [15:0] index_value_term_high;
+    logic        flush;
+
+    assign index_value_low_total = {1'b0, sum_index_value_low}
+                                 + {1'b0, enter[1] ? weight_index_value[23:0] : 24'd0};
+    assign index_value_term_high = enter[1] ? weight_index_value[39:24] : 16'd0;
+    assign sum_index_value       = {sum_index_value_high, sum_index_value_low};
+
+    always_ff @(posedge clk) begin
+        if (pass_start) begin
+            sum_weight            <= '0;
+            sum_index             <= '0;
+            sum_square            <= '0;
+            sum_value             <= '0;
+            sum_index_value_low   <= '0;
+            sum_index_value_high  <= '0;
+            sum_index_value_carry <= 1'b0;
+            bin_count             <= '0;
+        end else begin
+            if (enter[0]) begin
+                sum_weight <= sum_weight + {8'd0, weight_stage2};
+                sum_index  <= sum_index + {8'd0, weight_index_stage2};
+                sum_value  <= sum_value + {{8{weight_value[31]}}, weight_value};
+                bin_count  <= bin_count + 9'd1;
+            end
+            if (enter[1]) begin
+                sum_square <= sum_square + {8'd0, weight_square};
+            end
+
+            // The high half takes the low half's carry one cycle late, and one
+            // cycle after the last bin the sum is whole.
+            sum_index_value_low   <= index_value_low_total[23:0];
+            sum_index_value_carry <= index_value_low_total[24];
+            sum_index_value_high  <= sum_index_value_high
+                                   + {{8{index_value_term_high[15]}}, index_value_term_high}
+                                   + {23'd0, sum_index_value_carry};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            flush               <= 1'b0;
+            accumulate_finished <= 1'b0;
+        end else begin
+            flush               <= enter_last[1];
+            accumulate_finished <= flush;
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Solve
+    // ----------------------------------------------------------------------
+
+    logic [49:0] det_magnitude;
+    logic        det_negative;
+    logic        det_done;
+    logic [74:0] slope_magnitude;
+    logic        slope_negative;
+    logic        slope_done;
+    logic [74:0] intercept_magnitude;
+    logic        intercept_negative;
+    logic        intercept_done;
+
+    // det = S0 S2 - S1 S1
+    dfp_fit_product #(
+        .WIDTH (50),
+        .CHUNK (25)
+    ) u_det (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .start               (product_start),
+        .multiplicand_first  ({34'd0, sum_weight}),
+        .multiplier_first    (sum_square),
+        .multiplicand_second ({26'd0, sum_index}),
+        .multiplier_second   ({8'd0, sum_index}),
+        .done                (det_done),
+        .negative            (det_negative),
+        .magnitude           (det_magnitude)
+    );
+
+    // 256 (S0 T1 - S1 T0)
+    dfp_fit_product #(
+        .WIDTH (75),
+        .CHUNK (25)
+    ) u_slope (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .start               (product_start),
+        .multiplicand_first  ({{19{sum_index_value[47]}}, sum_index_value, 8'd0}),
+        .multiplier_first    ({16'd0, sum_weight}),
+        .multiplicand_second ({{27{sum_value[39]}}, sum_value, 8'd0}),
+        .multiplier_second   ({8'd0, sum_index}),
+        .done                (slope_done),
+        .negative            (slope_negative),
+        .magnitude           (slope_magnitude)
+    );
+
+    // S2 T0 - S1 T1
+    dfp_fit_product #(
+        .WIDTH (75),
+        .CHUNK (25)
+    ) u_intercept (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .start               (product_start),
+        .multiplicand_first  ({{35{sum_value[39]}}, sum_value}),
+        .multiplier_first    (sum_square),
+        .multiplicand_second ({{27{sum_index_value[47]}}, sum_index_value}),
+        .multiplier_second   ({8'd0, sum_index}),
+        .done                (intercept_done),
+        .negative            (intercept_negative),
+        .magnitude           (intercept_magnitude)
+    );
+
+    assign product_done = slope_done;
+
+    always_ff @(posedge clk) begin
+        if (product_done) begin
+            det_zero <= det_magnitude == 50'd0;
+        end
+    end
+
+    logic slope_divide_done;
+    logic intercept_divide_done;
+
+    dfp_divider u_slope_divider (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .start       (divide_start),
+        .numerator   (slope_magnitude[73:0]),
+        .negative    (slope_negative),
+        .denominator (det_magnitude[47:0]),
+        .done        (slope_divide_done),
+        .quotient    (slope_quotient)
+    );
+
+    dfp_divider u_intercept_divider (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .start       (divide_start),
+        .numerator   (intercept_magnitude[73:0]),
+        .negative    (intercept_negative),
+        .denominator (det_magnitude[47:0]),
+        .done        (intercept_divide_done),
+        .quotient    (intercept_quotient)
+    );
+
+    assign divide_done = slope_divide_done;
+
+endmodule
