@@ -82,6 +82,7 @@ module dfp_ahb_slave (
     logic        write_control;
     logic        write_irq_status;
     logic        write_irq_enable;
+    logic        in_reset;
     logic        write_band;
     logic        write_fft_shift;
     logic        write_weight;
@@ -281,44 +282,48 @@ module dfp_ahb_slave (
     // Register file
     // ----------------------------------------------------------------------
 
+    // The gates stay open in reset so that the gated registers see the reset with a
+    // clock running, as they must in a simulation whose reset is low from time zero.
+    assign in_reset = ~hrst_sync_n;
+
     dfp_clock_gate u_control_gate (
         .clk         (hclk),
-        .enable      (write_control),
+        .enable      (write_control | in_reset),
         .test_enable (scan_en),
         .gated_clk   (control_clk)
     );
 
     dfp_clock_gate u_irq_enable_gate (
         .clk         (hclk),
-        .enable      (write_irq_enable),
+        .enable      (write_irq_enable | in_reset),
         .test_enable (scan_en),
         .gated_clk   (irq_enable_clk)
     );
 
     dfp_clock_gate u_band_gate (
         .clk         (hclk),
-        .enable      (write_band),
+        .enable      (write_band | in_reset),
         .test_enable (scan_en),
         .gated_clk   (band_clk)
     );
 
     dfp_clock_gate u_fft_shift_gate (
         .clk         (hclk),
-        .enable      (write_fft_shift),
+        .enable      (write_fft_shift | in_reset),
         .test_enable (scan_en),
         .gated_clk   (fft_shift_clk)
     );
 
     dfp_clock_gate u_weight_gate (
         .clk         (hclk),
-        .enable      (write_weight),
+        .enable      (write_weight | in_reset),
         .test_enable (scan_en),
         .gated_clk   (weight_clk)
     );
 
     dfp_clock_gate u_residual_gate (
         .clk         (hclk),
-        .enable      (write_residual),
+        .enable      (write_residual | in_reset),
         .test_enable (scan_en),
         .gated_clk   (residual_clk)
     );
