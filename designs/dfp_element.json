@@ -43,6 +43,8 @@
       "rtl/dfp_ahb_slave.sv",
       "rtl/dfp_bridge.sv",
       "rtl/dfp_top.sv",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
+      "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
       "tb/dfp_tb.sv"
     ],
     "inc": [],
@@ -52,7 +54,18 @@
     "seconds": 40,
     "instance": "dut.u_element0",
     "plusargs": [
-      "+test=normal"
+      "+test=normal",
+      "+test=backpressure",
+      "+test=burst",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=config",
+      "+test=memory_busy",
+      "+test=overrun",
+      "+test=zero_weight",
+      "+test=outlier",
+      "+test=zero_det",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

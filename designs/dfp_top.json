@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=normal"
+      "+test=normal",
+      "+test=backpressure",
+      "+test=burst",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=config",
+      "+test=memory_busy",
+      "+test=overrun",
+      "+test=zero_weight",
+      "+test=outlier",
+      "+test=zero_det",
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",
@@ -72,7 +83,8 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "dfp_element"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
