@@ -75,6 +75,9 @@ module dfp_element (
 
     // clock_on is loaded from the command pin itself. The engine's first
     // gated edge then still finds the command in command_valid_q.
+    // It resets to 1 so that the engine and bank registers see clock edges
+    // in reset. A reset that is low from time zero has no falling edge, and
+    // those registers would otherwise keep their power-up values.
     logic clock_on;
     logic engine_clk;
     logic bank_clk;
@@ -82,7 +85,7 @@ module dfp_element (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            clock_on <= 1'b0;
+            clock_on <= 1'b1;
         end else begin
             clock_on <= command_valid || command_valid_q || (clock_on && phase_active);
         end
