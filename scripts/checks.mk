@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------------
+# checks.mk
+# Four-state and scan shift simulations
+# ---------------------------------------------------------------------------
+
+OWNSIM_WORK := $(BUILD)/ownsim
+XSTATE       = python3 scripts/xstate_check.py
+SCAN_SHIFT   = python3 scripts/scan_shift_check.py
+
+# orfs_log LEVEL STEP: a stage log of the level
+orfs_log = $(BUILD)/orfs/$(1)/logs/ihp-sg13g2/$(1)/$(FLOW_VARIANT)/$(2).log
+
+# scan_netlist LEVEL: the level's latest netlist or database with scan, or
+# the final netlist's path when none exists yet, which the check reports
+scan_netlist = $(or $(firstword $(wildcard $(addprefix $(call orfs_results,$(1))/, \
+    6_final.v 6_final.odb 5_route.odb 4_cts.odb 3_place.odb))),$(call orfs_results,$(1))/6_final.v)
+
+.PHONY: xstate-check xstate-selftest scan-check scan-check-element scan-check-top scan-selftest
+
+# ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
+
+XSTATE_ELEMENT_NETLIST ?= $(wildcard $(call orfs_results,dfp_element)/1_2_yosys.v)
+XSTATE_TOP_NETLIST     ?= $(wildcard $(call orfs_results,dfp_top)/1_2_yosys.v)
+
+xstate-check: xstate-selftest
+	$(XSTATE) --level all --work $(OWNSIM_WORK)/xstate/rtl
+ifneq ($(XSTATE_ELEMENT_NETLIST),)
+	$(XSTATE) --level dfp_element --netlist $(XSTATE_ELEMENT_NETLIST) \
+	    --work $(OWNSIM_WORK)/xstate/element_netlist
+else
+	@echo "xstate-check: no dfp_element synthesis netlist, netlist run not made"
+endif
+ifneq ($(XSTATE_TOP_NETLIST),)
+	$(XSTATE) --level dfp_top $(addprefix --netlist ,$(XSTATE_TOP_NETLIST) $(XSTATE_ELEMENT_NETLIST)) \
+	    --work $(OWNSIM_WORK)/xstate/top_netlist
+else
+	@echo "xstate-check: no dfp_top synthesis netlist, netlist run not made"
+endif
+
+xstate-selftest:
+	$(XSTATE) --selftest --work $(OWNSIM_WORK)/xstate
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation
+# ---------------------------------------------------------------------------
+
+SCAN_ELEMENT_NETLIST ?= $(call scan_netlist,dfp_element)
+SCAN_TOP_NETLIST     ?= $(call scan_netlist,dfp_top)
+SCAN_ELEMENT_REPORT  ?= $(wildcard $(call orfs_log,dfp_element,3_1_place_gp_skip_io))
+SCAN_TOP_REPORT      ?= $(wildcard $(call orfs_log,dfp_top,3_3_place_gp))
+
+scan-check: scan-selftest scan-check-element scan-check-top
+
+scan-check-element:
+	$(SCAN_SHIFT) --top dfp_element --chains 2 --netlist $(SCAN_ELEMENT_NETLIST) \
+	    $(addprefix --report ,$(SCAN_ELEMENT_REPORT)) --work $(OWNSIM_WORK)/scan/element
+
+# Chains 0 to 7 run through the elements, so the top needs the element's netlist too.
+scan-check-top:
+	$(SCAN_SHIFT) --top dfp_top --chains 11 --netlist $(SCAN_TOP_NETLIST) \
+	    --netlist $(SCAN_ELEMENT_NETLIST) $(addprefix --report ,$(SCAN_TOP_REPORT)) \
+	    --work $(OWNSIM_WORK)/scan/top
+
+scan-selftest:
+	$(SCAN_SHIFT) --selftest --work $(OWNSIM_WORK)/scan
