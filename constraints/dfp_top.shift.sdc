@@ -1,0 +1,132 @@
+# ---------------------------------------------------------------------------
+# dfp_top.shift.sdc
+# dfp_top constraints, scan shift mode
+# ---------------------------------------------------------------------------
+
+set core_period    40.0
+set fabric_period  40.0
+set crossing_bound 8.474
+set scan_share     0.25
+
+# Every port takes a quarter of the shift period outside, from the tester.
+set port_budget    [expr {$scan_share * $core_period}]
+
+# The last scan chain is the fabric clock's, the others are the core's.
+set fabric_chain   10
+
+# ---------------------------------------------------------------------------
+# Clocks at the shift rate
+# ---------------------------------------------------------------------------
+
+create_clock -name clk  -period $core_period   [get_ports clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -setup 0.6  [get_clocks hclk]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+set_max_fanout 8 [current_design]
+
+# ---------------------------------------------------------------------------
+# Test inputs
+# ---------------------------------------------------------------------------
+
+# Shift holds scan enable high, which also opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Test mode bypasses both reset synchronizers for the whole test session.
+set_case_analysis 1 [get_ports test_mode]
+
+# ---------------------------------------------------------------------------
+# Port drivers and loads
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock   [at_mean_arrival clk]
+set fabric_clock [at_mean_arrival hclk]
+
+# ---------------------------------------------------------------------------
+# Sample interface, clk
+# ---------------------------------------------------------------------------
+
+set sample_inputs [get_ports {smp_valid smp_data[*]}]
+set_input_delay  {*}$core_clock -max $port_budget $sample_inputs
+set_input_delay  {*}$core_clock -min 0.0          $sample_inputs
+set_output_delay {*}$core_clock -max $port_budget [get_ports smp_ready]
+set_output_delay {*}$core_clock -min 0.0          [get_ports smp_ready]
+
+# ---------------------------------------------------------------------------
+# Result interface, clk
+# ---------------------------------------------------------------------------
+
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_input_delay  {*}$core_clock -max $port_budget [get_ports res_ready]
+set_input_delay  {*}$core_clock -min 0.0          [get_ports res_ready]
+set_output_delay {*}$core_clock -max $port_budget $result_outputs
+set_output_delay {*}$core_clock -min 0.0          $result_outputs
+
+# ---------------------------------------------------------------------------
+# AHB-Lite and interrupt, hclk
+# ---------------------------------------------------------------------------
+
+set bus_inputs  [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hrdata[*] hresp irq}]
+set_input_delay  {*}$fabric_clock -max $port_budget $bus_inputs
+set_input_delay  {*}$fabric_clock -min 0.0          $bus_inputs
+set_output_delay {*}$fabric_clock -max $port_budget $bus_outputs
+set_output_delay {*}$fabric_clock -min 0.0          $bus_outputs
+
+# ---------------------------------------------------------------------------
+# Scan ports, by chain clock
+# ---------------------------------------------------------------------------
+
+set core_scan_in   {}
+set core_scan_out  {}
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
+    lappend core_scan_in  "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set scan_groups [list \
+    $core_clock   $core_period   [get_ports $core_scan_in]              [get_ports $core_scan_out] \
+    $fabric_clock $fabric_period [get_ports "scan_in\[$fabric_chain\]"] [get_ports "scan_out\[$fabric_chain\]"]]
+
+foreach {clock period inputs outputs} $scan_groups {
+    set_input_delay  {*}$clock -max $port_budget $inputs
+    set_input_delay  {*}$clock -min 0.0          $inputs
+    set_output_delay {*}$clock -max $port_budget $outputs
+    set_output_delay {*}$clock -min 0.0          $outputs
+}
+
+# ---------------------------------------------------------------------------
+# Asynchronous resets
+# ---------------------------------------------------------------------------
+
+# Test mode bypasses the synchronizers, so each reset pin drives its flops
+# directly. The functional bound of one core period is kept, and hold is not
+# checked on an asynchronous pin.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# ---------------------------------------------------------------------------
+# Crossings between clk and hclk
+# ---------------------------------------------------------------------------
+
+# The bridge crosses by request and acknowledge through dfp_sync, with data
+# words held under the request. Each crossing is bounded by one period of
+# the faster functional clock, as in functional mode, and its hold check has
+# no meaning between unrelated clocks.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -1,0 +1,11 @@
+# ---------------------------------------------------------------------------
+# netlist.tcl
+# dfp_element tie cells and scan flops, ahead of the power grid
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LIBRARY)/floorplan.tcl
+source $::env(FLOW_LIBRARY)/scan.tcl
+
+repair_tie_cells 8
+swap_scan_flops

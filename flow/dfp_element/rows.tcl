@@ -1,0 +1,9 @@
+# ---------------------------------------------------------------------------
+# rows.tcl
+# dfp_element rows cut around the macro halos
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LIBRARY)/floorplan.tcl
+
+cut_rows_around_macros $::flow::macro_halo

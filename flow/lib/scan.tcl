@@ -1,0 +1,168 @@
+# ---------------------------------------------------------------------------
+# scan.tcl
+# Scan flop swap and chains stitched by location
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# scan_replace crashes on this kit once the power grid exists, so the swap
+# runs at the floorplan.
+proc swap_scan_flops {} {
+    set before [llength [scan_flops]]
+    scan_replace
+    set after [llength [scan_flops]]
+    puts "Scan flops: $before before the swap, $after after"
+}
+
+# Flops with a scan data and a scan enable pin, as {inst data enable output}.
+proc scan_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set data [$master findMTerm SCD]
+        set enable [$master findMTerm SCE]
+        set output [$master findMTerm Q]
+        if {$data eq "NULL" || $enable eq "NULL" || $output eq "NULL"} continue
+        lappend found [list $inst $data $enable $output]
+    }
+    return $found
+}
+
+proc flops_without_scan {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master findMTerm SCD] ne "NULL"} continue
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}
+
+# The port that a clock pin is fed from, through buffers and clock gates.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other; break }
+        }
+        if {$driver eq ""} { return "" }
+        set gate [$driver getInst]
+        set next ""
+        foreach input [$gate getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                set name [[$input getMTerm] getName]
+                if {$name in {CLK A}} { set next [$input getNet] }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+proc connect_to_net {inst mterm net} {
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+}
+
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { utl::error FLW 910 "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Drive an output port from the net of a chain's last flop, dropping the
+# tie cell that held it low in the RTL.
+proc drive_port_from {name net} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        $bterm disconnect
+        set loads 0
+        foreach iterm [$old getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads == 0 && [llength [$old getBTerms]] == 0} {
+            foreach iterm [$old getITerms] {
+                set inst [$iterm getInst]
+                if {[string match "*tie*" [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+            }
+            odb::dbNet_destroy $old
+        }
+    }
+    $bterm connect $net
+}
+
+# Order flops as a serpentine over the rows, alternating direction.
+proc serpentine {flops row_height} {
+    set keyed {}
+    foreach flop $flops {
+        lassign [[lindex $flop 0] getLocation] x y
+        set row [expr {int(floor([microns $y] / $row_height))}]
+        set key [expr {$row % 2 ? -$x : $x}]
+        lappend keyed [list $row $key $flop]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Stitch the scan flops of each clock root into the chains listed for it.
+# chains is a dict: clock port -> list of {scan_in scan_out}. A flop whose
+# name matches avoid_last (a synchronizer's first stage) never ends a chain.
+proc stitch_scan_chains {chains enable_port {avoid_last {}}} {
+    lassign [site_size] site_width row_height
+    set enable [port_net $enable_port]
+    set by_clock [dict create]
+    foreach flop [scan_flops] {
+        set clock [clock_root [[lindex $flop 0] findITerm CLK]]
+        dict lappend by_clock $clock $flop
+    }
+    foreach clock [dict keys $by_clock] {
+        if {![dict exists $chains $clock]} {
+            utl::error FLW 911 "[llength [dict get $by_clock $clock]] scan flops on clock '$clock' have no chain"
+        }
+    }
+    dict for {clock ports} $chains {
+        if {![dict exists $by_clock $clock]} { utl::error FLW 912 "no scan flops on clock $clock" }
+        set ordered [serpentine [dict get $by_clock $clock] $row_height]
+        set count [llength $ports]
+        set total [llength $ordered]
+        for {set index 0} {$index < $count} {incr index} {
+            lassign [lindex $ports $index] scan_in scan_out
+            set first [expr {$index * $total / $count}]
+            set last [expr {($index + 1) * $total / $count - 1}]
+            set chain [lrange $ordered $first $last]
+            while {[llength $avoid_last] && [string match $avoid_last [[lindex $chain end 0] getName]]} {
+                set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+            }
+            set previous [port_net $scan_in]
+            foreach flop $chain {
+                lassign $flop inst data enable_pin output
+                connect_to_net $inst $data $previous
+                connect_to_net $inst $enable_pin $enable
+                set previous [[$inst findITerm [$output getName]] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
+                    [$inst findITerm [$output getName]] connect $previous
+                }
+            }
+            drive_port_from $scan_out $previous
+            puts "Scan chain $scan_in -> $scan_out on $clock: [llength $chain] flops"
+        }
+    }
+    set plain [flops_without_scan]
+    if {[llength $plain]} {
+        utl::warn FLW 913 "[llength $plain] flops have no scan twin, for example [lindex $plain 0]"
+    }
+}
