@@ -1,0 +1,101 @@
+# ---------------------------------------------------------------------------
+# dfp_top.mk
+# Make targets of the dfp_top level
+# ---------------------------------------------------------------------------
+
+TOP_RESULTS := $(call orfs_results,dfp_top)
+TOP_PLACED  := $(TOP_RESULTS)/3_place.odb
+TOP_REPORTS := $(BUILD)/reports/dfp_top
+TOP_PICTURE := $(BUILD)/dfp_top_placed.png
+TOP_MACROS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# The element's views come from element.mk, so that both levels name the same files.
+TOP_ORFS = $(call orfs_command,dfp_top) \
+    ELEMENT_LEF=$(ELEMENT_LEF) ELEMENT_GDS=$(ELEMENT_GDS) \
+    ELEMENT_LIB_SLOW=$(ELEMENT_LIB_SLOW) ELEMENT_LIB_TYP=$(ELEMENT_LIB_TYP) ELEMENT_LIB_FAST=$(ELEMENT_LIB_FAST)
+
+TOP_LIBS_slow = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach macro,$(TOP_MACROS),$($(macro)_SLOW)) $(ELEMENT_LIB_SLOW)
+TOP_LIBS_fast = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach macro,$(TOP_MACROS),$($(macro)_FAST)) $(ELEMENT_LIB_FAST)
+TOP_LEFS      = $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_tech.lef \
+                $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+                $(foreach macro,$(TOP_MACROS),$($(macro)_LEF)) $(ELEMENT_LEF)
+TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_LIB_FAST)
+
+FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
+FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
+
+.PHONY: top-synth top-floorplan top-place top-congestion top-report top-picture top-clean
+.PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
+
+# ---------------------------------------------------------------------------
+# ORFS stages
+# ---------------------------------------------------------------------------
+
+top-synth: tech $(TOP_VIEWS)
+	$(TOP_ORFS) synth
+
+top-floorplan: tech $(TOP_VIEWS)
+	$(TOP_ORFS) floorplan
+
+top-place: tech $(TOP_VIEWS)
+	$(TOP_ORFS) place
+
+# ORFS stage targets, for example make top-do-3_3_place_gp
+top-do-%: tech $(TOP_VIEWS)
+	$(TOP_ORFS) do-$*
+
+top-clean:
+	rm -rf $(BUILD)/orfs/dfp_top $(TOP_REPORTS)
+
+# ---------------------------------------------------------------------------
+# Figures of the placed top
+# ---------------------------------------------------------------------------
+
+top-report: $(TOP_PLACED)
+	mkdir -p $(TOP_REPORTS)
+	REPORT_ODB=$(TOP_PLACED) REPORT_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
+	REPORT_SLOW_LIBS="$(TOP_LIBS_slow)" REPORT_FAST_LIBS="$(TOP_LIBS_fast)" \
+	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc.tcl FREE_TEST_INPUTS=1 \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/report.tcl \
+	    > $(TOP_REPORTS)/place.txt
+	head -12 $(TOP_REPORTS)/place.txt | grep -v '^read_liberty'
+
+# One global route of the placed database, for its congestion only
+top-congestion: $(TOP_PLACED)
+	mkdir -p $(TOP_REPORTS)
+	ROUTE_ODB=$(TOP_PLACED) ROUTE_REPORT=$(TOP_REPORTS)/congestion.rpt TECH_DIR=$(TECH_DIR) \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/congestion.tcl \
+	    > $(TOP_REPORTS)/congestion.log
+	grep -A12 'Final congestion report' $(TOP_REPORTS)/congestion.log
+
+top-picture: $(TOP_PICTURE)
+
+$(TOP_PICTURE): $(TOP_PLACED)
+	mkdir -p $(TOP_REPORTS)
+	DEF_ODB=$(TOP_PLACED) DEF_OUT=$(TOP_REPORTS)/3_place.def \
+	openroad -no_init -exit flow/lib/write_def.tcl > $(TOP_REPORTS)/3_place_def.log
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(TOP_REPORTS)/3_place.def \
+	    -rd lefs="$(TOP_LEFS)" -rd tech=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyt \
+	    -rd layers=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyp -rd png=$@ -rd width=640
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan targets
+# ---------------------------------------------------------------------------
+
+floorplan-check: floorplan-check-element floorplan-check-top floorplan-check-bad
+
+floorplan-check-element: $(ELEMENT_PLACED)
+	$(FLOORPLAN_CHECK) dfp_element $(ELEMENT_PLACED) --config flow/dfp_element/config.mk
+
+floorplan-check-top: $(TOP_PLACED)
+	$(FLOORPLAN_CHECK) dfp_top $(TOP_PLACED) --config flow/dfp_top/config.mk
+
+# The check must reject a floorplan that breaks the targets. The faulty case
+# is generated afresh, and every fault planted in it must be reported.
+floorplan-check-bad: tech
+	python3 tests/cases/floorplan_bad/run_case.py --out $(FLOORPLAN_BAD_CASE) \
+	    --tech-lef $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    --cell-lef $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --sram-lef $(RM_IHPSG13_1P_256x64_c2_bm_bist_LEF)

@@ -1,0 +1,105 @@
+# ---------------------------------------------------------------------------
+# pins.tcl
+# dfp_top pin placement by interface
+# ---------------------------------------------------------------------------
+
+source $::env(DFP_TOP_DIR)/setup.tcl
+
+# Ports whose names match any of the patterns, with buses in bit order
+proc ports_matching {patterns} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+# Pins alternate between two layers, and each pair shares one track position,
+# which halves the column's length. The column is centred on the given point.
+proc place_pin_column {pins edge centre layers pitch} {
+    set count  [llength $pins]
+    set length [expr {ceil($count / 2.0) * $pitch}]
+    set start  [snap_down [expr {$centre - $length / 2.0}] 0 $pitch]
+    set index 0
+    foreach pin $pins {
+        set layer  [lindex $layers [expr {$index % 2}]]
+        set offset [expr {$start + ($index / 2) * $pitch}]
+        switch $edge {
+            west  { set location [list 0.0 $offset];                         set size {1.0 0.2} }
+            east  { set location [list $::floorplan(die_width) $offset];     set size {1.0 0.2} }
+            south { set location [list $offset 0.0];                         set size {0.2 1.0} }
+            north { set location [list $offset $::floorplan(die_height)];    set size {0.2 1.0} }
+        }
+        place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        incr index
+    }
+}
+
+set horizontal {Metal3 Metal5}
+set vertical   {Metal2 Metal4}
+set row_pitch    $::floorplan(track)
+set column_pitch $::floorplan(site)
+
+# ---------------------------------------------------------------------------
+# West edge, sample port
+# ---------------------------------------------------------------------------
+
+place_pin_column [ports_matching smp_*] west $::floorplan(channel_centre) $horizontal $row_pitch
+
+# ---------------------------------------------------------------------------
+# East edge, result port and interrupt
+# ---------------------------------------------------------------------------
+
+place_pin_column [ports_matching {res_* irq}] east $::floorplan(channel_centre) $horizontal $row_pitch
+
+# ---------------------------------------------------------------------------
+# East edge, AHB-Lite port and its clock and reset
+# ---------------------------------------------------------------------------
+
+# The bus enters below the south-east element and runs west in the south
+# margin to band S, so the column is centred in the margin.
+set bus_pins [ports_matching {hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp hclk hresetn}]
+place_pin_column $bus_pins east [expr {$::floorplan(margin_y) / 2.0}] $horizontal $row_pitch
+
+# ---------------------------------------------------------------------------
+# North edge, core clock and reset
+# ---------------------------------------------------------------------------
+
+# clk enters on the spine's centre line for the trunk down to the hub. rst_n
+# goes to the synchronizer in the hub beside it, ten columns away.
+place_pin -pin_name clk -layer Metal4 -force_to_die_boundary -pin_size {0.2 1.0} \
+    -location [list $::floorplan(spine_centre) $::floorplan(die_height)]
+place_pin -pin_name rst_n -layer Metal4 -force_to_die_boundary -pin_size {0.2 1.0} \
+    -location [list [expr {$::floorplan(spine_centre) + 10 * $column_pitch}] $::floorplan(die_height)]
+
+# ---------------------------------------------------------------------------
+# South edge, test ports
+# ---------------------------------------------------------------------------
+
+# The test ports enter band S on the spine's centre line. Two columns apart
+# on each layer leaves room for the wires to fan out.
+place_pin_column [ports_matching {scan_en test_mode scan_in* scan_out*}] south \
+    $::floorplan(spine_centre) $vertical [expr {2 * $column_pitch}]
+
+# ---------------------------------------------------------------------------
+# Every port placed
+# ---------------------------------------------------------------------------
+
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced]} {
+    utl::error FLW 934 "Ports without a pin: $unplaced"
+}

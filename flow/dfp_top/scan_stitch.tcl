@@ -1,0 +1,17 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl
+# dfp_top chains stitched by location after global placement
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_LIBRARY)/setup.tcl
+source $::env(FLOW_LIBRARY)/scan.tcl
+
+# Chains 0 to 7 pass through the elements in the RTL. The top's own flops
+# take chains 8 and 9 on clk and chain 10 on hclk. The top places every pin
+# itself, so ORFS skips the placement that the element stitches after, and
+# the chains are stitched once the cells have their global positions.
+set chains [dict create \
+    clk  {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}} \
+    hclk {{scan_in[10] scan_out[10]}}]
+
+stitch_scan_chains $chains scan_en *first_stage*

@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# setup.tcl
+# dfp_top outline, spine rows and channels
+# ---------------------------------------------------------------------------
+
+source $::env(FLOW_LIBRARY)/setup.tcl
+
+# ---------------------------------------------------------------------------
+# Targets and spacings (um)
+# ---------------------------------------------------------------------------
+
+set ::floorplan(margin)          60.0
+set ::floorplan(channel)         40.0
+set ::floorplan(sram_halo)       40.0
+set ::floorplan(pin_keepout)      7.56
+set ::floorplan(back_gap)         3.78
+set ::floorplan(band_min)        40.0
+set ::floorplan(band_fit)       260.0
+set ::floorplan(band_cal)        60.0
+set ::floorplan(band_bus)       120.0
+set ::floorplan(channel_mouth)  240.0
+set ::floorplan(corridor_mouth)  20.0
+
+set ::floorplan(site)             0.48
+set ::floorplan(row)              3.78
+set ::floorplan(track)            0.42
+
+# Spine rows from the core edge inwards, each with the gap that separates it
+# from the row before it (or from the core edge).
+set ::floorplan(north_rows) {
+    u_pw_ram0      R0  none
+    u_pw_ram1      MX  band_fit
+    u_twiddle_ram  R0  back_gap
+}
+set ::floorplan(south_rows) {
+    u_pw_ram2      R0  band_bus
+    u_cal_ram1     MX  back_gap
+    u_cal_ram0     R0  band_cal
+    u_replica_ram  MX  back_gap
+}
+
+set ::floorplan(elements) {
+    u_element0  R0    north  west
+    u_element1  MX    south  west
+    u_element2  MY    north  east
+    u_element3  R180  south  east
+}
+
+# Synthesis flattens the SRAM wrappers, so a macro is named u_pw_ram0.u_macro.
+proc spine_macro {name} {
+    return [one_instance $name.* RM_IHPSG13_*]
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set element_master [[ord::get_db] findMaster dfp_element]
+if {$element_master eq "NULL"} {
+    utl::error FLW 930 "No dfp_element view is loaded."
+}
+set ::floorplan(element_width)  [microns [$element_master getWidth]]
+set ::floorplan(element_height) [microns [$element_master getHeight]]
+
+# The margins snap to the site in x and to the row in y, and the channel to
+# the horizontal track, so that the northern elements' pins land on tracks.
+set ::floorplan(margin_x)       [snap_up $::floorplan(margin) 0 $::floorplan(site)]
+set ::floorplan(margin_y)       [snap_up $::floorplan(margin) 0 $::floorplan(row)]
+set ::floorplan(channel_height) [snap_down $::floorplan(channel) 0 $::floorplan(track)]
+
+set widest 0.0
+foreach {name orient gap} [concat $::floorplan(north_rows) $::floorplan(south_rows)] {
+    set widest [expr {max($widest, [lindex [instance_size [spine_macro $name]] 0])}]
+}
+set left_gap [snap_up $::floorplan(sram_halo) 0 $::floorplan(site)]
+set ::floorplan(spine_width) [snap_up [expr {$left_gap + $widest + $::floorplan(sram_halo)}] 0 $::floorplan(site)]
+
+# The core ends on the site and row grid just beyond the outer elements, and
+# the margins lie outside it.
+set ::floorplan(core_x0)   $::floorplan(margin_x)
+set ::floorplan(core_y0)   $::floorplan(margin_y)
+
+set ::floorplan(west_x)    $::floorplan(core_x0)
+set ::floorplan(spine_x0)  [snap_up [expr {$::floorplan(west_x) + $::floorplan(element_width)}] 0 $::floorplan(site)]
+set ::floorplan(spine_x1)  [expr {$::floorplan(spine_x0) + $::floorplan(spine_width)}]
+set ::floorplan(east_x)    $::floorplan(spine_x1)
+set ::floorplan(core_x1)   [snap_up [expr {$::floorplan(east_x) + $::floorplan(element_width)}] $::floorplan(core_x0) $::floorplan(site)]
+set ::floorplan(die_width) [expr {$::floorplan(core_x1) + $::floorplan(margin_x)}]
+
+set ::floorplan(south_y)    $::floorplan(core_y0)
+set ::floorplan(channel_y0) [snap_up [expr {$::floorplan(south_y) + $::floorplan(element_height)}] 0 $::floorplan(track)]
+set ::floorplan(channel_y1) [expr {$::floorplan(channel_y0) + $::floorplan(channel_height)}]
+set ::floorplan(north_y)    $::floorplan(channel_y1)
+set ::floorplan(core_y1)    [snap_up [expr {$::floorplan(north_y) + $::floorplan(element_height)}] $::floorplan(core_y0) $::floorplan(row)]
+set ::floorplan(die_height) [expr {$::floorplan(core_y1) + $::floorplan(margin_y)}]
+
+set ::floorplan(spine_centre)   [expr {($::floorplan(spine_x0) + $::floorplan(spine_x1)) / 2.0}]
+set ::floorplan(channel_centre) [expr {($::floorplan(channel_y0) + $::floorplan(channel_y1)) / 2.0}]
+
+# ---------------------------------------------------------------------------
+# Spine rows
+# ---------------------------------------------------------------------------
+
+# Each row holds one macro, centred in the spine on the site grid, with its
+# lower edge on a row boundary. The northern rows stack down from the core's
+# top edge and the southern rows up from its bottom edge, and the hub is what
+# remains between them.
+proc stack_rows {rows edge direction} {
+    set placed {}
+    foreach {name orient gap} $rows {
+        lassign [instance_size [spine_macro $name]] width height
+        set space [expr {$gap eq "none" ? 0.0 : $::floorplan($gap)}]
+        set x [expr {$::floorplan(spine_x0) + \
+            [snap_up [expr {($::floorplan(spine_width) - $width) / 2.0}] 0 $::floorplan(site)]}]
+        if {$direction eq "down"} {
+            set y [snap_down [expr {$edge - $space - $height}] $::floorplan(core_y0) $::floorplan(row)]
+            set edge $y
+        } else {
+            set y [snap_up [expr {$edge + $space}] $::floorplan(core_y0) $::floorplan(row)]
+            set edge [expr {$y + $height}]
+        }
+        lappend placed [list $name $orient $x $y $width $height]
+    }
+    return [list $placed $edge]
+}
+
+lassign [stack_rows $::floorplan(north_rows) $::floorplan(core_y1) down] north_placed ::floorplan(hub_y1)
+lassign [stack_rows $::floorplan(south_rows) $::floorplan(core_y0) up]   south_placed ::floorplan(hub_y0)
+set ::floorplan(rows)      [concat $north_placed $south_placed]
+set ::floorplan(hub_depth) [expr {$::floorplan(hub_y1) - $::floorplan(hub_y0)}]
+
+if {$::floorplan(hub_depth) < $::floorplan(band_min)} {
+    utl::error FLW 931 [format "The hub is %.2f um deep, below the band minimum." $::floorplan(hub_depth)]
+}
