@@ -30,10 +30,9 @@ east edge toward the RV32 subsystem, the AHB port at the southern end of that
 edge. clk enters on the north edge at the centre line of the spine, and hclk with
 the AHB port. Signals use layers up to TopMetal1. The block's supply is on
 TopMetal2 straps and a ring, and the chip grid must attach to the ring on all four
-sides. The static drop inside the block is held to 1.5% of the supply, and the
-other 1.5% of the chip's 3% budget per rail is shared with the element level
-inside the block, so the chip grid up to the ring must add no drop of its own
-beyond what the chip's own budget allows.
+sides. The block's static drop limit of 3% per rail, counted from the ring, is
+shared as 1.5% in the top level and 1.5% in each element. The chip grid's own
+drop up to the ring is outside that budget.
 
 3 Clocks and resets
 ===================
@@ -47,7 +46,9 @@ gives what a reset of each domain alone does.
 Note that hreadyout is low while the AHB slave is in reset, so a transfer that
 the manager starts right after hresetn is held in its data phase and carried out.
 A fabric whose decoder requires a high hreadyout in reset must take this into
-account.
+account. The fabric must drive hready to 1 with htrans IDLE for at least
+one hclk edge while hresetn is low, as an AHB-Lite fabric in reset does, so that
+the slave's address-phase registers hold no transfer when the reset ends.
 
 4 Test
 ======

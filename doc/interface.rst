@@ -183,7 +183,9 @@ to the core and insert wait states until the core answers, typically 7 to 10
 hclk cycles. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 The address phase is registered whenever hready is 1, also while the slave is in
-reset, and those registers have no reset. hreadyout is 0 while the slave's
+reset, and those registers have no reset. As in any AHB-Lite system, the fabric
+must drive hready to 1 and htrans to IDLE for at least one hclk edge while
+hresetn is low, so that these registers hold no transfer when the reset ends. hreadyout is 0 while the slave's
 synchronized reset is active. A transfer whose address phase ends while the slave
 is still in reset is therefore held in its data phase and carried out when the
 reset ends. Note that this differs from the usual AHB practice of a high
