@@ -73,9 +73,9 @@ gives them with their outcome on the design.
          only on bins that pass the                   reference, in both passes. Residual     bench test=outlier.
          residual test. Two outliers at               rejection masks the accumulators only.
          bins 10 and 11 then make bins 12
-         to 255 unwrap a turn away, all are
-         rejected, and the record says no
-         fit.
+         to 255 unwrap a turn away, so all
+         are rejected and the record says
+         no fit.
    S2    The first AHB write after hresetn  Serious   The address-phase registers have no     Bench test=fabric_reset, with
          is lost with an OKAY response                reset, hreadyout is low while the       hready driven as if another
          when hready comes from another               slave is in reset, and the held         subordinate answered.

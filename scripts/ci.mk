@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# ci.mk
+# Continuous integration targets
+# ---------------------------------------------------------------------------
+
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-model ci-docs ci-function ci-element ci-top ci-checks
+
+ci: ci-model ci-docs ci-function ci-element ci-top ci-checks
+	@echo "CI: every step passed"
+
+# ---------------------------------------------------------------------------
+# Model and generated cases
+# ---------------------------------------------------------------------------
+
+ci-model:
+	python3 -m pytest -q model
+	rm -rf $(CI_OUT)/cases && mkdir -p $(CI_OUT)
+	python3 model/gen_cases.py --output $(CI_OUT)/cases > $(CI_OUT)/gen_cases.log
+	for case in $$(ls $(CI_OUT)/cases); do diff -r $(CI_OUT)/cases/$$case tests/cases/$$case; done
+
+# ---------------------------------------------------------------------------
+# Documents
+# ---------------------------------------------------------------------------
+
+ci-docs:
+	mkdir -p $(CI_OUT)
+	python3 scripts/check_docs.py
+	! python3 scripts/check_docs.py tests/cases/docs_bad/broken_table.rst > $(CI_OUT)/docs_bad.log
+
+# ---------------------------------------------------------------------------
+# Function: lock, design, bench and mutants of both levels
+# ---------------------------------------------------------------------------
+
+ci-function:
+	signoff run signoff/dfp_element.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-element
+	signoff run signoff/dfp_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-top
+
+# ---------------------------------------------------------------------------
+# Element through global placement, and its early sign-off
+# ---------------------------------------------------------------------------
+
+ci-element: element-place
+	mkdir -p $(CI_OUT)
+	openroad -python -exit scripts/check_placed.py -- $(ELEMENT_PLACED)
+	! openroad -python -exit scripts/check_placed.py -- $(ELEMENT_PLACED) --break > $(CI_OUT)/check_placed_bad.log
+	$(MAKE) --no-print-directory floorplan-check-element
+	signoff run signoff/dfp_element.toml --early $(ELEMENT_PLACED)
+
+# ---------------------------------------------------------------------------
+# Top synthesis and its early sign-off
+# ---------------------------------------------------------------------------
+
+ci-top: top-synth
+	signoff run signoff/dfp_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# ---------------------------------------------------------------------------
+# The project's own checks
+# ---------------------------------------------------------------------------
+
+ci-checks: xstate-check scan-selftest floorplan-check-bad
