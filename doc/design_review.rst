@@ -87,3 +87,22 @@ gives them with their outcome on the design.
                                                       seen low. A request already high is
                                                       acknowledged without setting status.
    ====  =================================  ========  ======================================  ==================================
+
+3 Changes after the review
+==========================
+
+The first placement of the top changed the floorplan, so the change was worked
+through in the same way. Table 3 records it.
+
+.. table:: Table 3. Changes after the review
+
+   ====  =================================  ========  ======================================  ==================================
+   Id    Failing case                       Severity  Fix                                     Covered by
+   ====  =================================  ========  ======================================  ==================================
+   C1    The top's own logic (45,809        Serious   The spine is widened to hold the logic  The top's global placement and
+         cells, 0.836 mm2, 6,431 scan                 at about 60% density, and the element   global route; the floorplan check
+         flops) is 2.5 times the estimate             keeps its area but becomes narrower     (3:2 outline, orientations,
+         and fills 98.7% of the free area             and taller, so the die stays 3:2. The   channels).
+         of an 865 um spine, so placement             specification's sizes are corrected.
+         stops.
+   ====  =================================  ========  ======================================  ==================================

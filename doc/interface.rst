@@ -327,8 +327,10 @@ the reset ends.
 ---------------
 
 From a trigger point that starts a frame until LOAD has read all 512 samples, a
-sample write whose slot has not yet been read is held with smp_ready at 0. The
-hold is lifted as LOAD reads ahead, and holds no sample for more than 1,100 cycles.
+sample write whose slot has not yet been read is held with smp_ready at 0. LOAD
+starts within 64 cycles of the trigger point and reads the frame's samples oldest
+first, at least one every three cycles, so the k-th transfer offered after the
+trigger point is held for at most 64 + 3k cycles and never for more than 1,100.
 
 7 Orders that are left free
 ===========================

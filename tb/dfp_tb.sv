@@ -57,6 +57,9 @@ module dfp_tb;
   localparam logic [1:0] HTRANS_SEQ    = 2'b11;
   localparam logic [2:0] HSIZE_WORD    = 3'd2;
 
+  // CORDIC angle of a zero vector, the sum of its 16 angles
+  localparam logic [15:0] ZERO_VECTOR_PHASE = 16'd18182;
+
   // Stream sizes
   localparam int RECORDS       = 11;
   localparam int WINDOW        = 512;
@@ -69,9 +72,12 @@ module dfp_tb;
 
   // Limits and pacing
   localparam int  HOLD_LIMIT        = 1100;
+  localparam int  LOAD_START_LIMIT  = 64;
+  localparam int  LOAD_SLOT_CYCLES  = 3;
   localparam int  QUIET_EDGES       = 4;
   localparam int  AHB_WAIT_LIMIT    = 400;
   localparam int  FRAME_LIMIT       = 40000;
+  localparam int  FRAME_TIME_LIMIT  = 16000;
   localparam int  TRIGGER_MARGIN    = 2;
   localparam int  WORKLOAD_INTERVAL = 472;
   localparam int  IDLE_OFFSET       = 2000;
@@ -299,6 +305,9 @@ module dfp_tb;
   int           trigger_count;
   longint       trigger_cycle [0:MAX_FRAMES-1];
   real          trigger_time  [0:MAX_FRAMES-1];
+  bit           trigger_seen;
+  longint       last_trigger_cycle;
+  int           trigger_followers;
 
   function automatic bit is_trigger(input int count);
     return count >= WINDOW && count % SPACING == 0;
@@ -321,15 +330,21 @@ module dfp_tb;
     bit offer;
     accepted = rst_n && smp_valid && smp_ready;
 
-    if (!rst_n)
+    if (!rst_n) begin
       sample_count = 0;
+      trigger_seen = 1'b0;
+    end
 
     if (accepted) begin
-      sample_count = sample_count + 1;
+      sample_count      = sample_count + 1;
+      trigger_followers = trigger_followers + 1;
       if (feed_next == feed_interval_from - 1)
         feed_grid_base = cycle;
       feed_next = feed_next + 1;
       if (is_trigger(sample_count)) begin
+        trigger_seen       = 1'b1;
+        last_trigger_cycle = cycle;
+        trigger_followers  = 0;
         if (trigger_count < MAX_FRAMES) begin
           trigger_cycle[trigger_count] = cycle;
           trigger_time[trigger_count]  = $realtime;
@@ -405,6 +420,125 @@ module dfp_tb;
   endtask
 
   // ===========================================================================
+  // Line fit reference
+  // ===========================================================================
+
+  // Phase and weight of baseline m at in-band index i after the last frame of
+  // the case, run again with the weight shift raised by weight_drop
+  function automatic logic [31:0] case_pw_half(input int m, input int i, input int weight_drop);
+    logic [63:0] word;
+    logic [31:0] half;
+    word = case_pw[BAND_BINS * (m / 2) + i];
+    half = (m % 2 == 1) ? word[63:32] : word[31:0];
+    return {half[31:16] >> weight_drop, half[15:0]};
+  endfunction
+
+  function automatic void solve_pass(input bit enters [0:BAND_BINS-1],
+                                     input logic [15:0] weight [0:BAND_BINS-1],
+                                     input logic signed [23:0] unwrapped [0:BAND_BINS-1],
+                                     output int count, output bit no_fit,
+                                     output logic signed [127:0] intercept,
+                                     output logic signed [127:0] slope);
+    logic signed [127:0] s0;
+    logic signed [127:0] s1;
+    logic signed [127:0] s2;
+    logic signed [127:0] t0;
+    logic signed [127:0] t1;
+    logic signed [127:0] f;
+    logic signed [127:0] det;
+    logic signed [127:0] limit;
+
+    s0    = 0;
+    s1    = 0;
+    s2    = 0;
+    t0    = 0;
+    t1    = 0;
+    count = 0;
+    for (int i = 0; i < BAND_BINS; i++)
+      if (enters[i]) begin
+        f     = 128'(weight[i] >> 8);
+        s0    = s0 + f;
+        s1    = s1 + f * i;
+        s2    = s2 + f * i * i;
+        t0    = t0 + f * unwrapped[i];
+        t1    = t1 + f * i * unwrapped[i];
+        count = count + 1;
+      end
+
+    det       = s0 * s2 - s1 * s1;
+    no_fit    = det == 0;
+    intercept = 0;
+    slope     = 0;
+    if (no_fit)
+      return;
+
+    // Signed division truncates toward zero, as quot does
+    slope     = (256 * (s0 * t1 - s1 * t0)) / det;
+    intercept = (s2 * t0 - s1 * t1) / det;
+    limit     = 128'sd2147483647;
+    if (slope > limit)
+      slope = limit;
+    if (slope < -limit - 1)
+      slope = -limit - 1;
+    if (intercept > limit)
+      intercept = limit;
+    if (intercept < -limit - 1)
+      intercept = -limit - 1;
+  endfunction
+
+  // Baseline record of m from the weighted line fit of the stored phases and weights
+  function automatic logic [63:0] fit_record(input int m, input int weight_drop,
+                                             input logic [31:0] weight_word,
+                                             input logic [31:0] residual_word);
+    logic [31:0]         half;
+    logic [15:0]         phase     [0:BAND_BINS-1];
+    logic [15:0]         weight    [0:BAND_BINS-1];
+    logic signed [23:0]  unwrapped [0:BAND_BINS-1];
+    bit                  kept      [0:BAND_BINS-1];
+    bit                  passed    [0:BAND_BINS-1];
+    logic [15:0]         reference_phase;
+    logic [23:0]         reference_value;
+    logic [15:0]         step;
+    logic signed [127:0] intercept;
+    logic signed [127:0] slope;
+    logic signed [127:0] line;
+    logic signed [23:0]  residual;
+    int                  magnitude;
+    int                  count;
+    bit                  no_fit;
+
+    // Unwrap, where only kept bins move the reference
+    reference_phase = 16'h0;
+    reference_value = 24'h0;
+    for (int i = 0; i < BAND_BINS; i++) begin
+      half         = case_pw_half(m, i, weight_drop);
+      phase[i]     = half[15:0];
+      weight[i]    = half[31:16];
+      step         = phase[i] - reference_phase;
+      unwrapped[i] = reference_value + {{8{step[15]}}, step};
+      kept[i]      = weight[i] >= weight_word[31:16];
+      if (kept[i]) begin
+        reference_value = unwrapped[i];
+        reference_phase = phase[i];
+      end
+    end
+
+    // First pass, then the kept bins within the residual threshold
+    solve_pass(kept, weight, unwrapped, count, no_fit, intercept, slope);
+    if (!no_fit) begin
+      for (int i = 0; i < BAND_BINS; i++) begin
+        line      = intercept + ((slope * i) >>> 8);
+        residual  = unwrapped[i] - line[23:0];
+        magnitude = (residual < 0) ? -int'(residual) : int'(residual);
+        passed[i] = kept[i] && magnitude <= int'(residual_word[15:0]);
+      end
+      solve_pass(passed, weight, unwrapped, count, no_fit, intercept, slope);
+    end
+
+    return {4'(5 + m), no_fit, 9'(count), intercept[15:0], 2'b00, slope[31:0]};
+  endfunction
+
+  // ===========================================================================
   // Port monitors
   // ===========================================================================
 
@@ -421,6 +555,13 @@ module dfp_tb;
       quiet_edges <= 0;
     else if (quiet_edges < QUIET_EDGES)
       quiet_edges <= quiet_edges + 1;
+
+  // The k-th sample after a trigger point overwrites frame sample k-1, whose
+  // slot LOAD reads early. The limit allows for a slow start and a two-cycle
+  // capture read that also yields to the sample writes.
+  function automatic int load_hold_end(input int k);
+    return LOAD_START_LIMIT + LOAD_SLOT_CYCLES * k;
+  endfunction
 
   always @(posedge clk) begin : core_monitor
     if (armed) begin
@@ -440,6 +581,10 @@ module dfp_tb;
         stall_edges = stall_edges + 1;
         if (stall_edges > HOLD_LIMIT)
           fail($sformatf("sample held for more than %0d cycles", HOLD_LIMIT));
+        if (trigger_seen && !accepted_before
+            && cycle > last_trigger_cycle + longint'(load_hold_end(trigger_followers + 1)))
+          fail($sformatf("sample %0d after a trigger point still held %0d cycles after it",
+                         trigger_followers + 1, cycle - last_trigger_cycle));
       end else begin
         stall_edges = 0;
       end
@@ -689,23 +834,23 @@ module dfp_tb;
     flush_burst();
   endtask
 
-  task automatic check_pw_entry(input int memory, input int k);
+  task automatic check_pw_entry(input int memory, input int k, input int weight_drop);
     logic [15:0] base;
     base = ADDR_PW + 16'(memory) * PW_STRIDE + 16'(8 * k);
-    queue_check(base, case_pw[BAND_BINS * memory + k][31:0]);
-    queue_check(base + 16'h4, case_pw[BAND_BINS * memory + k][63:32]);
+    queue_check(base, case_pw_half(2 * memory, k, weight_drop));
+    queue_check(base + 16'h4, case_pw_half(2 * memory + 1, k, weight_drop));
   endtask
 
-  task automatic check_pw(input bit every_entry);
+  task automatic check_pw(input bit every_entry, input int weight_drop = 0);
     for (int memory = 0; memory < 3; memory++) begin
       if (every_entry) begin
         for (int k = 0; k < BAND_BINS; k++)
-          check_pw_entry(memory, k);
+          check_pw_entry(memory, k, weight_drop);
       end else begin
-        check_pw_entry(memory, 0);
+        check_pw_entry(memory, 0, weight_drop);
         for (int bit_index = 0; bit_index < 8; bit_index++)
-          check_pw_entry(memory, 1 << bit_index);
-        check_pw_entry(memory, 255);
+          check_pw_entry(memory, 1 << bit_index, weight_drop);
+        check_pw_entry(memory, 255, weight_drop);
       end
     end
     flush_burst();
@@ -885,13 +1030,27 @@ module dfp_tb;
   // Resets
   // ===========================================================================
 
+  // The fabric holds hready high and the bus IDLE while hresetn is low, because
+  // the slave's address-phase registers have no reset of their own
+  task automatic fabric_reset_fall();
+    hresetn      = 1'b0;
+    hsel         = 1'b0;
+    htrans       = HTRANS_IDLE;
+    hready_force = 1'b1;
+  endtask
+
+  task automatic fabric_reset_rise();
+    hresetn      = 1'b1;
+    hready_force = 1'b0;
+  endtask
+
   task automatic bring_up();
     repeat (40) @(posedge clk);
     armed = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     @(negedge hclk);
-    hresetn = 1'b1;
+    fabric_reset_rise();
     wait_status(STOPPED | CORE_READY | SENDING, STOPPED | CORE_READY, "ready after the resets");
   endtask
 
@@ -940,12 +1099,10 @@ module dfp_tb;
 
   task automatic fabric_reset_pulse();
     @(negedge hclk);
-    hresetn = 1'b0;
-    hsel    = 1'b0;
-    htrans  = HTRANS_IDLE;
+    fabric_reset_fall();
     repeat (8) @(posedge hclk);
     @(negedge hclk);
-    hresetn = 1'b1;
+    fabric_reset_rise();
   endtask
 
   // ===========================================================================
@@ -1241,12 +1398,10 @@ module dfp_tb;
     set_ready(0, RECORDS);
     wait_records(RECORDS);
     #(DRIVE_DELAY);
-    hresetn = 1'b0;
-    hsel    = 1'b0;
-    htrans  = HTRANS_IDLE;
+    fabric_reset_fall();
     repeat (8) @(posedge hclk);
     @(negedge hclk);
-    hresetn = 1'b1;
+    fabric_reset_rise();
     check_defaults();
     repeat (50) @(posedge hclk);
     reg_expect(ADDR_IRQ_STATUS, 32'h0);
@@ -1254,7 +1409,7 @@ module dfp_tb;
 
     // Write whose address phase is the first cycle after hresetn, with another subordinate's hready
     @(negedge hclk);
-    hresetn = 1'b0;
+    fabric_reset_fall();
     repeat (4) @(posedge hclk);
     @(negedge hclk);
     hresetn      = 1'b1;
@@ -1454,6 +1609,110 @@ module dfp_tb;
     check_pw(every_pw_entry);
   endtask
 
+  // The bench fit must give the records of the case from its own phase/weight memories
+  task automatic check_fit_reference();
+    logic [63:0] expected;
+    for (int m = 0; m < 6; m++) begin
+      expected = case_expected[RECORDS * (case_frames - 1) + 5 + m];
+      if (fit_record(m, 0, case_config[2], case_config[3]) !== expected)
+        fail($sformatf("bench fit gives %016h for baseline %0d, the case %016h",
+                       fit_record(m, 0, case_config[2], case_config[3]), m, expected));
+    end
+  endtask
+
+  // The last window of the case runs again under another WEIGHT and RESIDUAL.
+  // The trigger point halfway through it meets ENABLE low and is ignored.
+  task automatic refit_pass(input int number, input logic [31:0] weight_word, input logic [31:0] residual_word);
+    int weight_drop;
+    int base;
+    int first_record;
+
+    weight_drop = int'(weight_word[4:0]) - int'(case_config[2][4:0]);
+    if (weight_drop < 0)
+      fail("a refit pass needs a weight shift above the case's own");
+    for (int i = 0; i < 3 * BAND_BINS; i++)
+      if (case_pw[i][31:16] == 16'hFFFF || case_pw[i][63:48] == 16'hFFFF)
+        fail("a saturated weight of the case cannot be shifted again");
+
+    reg_write(ADDR_WEIGHT, weight_word);
+    reg_write(ADDR_RESIDUAL, residual_word);
+    base = feed_stop;
+    for (int i = 0; i < WINDOW; i++)
+      feed_data[base + i] = case_samples[case_transfers - WINDOW + i];
+    feed_hold_trigger = 1'b0;
+    feed_until(base + SPACING);
+    wait_feed_done();
+
+    @(negedge clk);
+    first_record = records_taken;
+    expect_frame(case_frames - 1, number, 0);
+    for (int m = 0; m < 6; m++)
+      expected_queue[expected_queue.size() - 6 + m] = fit_record(m, weight_drop, weight_word, residual_word);
+
+    enable_core();
+    feed_until(base + WINDOW);
+    wait_records(first_record + RECORDS);
+    wait_feed_done();
+    disable_core();
+    check_pw(1'b0, weight_drop);
+  endtask
+
+  // Fit weights of 0 and 1 give small determinants, and all-zero fit weights
+  // give no fit with every bin kept
+  task automatic test_outlier();
+    bring_up();
+    run_single_case("outlier", 1'b0);
+    check_fit_reference();
+    refit_pass(1, 32'h0004_000E, 32'h0000_0800);
+    refit_pass(2, 32'h0000_000F, 32'h0000_FFFF);
+  endtask
+
+  // One part held at -100 sums to -51,200 at bin 0 in the last unscaled FFT
+  // stage (A'), and the same part alternating between -100 and 100 does so at
+  // bin 256 (B'). That is the only saturation of the frame, and a zero replica
+  // leaves nothing after MULT, so every record and every phase/weight entry is
+  // known in advance.
+  task automatic silent_replica_pass(input int number, input logic [31:0] even_word, input logic [31:0] odd_word);
+    logic [47:0] entry;
+    logic [15:0] calibration;
+    logic [15:0] address;
+    int          base;
+    int          first_record;
+
+    reg_write(ADDR_FFT_SHIFT, 32'h01FF_0000);
+    reg_write(ADDR_WEIGHT, 32'h0000_0010);
+    base = feed_stop;
+    for (int i = 0; i < WINDOW; i++)
+      feed_data[base + i] = (i % 2 == 1) ? {4{odd_word}} : {4{even_word}};
+    feed_hold_trigger = 1'b0;
+    feed_until(base + SPACING);
+    wait_feed_done();
+
+    @(negedge clk);
+    first_record = records_taken;
+    expected_queue.push_back({4'd0, 16'(number), 16'd0, 9'(case_config[0]), 18'd0, 1'b0});
+    for (int e = 0; e < 4; e++)
+      expected_queue.push_back({4'(1 + e), 1'b1, 9'd0, 16'd0, 2'b00, 32'd0});
+    for (int m = 0; m < 6; m++)
+      expected_queue.push_back({4'(5 + m), 1'b1, 9'd256, 16'd0, 2'b00, 32'd0});
+
+    enable_core();
+    feed_until(base + WINDOW);
+    wait_records(first_record + RECORDS);
+    wait_feed_done();
+    disable_core();
+
+    // Phase is the zero-vector angle less the calibration, weight 0
+    for (int m = 0; m < 6; m++)
+      for (int bit_index = 0; bit_index <= 8; bit_index++) begin
+        entry       = (m < 3) ? case_cal0[(1 << bit_index) - 1] : case_cal1[(1 << bit_index) - 1];
+        calibration = entry[16 * (m % 3) +: 16];
+        address     = ADDR_PW + 16'(m / 2) * PW_STRIDE + 16'(8 * ((1 << bit_index) - 1) + 4 * (m % 2));
+        queue_check(address, {16'h0, ZERO_VECTOR_PHASE - calibration});
+      end
+    flush_burst();
+  endtask
+
   task automatic test_zero_det_overflow();
     bring_up();
     run_single_case("zero_det", 1'b0);
@@ -1461,6 +1720,15 @@ module dfp_tb;
     wait_status(STOPPED | CORE_READY | SENDING, STOPPED | CORE_READY, "ready after the core reset");
     reg_expect(ADDR_IRQ_STATUS, 32'h0);
     run_single_case("overflow", 1'b0);
+
+    // Zero replica
+    for (int i = 0; i < BAND_BINS; i++)
+      queue_write(ADDR_REPLICA + 16'(4 * i), 32'h0);
+    flush_burst();
+    silent_replica_pass(1, 32'h0000_FF9C, 32'h0000_FF9C);
+    silent_replica_pass(2, 32'hFF9C_0000, 32'hFF9C_0000);
+    silent_replica_pass(3, 32'h0000_FF9C, 32'h0000_0064);
+    silent_replica_pass(4, 32'hFF9C_0000, 32'h0064_0000);
   endtask
 
   // First window back to back, then one transfer every 472 cycles
@@ -1505,6 +1773,8 @@ module dfp_tb;
     $display("FIGURE busy_end_ns %0d", busy_end);
     $display("FIGURE idle_start_ns %0d", idle_start);
     $display("FIGURE idle_end_ns %0d", idle_end);
+    if (worst > FRAME_TIME_LIMIT)
+      fail($sformatf("frame time of %0d cycles, above %0d", worst, FRAME_TIME_LIMIT));
   endtask
 
   // ===========================================================================
@@ -1588,8 +1858,7 @@ module dfp_tb;
   initial begin : run_outlier
     wait (test_started);
     if (test_name == "outlier") begin
-      bring_up();
-      run_single_case("outlier", 1'b0);
+      test_outlier();
       test_finished = 1'b1;
     end
   end
@@ -1638,6 +1907,9 @@ module dfp_tb;
     feed_grid_base     = 0;
     sample_count       = 0;
     trigger_count      = 0;
+    trigger_seen       = 1'b0;
+    last_trigger_cycle = 0;
+    trigger_followers  = 0;
     records_taken      = 0;
     last_record_cycle  = 0;
     ready_low_percent  = 0;
@@ -1661,8 +1933,8 @@ module dfp_tb;
 
     // Both resets fall after time 0 so that asynchronous resets see an edge
     #1;
-    rst_n   = 1'b0;
-    hresetn = 1'b0;
+    rst_n = 1'b0;
+    fabric_reset_fall();
 
     if (!(test_name inside {"normal", "backpressure", "burst", "core_reset", "fabric_reset", "config",
                             "memory_busy", "overrun", "zero_weight", "outlier", "zero_det", "workload"}))
