@@ -26,7 +26,7 @@ ci-model:
 
 ci-docs:
 	mkdir -p $(CI_OUT)
-	python3 scripts/check_docs.py
+	python3 scripts/check_docs.py doc/*.rst runs/*.rst tests/cases/README.rst
 	! python3 scripts/check_docs.py tests/cases/docs_bad/broken_table.rst > $(CI_OUT)/docs_bad.log
 
 # ---------------------------------------------------------------------------
