@@ -8,4 +8,4 @@ source $::env(FLOW_LIBRARY)/clock.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 reload_constraints $::env(ELEMENT_SDC)
-repair_after_clock_tree $::tech_hold_cells
+repair_after_clock_tree $::tech_hold_cells [get_lib_cells */sg13g2_buf_*]

@@ -57,12 +57,17 @@ export FREE_TEST_INPUTS       = 1
 # Core sized for 52% at placement. Synthesis gave 263,000 um2 of standard
 # cells beside 178,700 um2 of SRAMs. Scan flops, grouped ties, buffering and
 # repair took the cells to 296,100 um2 once placed (12.6% more), so the
-# core is (296,100 + 178,700) / 0.52 = 913,100 um2. At the plan's aspect of
-# about 1.11 that is 1007.04 x 907.20 um (2098 sites by 240 rows), in margins
-# of 21 sites and 3 rows that keep the outline on the 0.48 and 0.42 um track
+# core needs (296,100 + 178,700) / 0.52 = 913,100 um2.
+#
+# The die keeps its 0.955 mm2 and is shaped for a 3:2 chip around a spine
+# of S = 1,300 um. With 60 um margins and 40 um channels the chip is 3:2
+# when W = 1.5 H + 60 - S / 2, which gives W = 938 and H = 1,018 um. On 269
+# rows of 3.78 um and 1956 sites of 0.48 um that is 938.88 x 1016.82 um. In
+# margins of 21 sites and 3 rows the core is 918.72 x 994.14 um (1914 sites
+# by 263 rows, 913,300 um2). Both sizes stay on the 0.48 and 0.42 um track
 # grids when the element is mirrored.
-export DIE_AREA            = 0 0 1027.20 929.88
-export CORE_AREA           = 10.08 11.34 1017.12 918.54
+export DIE_AREA            = 0 0 938.88 1016.82
+export CORE_AREA           = 10.08 11.34 928.80 1005.48
 export MACRO_PLACEMENT_TCL = $(ELEMENT_FLOW)/floorplan.tcl
 export TAPCELL_TCL         = $(ELEMENT_FLOW)/rows.tcl
 export PDN_TCL             = $(ELEMENT_FLOW)/power_grid.tcl
@@ -104,4 +109,8 @@ export SETUP_SLACK_MARGIN     = 0.0
 
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(TECH_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ELEMENT_FLOW)/global_route.tcl
+
+# Repair at global route would mend hold with plain buffers, and the tree
+# stage leaves enough setup margin, so it is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1

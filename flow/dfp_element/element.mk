@@ -14,16 +14,23 @@ ELEMENT_MACROS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bi
 # ---------------------------------------------------------------------------
 
 # The top reads the element through these files. They are written from the
-# placed database with ideal clocks, one corner in each openroad session.
-ELEMENT_VIEWS    := $(BUILD)/views/dfp_element
-ELEMENT_LEF      := $(ELEMENT_VIEWS)/dfp_element.lef
-ELEMENT_LIB_SLOW := $(ELEMENT_VIEWS)/dfp_element_slow.lib
-ELEMENT_LIB_TYP  := $(ELEMENT_VIEWS)/dfp_element_typ.lib
-ELEMENT_LIB_FAST := $(ELEMENT_VIEWS)/dfp_element_fast.lib
-ELEMENT_GDS      := $(ELEMENT_RESULTS)/6_final.gds
-ELEMENT_PICTURE  := $(BUILD)/dfp_element_placed.png
+# routed database once it exists, on extracted parasitics and the built tree,
+# and before that from the placed one with ideal clocks. Each corner has an
+# openroad session of its own.
+ELEMENT_VIEWS          := $(BUILD)/views/dfp_element
+ELEMENT_ROUTED         := $(ELEMENT_RESULTS)/6_final.odb
+ELEMENT_VIEW_ODB       := $(firstword $(wildcard $(ELEMENT_ROUTED)) $(ELEMENT_PLACED))
+ELEMENT_SPEF           := $(if $(wildcard $(ELEMENT_ROUTED)),$(ELEMENT_VIEWS)/dfp_element.spef)
+ELEMENT_LEF            := $(ELEMENT_VIEWS)/dfp_element.lef
+ELEMENT_LIB_SLOW       := $(ELEMENT_VIEWS)/dfp_element_slow.lib
+ELEMENT_LIB_TYP        := $(ELEMENT_VIEWS)/dfp_element_typ.lib
+ELEMENT_LIB_FAST       := $(ELEMENT_VIEWS)/dfp_element_fast.lib
+ELEMENT_GDS            := $(ELEMENT_RESULTS)/6_final.gds
+ELEMENT_PICTURE        := $(BUILD)/dfp_element_placed.png
+ELEMENT_ROUTED_PICTURE := $(BUILD)/dfp_element_routed.png
 
 KIT_LIB_DIR        := $(TECH_DIR)/platform/ihp-sg13g2/lib
+KIT_RCX_RULES      := $(TECH_DIR)/platform/ihp-sg13g2/rcx_patterns.rules
 ELEMENT_LIBS_slow   = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(ELEMENT_MACROS),$($(macro)_SLOW))
 ELEMENT_LIBS_typ    = $(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(ELEMENT_MACROS),$($(macro)_TYP))
 ELEMENT_LIBS_fast   = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(ELEMENT_MACROS),$($(macro)_FAST))
@@ -76,27 +83,53 @@ element-report: $(ELEMENT_PLACED)
 	    > $(ELEMENT_REPORTS)/place.txt
 	head -12 $(ELEMENT_REPORTS)/place.txt | grep -v '^read_liberty'
 
+# Figures of a later stage, for example element-report-4_cts. Routed stages
+# are timed on extracted parasitics.
+element-report-%:
+	mkdir -p $(ELEMENT_REPORTS)
+	REPORT_ODB=$(ELEMENT_RESULTS)/$*.odb REPORT_SDC=$(PROJECT_ROOT)/constraints/dfp_element.func.sdc \
+	REPORT_SLOW_LIBS="$(ELEMENT_LIBS_slow)" REPORT_FAST_LIBS="$(ELEMENT_LIBS_fast)" \
+	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc.tcl FREE_TEST_INPUTS=1 REPORT_CLOCK_TREE=1 \
+	REPORT_RCX_RULES=$(if $(filter 5_2% 5_3% 5_route 6_%,$*),$(KIT_RCX_RULES)) \
+	REPORT_SPEF=$(ELEMENT_REPORTS)/$*.spef \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_element/report.tcl \
+	    > $(ELEMENT_REPORTS)/$*.txt
+	sed -n '/^placed cells/,/^hold TNS/p' $(ELEMENT_REPORTS)/$*.txt
+
 element-views: $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_LIB_FAST)
 
 $(ELEMENT_LEF): $(ELEMENT_LIB_TYP)
 
-$(ELEMENT_VIEWS)/dfp_element_%.lib: $(ELEMENT_PLACED) constraints/dfp_element.func.sdc
+$(ELEMENT_VIEWS)/dfp_element_%.lib: $(ELEMENT_VIEW_ODB) $(ELEMENT_SPEF) constraints/dfp_element.func.sdc
 	mkdir -p $(ELEMENT_VIEWS)
-	VIEW_ODB=$(ELEMENT_PLACED) VIEW_CORNER=$* VIEW_LIBS="$(ELEMENT_LIBS_$*)" \
+	VIEW_ODB=$(ELEMENT_VIEW_ODB) VIEW_SPEF=$(ELEMENT_SPEF) VIEW_CORNER=$* VIEW_LIBS="$(ELEMENT_LIBS_$*)" \
 	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_element.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
 	VIEW_DIR=$(ELEMENT_VIEWS) NO_PORT_DRIVERS=1 FREE_TEST_INPUTS=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_element/views.tcl \
 	    > $(ELEMENT_VIEWS)/dfp_element_$*.log
 
-element-picture: $(ELEMENT_PICTURE)
+$(ELEMENT_VIEWS)/dfp_element.spef: $(ELEMENT_ROUTED)
+	mkdir -p $(ELEMENT_VIEWS)
+	EXTRACT_ODB=$< EXTRACT_RULES=$(KIT_RCX_RULES) EXTRACT_SPEF=$@ \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/lib/extract.tcl > $(ELEMENT_VIEWS)/dfp_element_spef.log
 
-$(ELEMENT_PICTURE): $(ELEMENT_PLACED)
+# draw_picture DATABASE NAME: a DEF of the database and its picture
+define draw_picture
 	mkdir -p $(ELEMENT_REPORTS)
-	DEF_ODB=$(ELEMENT_PLACED) DEF_OUT=$(ELEMENT_REPORTS)/3_place.def \
-	openroad -no_init -exit flow/lib/write_def.tcl > $(ELEMENT_REPORTS)/3_place_def.log
-	klayout -zz -r flow/lib/picture.py -rd def_file=$(ELEMENT_REPORTS)/3_place.def \
+	DEF_ODB=$(1) DEF_OUT=$(ELEMENT_REPORTS)/$(2).def \
+	openroad -no_init -exit flow/lib/write_def.tcl > $(ELEMENT_REPORTS)/$(2)_def.log
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(ELEMENT_REPORTS)/$(2).def \
 	    -rd lefs="$(ELEMENT_LEFS)" -rd tech=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyt \
 	    -rd layers=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyp -rd png=$@ -rd width=640
+endef
+
+element-picture: $(ELEMENT_PICTURE) $(if $(wildcard $(ELEMENT_ROUTED)),$(ELEMENT_ROUTED_PICTURE))
+
+$(ELEMENT_PICTURE): $(ELEMENT_PLACED)
+	$(call draw_picture,$<,3_place)
+
+$(ELEMENT_ROUTED_PICTURE): $(ELEMENT_ROUTED)
+	$(call draw_picture,$<,6_final)
 
 element-early: $(ELEMENT_PLACED)
 	signoff run signoff/dfp_element.toml --early $(ELEMENT_PLACED)

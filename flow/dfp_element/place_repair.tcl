@@ -5,9 +5,15 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_LIBRARY)/pins.tcl
+source $::env(FLOW_LIBRARY)/eco.tcl
 
 lassign [element_pin_cluster] from to
 check_pin_cluster $::flow::pin_edge $from $to
+
+# Routed wires to the SRAM pins came out 1.3 to 1.6 times the placement
+# estimate, and sg13g2_buf_1 drivers then broke the macros' 0.595 ns slew
+# limit at the slow corner. Their drivers are sized up ahead of repair.
+size_up_macro_drivers [list $::flow::bank_master $::flow::capture_master]
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_GUARD) -repair_tns $::env(TNS_END_PERCENT) \

@@ -5,7 +5,12 @@
 
 source $::env(FLOW_LIBRARY)/views.tcl
 
+# Propagated clocks once the database is routed
+set spef $::env(VIEW_SPEF)
+if {$spef ne ""} {
+    set ::clock_tree_built 1
+}
+
 set corner $::env(VIEW_CORNER)
-set libs $::env(VIEW_LIBS)
-write_block_views $::env(VIEW_ODB) $corner $libs $::env(VIEW_SDC) $::env(VIEW_LAYER_RC) \
-    $::env(VIEW_DIR) [expr {$corner eq "typ"}]
+write_block_views $::env(VIEW_ODB) $corner $::env(VIEW_LIBS) $::env(VIEW_SDC) $::env(VIEW_LAYER_RC) \
+    $::env(VIEW_DIR) [expr {$corner eq "typ"}] $spef

@@ -14,11 +14,15 @@ proc reload_constraints {sdc} {
 }
 
 # Setup first with the delay cells barred, then hold with them allowed.
-proc repair_after_clock_tree {hold_cells} {
+# Cells that match barred (plain buffers) are kept out of hold repair, so
+# that it inserts delay cells alone.
+proc repair_after_clock_tree {hold_cells {barred {}}} {
     repair_timing_helper -setup
+    if {[llength $barred]} { set_dont_use $barred }
     unset_dont_use $hold_cells
     repair_timing_helper -hold
     set_dont_use $hold_cells
+    if {[llength $barred]} { unset_dont_use $barred }
     detailed_placement
     estimate_parasitics -placement
     report_worst_slack -max

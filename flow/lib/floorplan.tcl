@@ -29,6 +29,20 @@ proc cut_rows_around_macros {halo} {
     cut_rows -halo_width_x $halo -halo_width_y $halo
 }
 
+# A row piece left between a halo and the core edge holds a few cells at
+# most, and no supply strap may cross it, so it is removed.
+proc remove_short_rows {min_length} {
+    set removed 0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[microns [expr {[$box xMax] - [$box xMin]}]] < $min_length} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+    puts "Removed $removed rows shorter than $min_length um"
+}
+
 proc report_macro_clearance {} {
     set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
     lassign [core_box] core_x0 core_y0 core_x1 core_y1

@@ -117,10 +117,23 @@ proc serpentine {flops row_height} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# A flop whose reset pin is held by a tie cell has no reset.
+proc flop_has_reset {inst} {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$reset getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Stitch the scan flops of each clock root into the chains listed for it.
-# chains is a dict: clock port -> list of {scan_in scan_out}. A flop whose
-# name matches avoid_last (a synchronizer's first stage) never ends a chain.
-proc stitch_scan_chains {chains enable_port {avoid_last {}}} {
+# chains is a dict: clock port -> list of {scan_in scan_out}.
+proc stitch_scan_chains {chains enable_port {avoid_last *first_stage*}} {
     lassign [site_size] site_width row_height
     set enable [port_net $enable_port]
     set by_clock [dict create]
@@ -143,9 +156,20 @@ proc stitch_scan_chains {chains enable_port {avoid_last {}}} {
             set first [expr {$index * $total / $count}]
             set last [expr {($index + 1) * $total / $count - 1}]
             set chain [lrange $ordered $first $last]
-            while {[llength $avoid_last] && [string match $avoid_last [[lindex $chain end 0] getName]]} {
-                set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+
+            # scan_out must be known after reset in functional mode, so the
+            # nearest flop with a reset, and not a synchronizer's first
+            # stage, is moved to the end of the run.
+            set end [llength $chain]
+            while {[incr end -1] >= 0} {
+                set inst [lindex $chain $end 0]
+                if {[flop_has_reset $inst] && ![string match $avoid_last [$inst getName]]} break
             }
+            if {$end < 0} {
+                utl::error FLW 914 "no flop with a reset can end the chain of $scan_in"
+            }
+            set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+
             set previous [port_net $scan_in]
             foreach flop $chain {
                 lassign $flop inst data enable_pin output
@@ -158,7 +182,8 @@ proc stitch_scan_chains {chains enable_port {avoid_last {}}} {
                 }
             }
             drive_port_from $scan_out $previous
-            puts "Scan chain $scan_in -> $scan_out on $clock: [llength $chain] flops"
+            puts [format "Scan chain %s -> %s on %s: %d flops, ends on %s" \
+                $scan_in $scan_out $clock [llength $chain] [[lindex $chain end 0] getName]]
         }
     }
     set plain [flops_without_scan]

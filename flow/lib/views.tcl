@@ -5,7 +5,9 @@
 
 # One corner a session: with several loaded, every view would take the slow
 # corner's clock-to-output and hide hold misses at the top.
-proc write_block_views {odb corner libs sdc layer_rc out_dir write_lef} {
+# A routed block is timed on its extracted parasitics (spef), a placed one on
+# estimates.
+proc write_block_views {odb corner libs sdc layer_rc out_dir write_lef {spef {}}} {
     define_corners $corner
     foreach lib $libs {
         read_liberty -corner $corner $lib
@@ -13,7 +15,11 @@ proc write_block_views {odb corner libs sdc layer_rc out_dir write_lef} {
     read_db $odb
     read_sdc $sdc
     source $layer_rc
-    estimate_parasitics -placement
+    if {$spef ne ""} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
 
     set name [[ord::get_db_block] getName]
     file mkdir $out_dir

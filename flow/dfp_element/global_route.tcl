@@ -1,0 +1,10 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl
+# dfp_element layer margins and port diodes
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LIBRARY)/antenna.tcl
+
+source $::env(TECH_DIR)/global_route.tcl
+protect_input_ports sg13g2_antennanp

@@ -1,0 +1,38 @@
+# ---------------------------------------------------------------------------
+# antenna.tcl
+# Diodes at a partition's input pins
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The top sees a partition through an abstract with no antenna values, so
+# its wires to an input pin can break the rule on gates inside. One diode is
+# placed beside the first gate of every input port, and detailed placement
+# then legalizes it.
+proc protect_input_ports {diode_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode_master]
+    if {$master eq "NULL"} { utl::error FLW 930 "no cell $diode_master" }
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set gate ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { set gate [$iterm getInst]; break }
+        }
+        if {$gate eq ""} continue
+        set name port_diode_[string map {\[ _ \] _} [$bterm getName]]
+        set diode [odb::dbInst_create $block $master $name]
+        lassign [$gate getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        incr added
+    }
+    global_connect
+    detailed_placement
+    puts "Port diodes: $added"
+    return $added
+}
