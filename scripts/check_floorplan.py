@@ -22,6 +22,7 @@ OUTLINE_TOLERANCE     = 0.03
 MARGIN_MIN            = 60.0
 CHANNEL_MAX           = 40.0
 SRAM_HALO             = 40.0
+PIN_STRIP             = 7.56
 BAND_MIN              = 40.0
 CLOCK_PIN_OFFSET_MAX  = 5.0
 ELEMENT_UTILIZATION   = 52.0
@@ -390,6 +391,38 @@ def check_keepouts(report, data, macros, limits):
                  else "cells in halo: %s" % "; ".join(inside))
 
 
+def check_pin_strips(report, data, macros, limits):
+    cells = standard_cells(data)
+    inside = []
+    for macro in macros:
+        (pin_side, pin_y), _ = pin_edge_and_back(macro)
+        x0, _, x1, _ = macro["box"]
+        y0, y1 = (pin_y - PIN_STRIP, pin_y) if pin_side == "south" else (pin_y, pin_y + PIN_STRIP)
+        zone = [max(x0 - SRAM_HALO, limits[0]), y0, min(x1 + SRAM_HALO, limits[2]), y1]
+        hits = [cell["name"] for cell in cells if overlap(cell["box"], zone)]
+        if hits:
+            inside.append("%s (%d, e.g. %s)" % (wrapper_name(macro), len(hits), hits[0]))
+    report.check("sram pin strips", not inside,
+                 "no cell within %.2f um of a pin edge" % PIN_STRIP if not inside
+                 else "cells in strip: %s" % "; ".join(inside))
+
+
+def covered_area(boxes):
+    edges = sorted({edge for box in boxes for edge in (box[1], box[3])})
+    total = 0.0
+    for low, high in zip(edges, edges[1:]):
+        spans = sorted((box[0], box[2]) for box in boxes if box[1] <= low and box[3] >= high)
+        covered = 0.0
+        reach = float("-inf")
+        for x0, x1 in spans:
+            x0 = max(x0, reach)
+            if x1 > x0:
+                covered += x1 - x0
+                reach = x1
+        total += covered * (high - low)
+    return total
+
+
 def check_layers(report, data, settings, level):
     rules = LEVELS[level]
     levels = data["levels"]
@@ -564,6 +597,7 @@ def check_top(report, data, settings):
     check_sram_rules(report, data, macros)
     if settings["placed"]:
         check_keepouts(report, data, macros, spine)
+        check_pin_strips(report, data, macros, spine)
 
     if "u_twiddle_ram" in by_wrapper and "u_replica_ram" in by_wrapper:
         hub = (by_wrapper["u_replica_ram"]["box"][3], by_wrapper["u_twiddle_ram"]["box"][1])
@@ -629,6 +663,10 @@ def check_top(report, data, settings):
         report.note("top cells", "%d placed cells, %.0f um2" % (len(cells), area_cells))
         report.note("top utilization", "%.1f %% of the core outside the elements (cells and SRAMs)"
                     % (100.0 * (area_cells + area_srams) / free))
+        taken = [inst["box"] for inst in west + east + macros] + [item["box"] for item in data["blockages"]]
+        open_area = area(core) - covered_area(taken)
+        report.note("top density", "cells over the free area outside macros and blockages: %.0f of %.0f um2, %.1f %%"
+                    % (area_cells, open_area, 100.0 * area_cells / open_area))
 
 
 def check_element(report, data, settings):

@@ -87,10 +87,12 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # Placement
 # ---------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.55
+# The spine leaves 2.5 times the placed cell area free. A target of 0.60
+# keeps each band's logic together and leaves the rest of the spine open.
+export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(DFP_TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DFP_TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(DFP_TOP_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0.4
 export TNS_END_PERCENT        = 100

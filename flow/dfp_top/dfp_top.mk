@@ -26,7 +26,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-report top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-congestion top-report top-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -47,7 +47,7 @@ top-do-%: tech $(TOP_VIEWS)
 	$(TOP_ORFS) do-$*
 
 top-clean:
-	rm -rf $(BUILD)/orfs/dfp_top $(TOP_REPORTS)
+	rm -rf $(BUILD)/orfs/dfp_top $(TOP_REPORTS) $(TOP_ROUTED)
 
 # ---------------------------------------------------------------------------
 # Figures of the placed top
@@ -62,13 +62,20 @@ top-report: $(TOP_PLACED)
 	    > $(TOP_REPORTS)/place.txt
 	head -12 $(TOP_REPORTS)/place.txt | grep -v '^read_liberty'
 
-# One global route of the placed database, for its congestion only
+# One global route of the placed database, for its congestion and timing
+TOP_ROUTED := $(BUILD)/dfp_top/global_route.odb
+
 top-congestion: $(TOP_PLACED)
-	mkdir -p $(TOP_REPORTS)
-	ROUTE_ODB=$(TOP_PLACED) ROUTE_REPORT=$(TOP_REPORTS)/congestion.rpt TECH_DIR=$(TECH_DIR) \
+	mkdir -p $(TOP_REPORTS) $(dir $(TOP_ROUTED))
+	ROUTE_ODB=$(TOP_PLACED) ROUTE_OUT=$(TOP_ROUTED) ROUTE_REPORT=$(TOP_REPORTS)/congestion.rpt \
+	ROUTE_ENDPOINTS=$(TOP_REPORTS)/route_endpoints.txt \
+	REPORT_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
+	REPORT_SLOW_LIBS="$(TOP_LIBS_slow)" REPORT_FAST_LIBS="$(TOP_LIBS_fast)" \
+	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc.tcl FREE_TEST_INPUTS=1 TECH_DIR=$(TECH_DIR) \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/congestion.tcl \
 	    > $(TOP_REPORTS)/congestion.log
-	grep -A12 'Final congestion report' $(TOP_REPORTS)/congestion.log
+	grep -A14 'Final congestion report' $(TOP_REPORTS)/congestion.log
+	grep -E '^(setup|hold) ' $(TOP_REPORTS)/congestion.log
 
 top-picture: $(TOP_PICTURE)
 
@@ -99,3 +106,10 @@ floorplan-check-bad: tech
 	    --tech-lef $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_tech.lef \
 	    --cell-lef $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    --sram-lef $(RM_IHPSG13_1P_256x64_c2_bm_bist_LEF)
+
+# ---------------------------------------------------------------------------
+# Early sign-off of the placed top
+# ---------------------------------------------------------------------------
+
+top-early: $(TOP_PLACED)
+	signoff run signoff/dfp_top.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/dfp_top.early

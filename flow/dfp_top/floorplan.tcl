@@ -1,9 +1,10 @@
 # ---------------------------------------------------------------------------
 # floorplan.tcl
-# dfp_top elements, spine SRAMs and placement blockages
+# dfp_top macros, keep-outs and the fit region
 # ---------------------------------------------------------------------------
 
 source $::env(DFP_TOP_DIR)/setup.tcl
+source $::env(FLOW_LIBRARY)/floorplan.tcl
 
 proc blockage {x0 y0 x1 y1 {kind hard}} {
     if {$x1 - $x0 < 0.01 || $y1 - $y0 < 0.01} {
@@ -37,12 +38,12 @@ foreach row $::floorplan(rows) {
 }
 
 # ---------------------------------------------------------------------------
-# SRAM keep-outs and corridors
+# SRAM keep-outs
 # ---------------------------------------------------------------------------
 
-# Hard: the side halo, a strip along the pin edge for pin access, and the
-# gap behind the macro. Soft: the rest of the corridor beside the macro and
-# its mouth into the band that the pins face, which the placer would fill.
+# Hard: the 40 um routing corridor beside each side edge, a strip along the
+# pin edge for pin access, and the gap behind the macro. The spine beyond
+# the corridors is open to the bands' logic.
 foreach row $::floorplan(rows) {
     lassign $row name orient x y width height
     set x1 [expr {$x + $width}]
@@ -52,15 +53,11 @@ foreach row $::floorplan(rows) {
         set pin_y1  $y
         set back_y0 $y1
         set back_y1 [expr {$y1 + $::floorplan(back_gap)}]
-        set mouth_y0 [expr {$y - $::floorplan(corridor_mouth)}]
-        set mouth_y1 $y1
     } else {
         set pin_y0  $y1
         set pin_y1  [expr {$y1 + $::floorplan(pin_keepout)}]
         set back_y0 [expr {$y - $::floorplan(back_gap)}]
         set back_y1 $y
-        set mouth_y0 $y
-        set mouth_y1 [expr {$y1 + $::floorplan(corridor_mouth)}]
     }
     set back_y0 [expr {max($back_y0, $::floorplan(core_y0))}]
     set back_y1 [expr {min($back_y1, $::floorplan(core_y1))}]
@@ -70,9 +67,6 @@ foreach row $::floorplan(rows) {
     blockage $halo_x0 $y $halo_x1 $y1
     blockage $halo_x0 $pin_y0 $halo_x1 $pin_y1
     blockage $halo_x0 $back_y0 $halo_x1 $back_y1
-
-    blockage $::floorplan(spine_x0) $mouth_y0 $x $mouth_y1 soft
-    blockage $x1 $mouth_y0 $::floorplan(spine_x1) $mouth_y1 soft
 }
 
 # ---------------------------------------------------------------------------
@@ -81,10 +75,177 @@ foreach row $::floorplan(rows) {
 
 # Only the sample and result paths use the channels. Their edge registers sit
 # in the open mouth at the die edge, and repair may still buffer under the
-# soft blockage that covers the rest.
+# soft blockage that covers the rest. The mouths are 480 um long. At 240 um
+# the west mouth held about 9,000 um2, no more than the sample port's beat
+# registers take, and the placer spread them into the hub (-0.27 ns from
+# smp_valid).
 set channel_y0 $::floorplan(channel_y0)
 set channel_y1 $::floorplan(channel_y1)
-blockage [expr {$::floorplan(core_x0) + $::floorplan(channel_mouth)}] $channel_y0 \
-    $::floorplan(spine_x0) $channel_y1 soft
-blockage $::floorplan(spine_x1) $channel_y0 \
-    [expr {$::floorplan(core_x1) - $::floorplan(channel_mouth)}] $channel_y1 soft
+set west_mouth [expr {$::floorplan(core_x0) + $::floorplan(channel_mouth)}]
+set east_mouth [expr {$::floorplan(core_x1) - $::floorplan(channel_mouth)}]
+blockage $west_mouth $channel_y0 $::floorplan(spine_x0) $channel_y1 soft
+blockage $::floorplan(spine_x1) $channel_y0 $east_mouth $channel_y1 soft
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Fit region
+# ---------------------------------------------------------------------------
+
+# Placed freely, the fit spread across the pw1 and twiddle rows into the hub.
+# Its nets can cross a macro row only on TopMetal1 or through a corridor, and
+# came out four to five times their half perimeter at global route (5.8 ns
+# of setup). So the fit is held to band F and the corridors beside pw0, pw1
+# and twiddle. The region is exclusive in both placers, and must hold the
+# fit's logic as well as its registers. The two pipeline stages of the pw2
+# path stay outside it.
+#
+# Global placement charges a region with the blocked area of the whole core
+# (0.68 mm2) and stops with GPL-0301 when that and the region's cells exceed
+# the region's box. The box is therefore the full spine width from the
+# twiddle row up, and band F is sized for it.
+
+# Registers, macros and ties bound a unit's logic
+proc unit_boundary {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [$master findMTerm CLK] ne "NULL" || [string match *tie* [$master getName]]}]
+}
+
+proc small_signal_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] == 0
+        && [llength [$net getITerms]] <= 16}]
+}
+
+# A unit's registers, and every combinational cell that reaches them over
+# small nets without touching a port or another unit's register.
+proc unit_cells {pattern exception} {
+    set members [dict create]
+    set queue {}
+    foreach inst [instances_named $pattern] {
+        if {![string match $exception [$inst getName]]} {
+            dict set members [$inst getName] $inst
+            lappend queue $inst
+        }
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            foreach iterm [$inst getITerms] {
+                if {![small_signal_net [$iterm getNet]]} {
+                    continue
+                }
+                foreach other [[$iterm getNet] getITerms] {
+                    set cell [$other getInst]
+                    set name [$cell getName]
+                    if {[dict exists $members $name] || [dict exists $seen $name] || [unit_boundary $cell]} {
+                        continue
+                    }
+                    dict set seen $name 1
+                    set foreign 0
+                    foreach pin [$cell getITerms] {
+                        set net [$pin getNet]
+                        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+                            continue
+                        }
+                        if {[llength [$net getBTerms]]} {
+                            set foreign 1
+                        }
+                        foreach far [$net getITerms] {
+                            set far_cell [$far getInst]
+                            if {[unit_boundary $far_cell] && ![dict exists $members [$far_cell getName]]} {
+                                set foreign 1
+                            }
+                        }
+                    }
+                    if {!$foreign} {
+                        dict set members $name $cell
+                        lappend next $cell
+                    }
+                }
+            }
+        }
+        set queue $next
+    }
+    return [dict values $members]
+}
+
+foreach row $::floorplan(rows) {
+    lassign $row name orient x y width height
+    set row_y($name) $y
+}
+set region [odb::dbRegion_create $block fit]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $::floorplan(spine_x0)] [dbu $row_y(u_twiddle_ram)] \
+    [dbu $::floorplan(spine_x1)] [dbu $::floorplan(core_y1)]
+set group [odb::dbGroup_create $region fit]
+set fit_area 0.0
+foreach inst [unit_cells u_fit.* u_fit.south_word*] {
+    $group addInst $inst
+    $region addInst $inst
+    lassign [instance_size $inst] width height
+    set fit_area [expr {$fit_area + $width * $height}]
+}
+utl::info FLW 941 [format "Fit region: %d cells, %.0f um2, y %.2f to %.2f um" \
+    [llength [$group getInsts]] $fit_area $row_y(u_twiddle_ram) $::floorplan(core_y1)]
+
+# ---------------------------------------------------------------------------
+# Free area and expected density
+# ---------------------------------------------------------------------------
+
+# Area covered by a list of boxes, overlaps counted once
+proc covered_area {boxes} {
+    set edges {}
+    foreach box $boxes {
+        lappend edges [lindex $box 1] [lindex $box 3]
+    }
+    set edges [lsort -real -unique $edges]
+    set total 0.0
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        set spans {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$y0 <= $low && $y1 >= $high} {
+                lappend spans [list $x0 $x1]
+            }
+        }
+        set covered 0.0
+        set reach -1e9
+        foreach span [lsort -real -index 0 $spans] {
+            lassign $span x0 x1
+            set x0 [expr {max($x0, $reach)}]
+            if {$x1 > $x0} {
+                set covered [expr {$covered + $x1 - $x0}]
+                set reach $x1
+            }
+        }
+        set total [expr {$total + $covered * ($high - $low)}]
+    }
+    return $total
+}
+
+set taken {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend taken [macro_box $inst]
+    }
+}
+foreach item [$block getBlockages] {
+    set box [$item getBBox]
+    lappend taken [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - [covered_area $taken]}]
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+}
+
+# Repair and the clock tree are expected to add about 13% to the cells.
+set growth 1.13
+utl::info FLW 936 [format "Free area %.0f um2, cells %.0f um2, expected placement density %.1f%%" \
+    $free_area $cell_area [expr {100.0 * $growth * $cell_area / $free_area}]]

@@ -9,7 +9,8 @@ source $::env(FLOW_LIBRARY)/scan.tcl
 # Chains 0 to 7 pass through the elements in the RTL. The top's own flops
 # take chains 8 and 9 on clk and chain 10 on hclk. The top places every pin
 # itself, so ORFS skips the placement that the element stitches after, and
-# the chains are stitched once the cells have their global positions.
+# the chains are stitched once the cells have their global positions. Each
+# chain ends on a flop with a reset, never on a synchronizer's first stage.
 set chains [dict create \
     clk  {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}} \
     hclk {{scan_in[10] scan_out[10]}}]

@@ -15,15 +15,27 @@ set ::floorplan(sram_halo)       40.0
 set ::floorplan(pin_keepout)      7.56
 set ::floorplan(back_gap)         3.78
 set ::floorplan(band_min)        40.0
-set ::floorplan(band_fit)       260.0
-set ::floorplan(band_cal)        60.0
-set ::floorplan(band_bus)       120.0
-set ::floorplan(channel_mouth)  240.0
-set ::floorplan(corridor_mouth)  20.0
+set ::floorplan(channel_mouth)  480.0
+set ::floorplan(outline_ratio)    1.5
 
 set ::floorplan(site)             0.48
 set ::floorplan(row)              3.78
 set ::floorplan(track)            0.42
+
+# Band depths. The spine is about 1,296 um wide and its core 2,075 um tall.
+# The seven macro rows and three back gaps take 843 um, which leaves about
+# 1,232 um for the bands. Synthesis gives the fit 0.25 mm2 of cells, the
+# lanes with their CORDICs 0.31 mm2 and the rest 0.22 mm2, and repair adds
+# about 13%. The fit's region runs from the twiddle row to the core's top
+# edge and must exceed the core's blocked area (0.68 mm2) plus the fit, so
+# F is 450 um and the box 1.05 mm2. F and the corridors beside pw0, pw1 and
+# twiddle then give the fit 0.78 mm2 (36%). C and S are 60 um, close to the
+# minimum, because the corridors beside cal0, cal1 and pw2 add 0.2 mm2 to
+# them. The hub takes the other 650 um and, with the replica corridors,
+# gives the lanes and the rest 0.95 mm2 (about 60%).
+set ::floorplan(band_fit)       450.0
+set ::floorplan(band_cal)        60.0
+set ::floorplan(band_bus)        60.0
 
 # Spine rows from the core edge inwards, each with the gap that separates it
 # from the row before it (or from the core edge).
@@ -55,6 +67,12 @@ proc spine_macro {name} {
 # Outline
 # ---------------------------------------------------------------------------
 
+# With the element at W x H = 938.88 x 1016.82 um:
+#   die height  = 2 H + channel + 2 margins = 2073.54 + 120.96, core top on a row = 2196.18 um
+#   die width   = 1.5 x die height                                                = 3294.27 um
+#   spine width = die width - 2 W - 2 margins = 1296.51, cut to even sites        = 1296.00 um
+#   spine min   = 256x64 macro + 2 halos = 784.48 + 80.00                         =  864.48 um
+
 set element_master [[ord::get_db] findMaster dfp_element]
 if {$element_master eq "NULL"} {
     utl::error FLW 930 "No dfp_element view is loaded."
@@ -68,31 +86,41 @@ set ::floorplan(margin_x)       [snap_up $::floorplan(margin) 0 $::floorplan(sit
 set ::floorplan(margin_y)       [snap_up $::floorplan(margin) 0 $::floorplan(row)]
 set ::floorplan(channel_height) [snap_down $::floorplan(channel) 0 $::floorplan(track)]
 
-set widest 0.0
-foreach {name orient gap} [concat $::floorplan(north_rows) $::floorplan(south_rows)] {
-    set widest [expr {max($widest, [lindex [instance_size [spine_macro $name]] 0])}]
-}
-set left_gap [snap_up $::floorplan(sram_halo) 0 $::floorplan(site)]
-set ::floorplan(spine_width) [snap_up [expr {$left_gap + $widest + $::floorplan(sram_halo)}] 0 $::floorplan(site)]
-
-# The core ends on the site and row grid just beyond the outer elements, and
-# the margins lie outside it.
-set ::floorplan(core_x0)   $::floorplan(margin_x)
-set ::floorplan(core_y0)   $::floorplan(margin_y)
-
-set ::floorplan(west_x)    $::floorplan(core_x0)
-set ::floorplan(spine_x0)  [snap_up [expr {$::floorplan(west_x) + $::floorplan(element_width)}] 0 $::floorplan(site)]
-set ::floorplan(spine_x1)  [expr {$::floorplan(spine_x0) + $::floorplan(spine_width)}]
-set ::floorplan(east_x)    $::floorplan(spine_x1)
-set ::floorplan(core_x1)   [snap_up [expr {$::floorplan(east_x) + $::floorplan(element_width)}] $::floorplan(core_x0) $::floorplan(site)]
-set ::floorplan(die_width) [expr {$::floorplan(core_x1) + $::floorplan(margin_x)}]
-
+# Heights: two elements, the channel and two margins
+set ::floorplan(core_y0)    $::floorplan(margin_y)
 set ::floorplan(south_y)    $::floorplan(core_y0)
 set ::floorplan(channel_y0) [snap_up [expr {$::floorplan(south_y) + $::floorplan(element_height)}] 0 $::floorplan(track)]
 set ::floorplan(channel_y1) [expr {$::floorplan(channel_y0) + $::floorplan(channel_height)}]
 set ::floorplan(north_y)    $::floorplan(channel_y1)
 set ::floorplan(core_y1)    [snap_up [expr {$::floorplan(north_y) + $::floorplan(element_height)}] $::floorplan(core_y0) $::floorplan(row)]
 set ::floorplan(die_height) [expr {$::floorplan(core_y1) + $::floorplan(margin_y)}]
+
+# The die is 1.5 times as wide as it is tall, and the spine takes the width
+# that two elements and two margins leave. It is cut to an even number of
+# sites, so that its centre line (the clock pin) lies on a site edge.
+set outline_width [expr {$::floorplan(outline_ratio) * $::floorplan(die_height)}]
+set ::floorplan(spine_width) [snap_down \
+    [expr {$outline_width - 2 * $::floorplan(element_width) - 2 * $::floorplan(margin_x)}] \
+    0 [expr {2 * $::floorplan(site)}]]
+
+set widest 0.0
+foreach {name orient gap} [concat $::floorplan(north_rows) $::floorplan(south_rows)] {
+    set widest [expr {max($widest, [lindex [instance_size [spine_macro $name]] 0])}]
+}
+set ::floorplan(spine_min) [expr {$widest + 2 * $::floorplan(sram_halo)}]
+if {$::floorplan(spine_width) < $::floorplan(spine_min)} {
+    utl::error FLW 935 [format "The spine is %.2f um wide, below the widest SRAM with its halos (%.2f um)." \
+        $::floorplan(spine_width) $::floorplan(spine_min)]
+}
+
+# Widths: elements on the site grid either side of the spine
+set ::floorplan(core_x0)   $::floorplan(margin_x)
+set ::floorplan(west_x)    $::floorplan(core_x0)
+set ::floorplan(spine_x0)  [snap_up [expr {$::floorplan(west_x) + $::floorplan(element_width)}] 0 $::floorplan(site)]
+set ::floorplan(spine_x1)  [expr {$::floorplan(spine_x0) + $::floorplan(spine_width)}]
+set ::floorplan(east_x)    $::floorplan(spine_x1)
+set ::floorplan(core_x1)   [snap_up [expr {$::floorplan(east_x) + $::floorplan(element_width)}] $::floorplan(core_x0) $::floorplan(site)]
+set ::floorplan(die_width) [expr {$::floorplan(core_x1) + $::floorplan(margin_x)}]
 
 set ::floorplan(spine_centre)   [expr {($::floorplan(spine_x0) + $::floorplan(spine_x1)) / 2.0}]
 set ::floorplan(channel_centre) [expr {($::floorplan(channel_y0) + $::floorplan(channel_y1)) / 2.0}]

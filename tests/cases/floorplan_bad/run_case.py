@@ -18,6 +18,7 @@ FAULTS = {
     "sram orientation":      "u_cal_ram1 in MY",
     "sram back to back":     "u_twiddle_ram in MX, its pins against the back of u_pw_ram1",
     "sram halos":            "a flop 10 um beside u_pw_ram2",
+    "sram pin strips":       "a flop 2 um below the pin edge of u_pw_ram0",
     "pins west samples":     "smp_data[5] on the north edge",
     "routing layer setting": "MAX_ROUTING_LAYER TopMetal2",
     "scan coverage":         "a scan flop on no chain",
@@ -88,6 +89,7 @@ def case_def():
     for name, orient, y in ROWS:
         components.append(("%s.u_macro" % name, "RM_IHPSG13_1P_256x64_c2_bm_bist", sram_x, y, orient))
     components.append(("stray_flop", "sg13g2_sdfrbpq_1", sram_x + SRAM_SIZE[0] + 10.08, 185.22, "N"))
+    components.append(("strip_flop", "sg13g2_sdfrbpq_1", sram_x + 100.32, ROWS[0][2] - 5.78, "N"))
 
     rows = []
     y = core[1]
