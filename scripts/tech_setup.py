@@ -43,6 +43,11 @@ ROUTE_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.1
 # track of the layer and of the crossing layers below and above.
 NEIGHBOUR_STEP = 2
 
+# The routed element is denser than the pattern on Metal3 and Metal5 and sparser on
+# Metal4. Each layer's capacitance is scaled to the mean extracted capacitance per
+# micron of its single-layer nets over the element's first two routed runs.
+DENSITY_FACTOR = {"Metal2": 0.973, "Metal3": 1.060, "Metal4": 0.912, "Metal5": 1.049}
+
 
 def fail(message):
     print(f"tech_setup: {message}", file=sys.stderr)
@@ -187,7 +192,8 @@ def extract_layers(work):
         if result.returncode or not spef.exists():
             fail(f"extraction of the {layer} pattern failed, see {log}")
         farads, ohms = victim_rc(spef)
-        found[layer] = {"resistance": ohms / 200.0 / 1000.0, "capacitance": farads / 200.0}
+        found[layer] = {"resistance": ohms / 200.0 / 1000.0,
+                        "capacitance": farads / 200.0 * DENSITY_FACTOR.get(layer, 1.0)}
     return found
 
 
@@ -207,7 +213,9 @@ def write_layer_rc(out, rc, vias, directions):
         "",
         f"# Source: {RULES}",
         f"# Pattern: a 200 um minimum-width wire with neighbours on every {NEIGHBOUR_STEP}nd track",
-        "# of its own layer and of the crossing layers. Via cuts take the technology LEF's",
+        "# of its own layer and of the crossing layers, capacitance scaled per layer by",
+        f"# the routed density factors {DENSITY_FACTOR}.",
+        "# Via cuts take the technology LEF's",
         "# resistance. Units are kohm/um and pF/um. Slow and fast scale the capacitance by",
         "# the kit's RC spread, as the extraction at those corners does.",
         "",
