@@ -18,24 +18,31 @@ The block has two levels. Four copies of one hardened partition, the element
 (``dfp_element``), each process one hydrophone channel. The top (``dfp_top``) holds
 the shared tables, the cross-spectrum unit, the fit, the sample and result ports and
 the AHB-Lite control port. The elements run in lockstep from one command stream.
-Table 1 gives the planned size of each level. Counts are placed cells after global
-placement and timing repair, with scan flops and without fill, and synthesized
-counts are recorded beside them in the run records.
+Table 1 gives the size of each level. Counts are placed cells after global
+placement and timing repair, with scan flops and without fill. The plan estimated
+15,000 cells for the element, 17,000 for the top's own logic and 77,000 for the
+block. The first synthesis gave 19,926 cells for the element and 45,809 for the
+top's own logic (after the buffers of technology mapping are removed), so the
+sizes in Table 1 replace the estimate.
 
 .. table:: Table 1. Planned sizes
 
    ===============  =====================  ==================  ===============================
-   Level            Instances              Cells (estimate)    SRAM macros
+   Level            Instances              Cells, placed       SRAM macros
    ===============  =====================  ==================  ===============================
-   dfp_element      u_element0 to 3        15,000 each         1 of 512x32, 2 of 256x32
-   dfp_top, own     1                      17,000              2 of 256x32, 2 of 256x48,
+   dfp_element      u_element0 to 3        20,614 each         1 of 512x32, 2 of 256x32
+   dfp_top, own     1                      50,794              2 of 256x32, 2 of 256x48,
                                                                3 of 256x64
-   Block                                   77,000 placed       19
+   Block                                   133,250 placed      19
    ===============  =====================  ==================  ===============================
 
 The parameter ``LANES`` of ``dfp_top`` sets the number of cross-spectrum lanes. It
-is 1 or 2, and is set once to the value that brings the block's placed count
-nearest 77,000. The design is never padded or cut to reach a count.
+is 1 or 2, and is set to the value that brings the block's placed count nearest
+77,000. With one lane the block places 133,250 cells. A second lane adds a
+second CORDIC and lane datapath, 17,213 more synthesized cells in the
+cross-spectrum unit (36,648 against 19,435), which moves the block further from
+the estimate, so ``LANES`` is 1. The design is never padded or cut to reach a
+count.
 
 The element contains the units of Table 2.
 
@@ -469,29 +476,50 @@ runs in the south margin to band S.
 Each macro faces a logic band at least 40 um deep with its pin edge, only R0 and
 MX are used in the spine, and macros meet only back to back. Every row holds one
 macro, because two 256x32 macros side by side (833 um) leave no halo in the spine.
-Beside every macro narrower than the spine the free width is a routing corridor.
-Inside the element, the two banks face the butterfly datapath, their read
-registers sit between the banks and the pin cluster, and the capture SRAM, read
-only in LOAD, sits farthest from the pins.
+Beside every macro narrower than the spine, a lane of 40 um on each side is kept
+free for routing, and the rest of the corridor holds logic. Inside the element,
+the two banks face the butterfly datapath, their read registers sit between the
+banks and the pin cluster, and the capture SRAM, read only in LOAD, sits farthest
+from the pins.
 
-The sizes follow from the element's area. With A the element core area (placed
-standard cells and SRAMs at 52% utilization), W and H the element's width and
-height, a spine of 860 um (the 256x64 macro plus its halos), margins of 60 um and
-channels of 40 um:
+The sizes follow from two areas: the element's, and the top's own logic. The
+element's core is sized so that its placed standard cells and SRAMs fill 52% of
+it. The spine must be at least as wide as the 256x64 macro with its halos
+(864.5 um), and wide enough to hold the top's logic at a placement density of
+about 60% of its free area. With W and H the element's width and height, S the
+spine's width, margins of 60 um and channels of 40 um:
 
 ::
 
-   die width  = 2 W + 860 + 2 x 60
+   die width  = 2 W + S + 2 x 60
    die height = 2 H + 40 + 2 x 60
-   3:2 outline:  2 (2 W + 980) = 3 (2 H + 160),  so W = 1.5 H - 370
-   W H = A
+   3:2 outline:  2 (2 W + S + 120) = 3 (2 H + 160),  so W = 1.5 H + 60 - S / 2
+   W H = element area
 
-With the estimated A of 1.01 mm2 this gives H = 953 um and W = 1,060 um, and a die
-of about 3,100 by 2,070 um. The first synthesis and placement replace the estimate
-(the run records give the figures in use).
+The plan first took S as 864.5 um and the top's logic as 17,000 cells. The top's
+logic came out at 45,809 cells after synthesis (0.78 mm2 of cells, 6,431 scan
+flops), which fills 98.7% of the free area of that spine, so the spine was
+widened. Table 10 gives the sizes in use, from the element's first routed run and
+the top's first placement. The flow derives S from the element's abstract by the
+rule above and stops if S falls below the macro's width with halos.
+
+.. table:: Table 10. Outline
+
+   ===============================  ===========================
+   Item                             Size
+   ===============================  ===========================
+   Element core, 52% utilization    918.72 x 994.14 um
+   Element die                      938.88 x 1,016.82 um
+   Spine                            1,296.00 um
+   Channels                         39.90 um
+   Die                              3,293.76 x 2,196.18 um (1.4998:1)
+   Spine bands F, hub, C, S         452.0, 648.6, 62.7, 60.5 um
+   ===============================  ===========================
 
 The spine's height less the margins is 2 H + 40. Its seven macro rows take
-7 x 118.78 = 831 um, and the bands F, C and S and the hub share the rest.
+7 x 118.78 = 831 um, and the bands F, C and S and the hub share the rest. Band F
+is the deepest of them because it holds the fit, next to the two phase/weight
+memories that it reads.
 
 clk enters on the north edge at the spine's centre line and runs as a trunk down
 the spine to the hub, where it feeds the four element clock pins and the top's own

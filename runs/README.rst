@@ -1,0 +1,82 @@
+=================
+Trancoso-DFP Runs
+=================
+
+1 Runs
+======
+
+Table 1 lists every implementation run that decided something, newest last. The
+commit is the one whose files made the run. Setup slack is at the slow corner and
+hold at the fast corner, each with 5% OCV and the specification's uncertainty;
+stages before the clock tree use ideal clocks. The records beside this file give
+the cause and fix of each.
+
+.. table:: Table 1. Runs
+
+   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
+   Run  Commit   Level        Stage reached        WNS (ns)   TNS (ns)    Hold (ns)    Overflow  DRC    Area           Record
+   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
+   1    ba69241  dfp_element  Placement            +0.597     0           -0.168 (1)   not run   n/a    52.0%, 20,602  2026-12-22-element-route
+   2    f91d7f0  dfp_top      Floorplan, stopped   n/a        n/a         n/a          n/a       n/a    98.7% (2)      2026-12-22-top-place-spine
+   3    8386e97  dfp_element  Sign-off, OPEN       +0.668     0           +0.046       0         0      55.8%, 21,885  2026-12-22-element-route
+   4    (3)      dfp_element  Sign-off, PASS       +0.885     0           +0.046       0         0      55.7%, 21,826  2026-12-22-rc-calibration
+   5    1f8737d  dfp_top      Global route         -0.014     -0.042      -0.35 (1)    2         n/a    39.1%, 50,794  2026-12-22-top-place-wide
+   6    42de7a2  dfp_element  Sign-off, PASS       +0.841     0           +0.036       0         0      55.7%, 21,836  2026-12-22-rc-calibration
+   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
+
+(1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
+
+(2) Cell area over the free area of the 865 um spine; placement did not start.
+
+(3) Run 4 used the first per-layer capacitance factors, which were replaced before
+they were committed, so it cannot be rebuilt. Run 6 superseded it.
+
+For run 5, WNS and TNS are at placement; global route before repair read -1.66 ns
+and -60.2 ns.
+
+2 Sign-off of dfp_element, run 6
+================================
+
+The whole sign-off run of dfp_element on run 6 ended with::
+
+   SIGNOFF PASS dfp_element: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Table 2 gives its main figures, which runs/signoff.csv records.
+
+.. table:: Table 2. dfp_element sign-off figures, run 6
+
+   ==================================  ====================
+   Figure                              Value
+   ==================================  ====================
+   Setup slack, func, slow             +0.841 ns
+   Hold slack, func, fast              +0.036 ns
+   Clock latency, slow                 1.953 ns
+   Clock skew                          0.220 ns
+   Port skew                           0.177 ns
+   Die, core                           938.88 x 1,016.82 um, 918.72 x 994.14 um
+   Utilization (cells, SRAMs)          55.7%
+   Cells, synthesized and placed       19,926 and 21,836
+   Power, workload, typical            7.39 mW
+   Static IR drop                      0.09% (limit 1.5%)
+   Router and DRC violations           0 and 0
+   Lines and branches covered          100% and 100%
+   Mutants, all and control            96.7% and 95.0%
+   ==================================  ====================
+
+3 Own checks of dfp_element, run 6
+==================================
+
+Table 3 gives the project's own checks on the same database.
+
+.. table:: Table 3. Own checks, run 6
+
+   ================================  ==============================================
+   Check                             Result
+   ================================  ==============================================
+   Stage guards (place, CTS, route)  +0.947, +0.803, +0.695 ns against 0.4, 0.2, 0
+   RC correlation, capacitance       Metal2 +3.1%, Metal3 -2.4%, Metal4 +2.9%,
+                                     Metal5 +3.3% (limit 5%); resistance within 0.5%
+   ================================  ==============================================
+
+Metal1, TopMetal1 and TopMetal2 carry fewer than 20 single-layer nets in the
+element and are not judged there.
