@@ -41,3 +41,6 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_tns
+
+# Supplies of the cells that repair added
+global_connect
