@@ -5,8 +5,12 @@ Trancoso-DFP Integration Notes
 1 Deliverables
 ==============
 
-The block is handed to chip integration as the views of Table 1. Each is built by
-``make handoff`` from a clean checkout, and lands under build/handoff/.
+The block is handed to chip integration as the views of Table 1, built from the
+routed and signed-off top. The top is placed but not yet routed, so these views
+do not exist yet for the block. The element's own views (abstract LEF, Liberty at
+the three corners, each written in a session of its own, GDS and SPEF) are built
+by ``make element-final`` followed by ``make element-views``, under
+build/views/dfp_element/.
 
 .. table:: Table 1. Hand-off views
 
