@@ -26,7 +26,9 @@ tech: $(TECH_DIR)/stamp
 $(TECH_DIR)/stamp: scripts/tech_setup.py $(wildcard designs/*.json)
 	python3 scripts/tech_setup.py --out $(TECH_DIR)
 
+# The recipe tells make that the file changed, so that it reads it again.
 $(TECH_DIR)/macros.mk: $(TECH_DIR)/stamp
+	touch $@
 
 clean-tech:
 	rm -rf $(TECH_DIR)
