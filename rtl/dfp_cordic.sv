@@ -7,6 +7,8 @@ module dfp_cordic (
     input  logic               clk,
     input  logic signed [32:0] c_re,
     input  logic signed [32:0] c_im,
+    input  logic signed [33:0] c_re_negated,
+    input  logic signed [33:0] c_im_negated,
     output logic        [35:0] magnitude,
     output logic        [15:0] angle
 );
@@ -29,18 +31,24 @@ module dfp_cordic (
 
     logic signed [35:0] re_wide;
     logic signed [35:0] im_wide;
+    logic signed [35:0] re_negated_wide;
+    logic signed [35:0] im_negated_wide;
 
-    assign re_wide = {{3{c_re[32]}}, c_re};
-    assign im_wide = {{3{c_im[32]}}, c_im};
+    assign re_wide         = {{3{c_re[32]}}, c_re};
+    assign im_wide         = {{3{c_im[32]}}, c_im};
+    assign re_negated_wide = {{2{c_re_negated[33]}}, c_re_negated};
+    assign im_negated_wide = {{2{c_im_negated[33]}}, c_im_negated};
 
     // ----------------------------------------------------------------------
     // Pre-rotation
     // ----------------------------------------------------------------------
 
+    // The negated inputs come ready from the stage before, so this stage is
+    // only a select.
     always_ff @(posedge clk) begin
         if (c_re[32]) begin
-            x[0] <= -re_wide;
-            y[0] <= -im_wide;
+            x[0] <= re_negated_wide;
+            y[0] <= im_negated_wide;
             z[0] <= 16'h8000;
         end else begin
             x[0] <= re_wide;

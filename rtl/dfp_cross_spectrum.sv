@@ -30,8 +30,9 @@ module dfp_cross_spectrum #(
     // that it enables loads at edge s + 1.
     localparam int RECEIVE_STAGE  = 4;
     localparam int OPERAND_STAGE  = 5;
-    localparam int CAL_READ_STAGE = 22;
-    localparam int CAL_WORD_STAGE = 25;
+    localparam int CAL_READ_STAGE = 21;
+    localparam int CAL_WORD_STAGE = 24;
+    localparam int CAL_PICK_STAGE = 25;
     localparam int WRITE_STAGE    = 26;
     localparam int DEPTH          = WRITE_STAGE + 1;
 
@@ -216,35 +217,40 @@ module dfp_cross_spectrum #(
             end
         end
 
-        // Cross-spectrum
+        // Cross-spectrum, also negated for the CORDIC pre-rotation
         logic signed [32:0] cross_re;
         logic signed [32:0] cross_im;
+        logic signed [33:0] cross_re_negated;
+        logic signed [33:0] cross_im_negated;
 
         always_ff @(posedge clk) begin
-            cross_re <= {product[0][31], product[0]} + {product[1][31], product[1]};
-            cross_im <= {product[2][31], product[2]} - {product[3][31], product[3]};
+            cross_re         <= {product[0][31], product[0]} + {product[1][31], product[1]};
+            cross_im         <= {product[2][31], product[2]} - {product[3][31], product[3]};
+            cross_re_negated <= ~{{2{product[0][31]}}, product[0]} + ~{{2{product[1][31]}}, product[1]} + 34'd2;
+            cross_im_negated <= {{2{product[3][31]}}, product[3]} - {{2{product[2][31]}}, product[2]};
         end
 
         logic [35:0] magnitude;
         logic [15:0] angle;
 
         dfp_cordic u_cordic (
-            .clk       (clk),
-            .c_re      (cross_re),
-            .c_im      (cross_im),
-            .magnitude (magnitude),
-            .angle     (angle)
+            .clk          (clk),
+            .c_re         (cross_re),
+            .c_im         (cross_im),
+            .c_re_negated (cross_re_negated),
+            .c_im_negated (cross_im_negated),
+            .magnitude    (magnitude),
+            .angle        (angle)
         );
 
-        // Calibration and weight
+        // Calibration phase, one stage ahead of the write
         logic [15:0] cal_phase;
         logic [35:0] shifted;
 
-        always_comb begin
-            cal_phase = '0;
+        always_ff @(posedge clk) begin
             for (int k = 0; k < SLOTS; k++) begin
-                if (tag_slot[WRITE_STAGE] == 3'(k)) begin
-                    cal_phase = cal_word[48 * ((lane + LANES * k) / 3) + 16 * ((lane + LANES * k) % 3) +: 16];
+                if (tag_slot[CAL_PICK_STAGE] == 3'(k)) begin
+                    cal_phase <= cal_word[48 * ((lane + LANES * k) / 3) + 16 * ((lane + LANES * k) % 3) +: 16];
                 end
             end
         end

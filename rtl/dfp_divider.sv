@@ -18,8 +18,9 @@ module dfp_divider (
     // Sequence
     // ----------------------------------------------------------------------
 
-    // Every step takes two cycles, because the 49-bit compare is split at bit 25
-    // to stay within the clock period. Step 0 only checks for overflow.
+    // Every step takes two cycles. The first forms the low difference and both
+    // high differences, with and without the low borrow, and the second only
+    // selects. Step 0 only checks for overflow.
     logic       busy;
     logic       second_half;
     logic [5:0] step;
@@ -59,16 +60,22 @@ module dfp_divider (
     logic [48:0] partial;
     logic [31:0] pending_bits;
     logic [25:0] low_difference;
+    logic [24:0] high_plain;
+    logic [24:0] high_borrowed;
     logic [24:0] high_difference;
     logic [24:0] low_result;
     logic        low_borrow;
+    logic [24:0] high_plain_result;
+    logic [24:0] high_borrowed_result;
     logic        fits;
     logic [47:0] remainder;
     logic [31:0] magnitude;
     logic        overflow;
 
     assign low_difference  = {1'b0, partial[24:0]} - {1'b0, denominator[24:0]};
-    assign high_difference = {1'b0, partial[48:25]} - {2'b0, denominator[47:25]} - {24'd0, low_borrow};
+    assign high_plain      = {1'b0, partial[48:25]} - {2'b0, denominator[47:25]};
+    assign high_borrowed   = {1'b0, partial[48:25]} + {2'b11, ~denominator[47:25]};
+    assign high_difference = low_borrow ? high_borrowed_result : high_plain_result;
     assign fits            = !high_difference[24];
     assign remainder       = fits ? {high_difference[22:0], low_result} : partial[47:0];
 
@@ -77,8 +84,10 @@ module dfp_divider (
             partial      <= {7'd0, numerator[73:32]};
             pending_bits <= numerator[31:0];
         end else if (busy && !second_half) begin
-            low_result <= low_difference[24:0];
-            low_borrow <= low_difference[25];
+            low_result           <= low_difference[24:0];
+            low_borrow           <= low_difference[25];
+            high_plain_result    <= high_plain;
+            high_borrowed_result <= high_borrowed;
         end else if (busy) begin
             partial      <= {remainder, pending_bits[31]};
             pending_bits <= {pending_bits[30:0], 1'b0};

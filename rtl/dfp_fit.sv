@@ -254,24 +254,29 @@ module dfp_fit (
     // Unwrap recurrence
     // ----------------------------------------------------------------------
 
-    logic [15:0] reference_phase;
+    // The low half of the reference value always equals the reference phase,
+    // so it stands for P, the low half of u(i) is p(i), and the high half
+    // moves by the carry out of P + (p(i) - P) minus the step's sign. This
+    // keeps the loop to a 16-bit compare and an 8-bit add.
     logic [23:0] reference_value;
     logic [15:0] phase_step;
+    logic        phase_wrap;
+    logic [7:0]  value_high;
     logic [23:0] unwrapped;
     logic [31:0] slope_index;
 
-    assign phase_step = bin_phase - reference_phase;
-    assign unwrapped  = reference_value + {{8{phase_step[15]}}, phase_step};
+    assign phase_step = bin_phase - reference_value[15:0];
+    assign phase_wrap = bin_phase < reference_value[15:0];
+    assign value_high = reference_value[23:16] + {{7{phase_step[15] & !phase_wrap}}, phase_step[15] ^ phase_wrap};
+    assign unwrapped  = {value_high, bin_phase};
 
     always_ff @(posedge clk) begin
         if (pass_start) begin
-            reference_phase <= '0;
             reference_value <= '0;
             slope_index     <= '0;
         end else if (bin_valid) begin
             slope_index <= slope_index + slope;
             if (bin_kept) begin
-                reference_phase <= bin_phase;
                 reference_value <= unwrapped;
             end
         end
@@ -340,19 +345,19 @@ module dfp_fit (
     end
 
     // Accumulator enables, one per product stage
-    logic enter      [2];
-    logic enter_last [2];
+    logic enter      [5];
+    logic enter_last [5];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int s = 0; s < 2; s++) begin
+            for (int s = 0; s < 5; s++) begin
                 enter[s]      <= 1'b0;
                 enter_last[s] <= 1'b0;
             end
         end else begin
             enter[0]      <= residual_valid && residual_kept && (!second_pass || residual_pass);
             enter_last[0] <= residual_last;
-            for (int s = 1; s < 2; s++) begin
+            for (int s = 1; s < 5; s++) begin
                 enter[s]      <= enter[s-1];
                 enter_last[s] <= enter_last[s-1];
             end
@@ -363,36 +368,64 @@ module dfp_fit (
     // Product pipeline
     // ----------------------------------------------------------------------
 
-    logic        [7:0]  weight_stage1;
-    logic        [7:0]  index_stage1;
-    logic        [23:0] value_stage1;
-    logic        [15:0] weight_index;
-    logic signed [27:0] weight_value_part [2];
+    // Every product is built from two-bit digits and summed in pairs, so that
+    // no stage holds more than one carry chain. The weighted index-value
+    // product is taken as (f u) i rather than (f i) u for the same reason.
+    logic        [7:0]  weight_stage [3];
+    logic        [7:0]  index_stage  [3];
+    logic signed [25:0] weight_value_part [4];
+    logic        [9:0]  weight_index_part [4];
 
     always_ff @(posedge clk) begin
-        weight_stage1        <= unwrap_fit_weight;
-        index_stage1         <= unwrap_index;
-        value_stage1         <= unwrap_value;
-        weight_index         <= unwrap_fit_weight * unwrap_index;
-        weight_value_part[0] <= $signed(unwrap_value) * $signed({1'b0, unwrap_fit_weight[3:0]});
-        weight_value_part[1] <= $signed(unwrap_value) * $signed({1'b0, unwrap_fit_weight[7:4]});
+        weight_stage[0] <= unwrap_fit_weight;
+        index_stage[0]  <= unwrap_index;
+        for (int q = 0; q < 4; q++) begin
+            weight_value_part[q] <= $signed(unwrap_value) * $signed({1'b0, unwrap_fit_weight[2*q +: 2]});
+            weight_index_part[q] <= unwrap_fit_weight * unwrap_index[2*q +: 2];
+        end
     end
 
-    logic        [7:0]  weight_stage2;
-    logic        [15:0] weight_index_stage2;
-    logic signed [31:0] weight_value;
-    logic        [19:0] weight_square_part [2];
-    logic signed [27:0] weight_index_value_part [4];
+    logic signed [27:0] weight_value_half [2];
+    logic        [11:0] weight_index_half [2];
 
     always_ff @(posedge clk) begin
-        weight_stage2         <= weight_stage1;
-        weight_index_stage2   <= weight_index;
-        weight_value          <= {{4{weight_value_part[0][27]}}, weight_value_part[0]}
-                               + {weight_value_part[1], 4'd0};
-        weight_square_part[0] <= weight_index * index_stage1[3:0];
-        weight_square_part[1] <= weight_index * index_stage1[7:4];
+        weight_stage[1] <= weight_stage[0];
+        index_stage[1]  <= index_stage[0];
+        for (int h = 0; h < 2; h++) begin
+            weight_value_half[h] <= {{2{weight_value_part[2*h][25]}}, weight_value_part[2*h]}
+                                  + {weight_value_part[2*h+1], 2'd0};
+            weight_index_half[h] <= {2'd0, weight_index_part[2*h]} + {weight_index_part[2*h+1], 2'd0};
+        end
+    end
+
+    logic signed [31:0] weight_value;
+    logic        [15:0] weight_index;
+
+    always_ff @(posedge clk) begin
+        weight_stage[2] <= weight_stage[1];
+        index_stage[2]  <= index_stage[1];
+        weight_value    <= {{4{weight_value_half[0][27]}}, weight_value_half[0]} + {weight_value_half[1], 4'd0};
+        weight_index    <= {4'd0, weight_index_half[0]} + {weight_index_half[1], 4'd0};
+    end
+
+    logic signed [33:0] weight_index_value_part [4];
+    logic        [17:0] weight_square_part [4];
+
+    always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++) begin
-            weight_index_value_part[q] <= $signed(value_stage1) * $signed({1'b0, weight_index[4*q +: 4]});
+            weight_index_value_part[q] <= weight_value * $signed({1'b0, index_stage[2][2*q +: 2]});
+            weight_square_part[q]      <= weight_index * index_stage[2][2*q +: 2];
+        end
+    end
+
+    logic signed [35:0] weight_index_value_half [2];
+    logic        [19:0] weight_square_half [2];
+
+    always_ff @(posedge clk) begin
+        for (int h = 0; h < 2; h++) begin
+            weight_index_value_half[h] <= {{2{weight_index_value_part[2*h][33]}}, weight_index_value_part[2*h]}
+                                        + {weight_index_value_part[2*h+1], 2'd0};
+            weight_square_half[h]      <= {2'd0, weight_square_part[2*h]} + {weight_square_part[2*h+1], 2'd0};
         end
     end
 
@@ -400,11 +433,9 @@ module dfp_fit (
     logic signed [39:0] weight_index_value;
 
     always_ff @(posedge clk) begin
-        weight_square      <= {4'd0, weight_square_part[0]} + {weight_square_part[1], 4'd0};
-        weight_index_value <= {{12{weight_index_value_part[0][27]}}, weight_index_value_part[0]}
-                            + {{8{weight_index_value_part[1][27]}}, weight_index_value_part[1], 4'd0}
-                            + {{4{weight_index_value_part[2][27]}}, weight_index_value_part[2], 8'd0}
-                            + {weight_index_value_part[3], 12'd0};
+        weight_square      <= {4'd0, weight_square_half[0]} + {weight_square_half[1], 4'd0};
+        weight_index_value <= {{4{weight_index_value_half[0][35]}}, weight_index_value_half[0]}
+                            + {weight_index_value_half[1], 4'd0};
     end
 
     // ----------------------------------------------------------------------
@@ -424,8 +455,8 @@ module dfp_fit (
     logic        flush;
 
     assign index_value_low_total = {1'b0, sum_index_value_low}
-                                 + {1'b0, enter[1] ? weight_index_value[23:0] : 24'd0};
-    assign index_value_term_high = enter[1] ? weight_index_value[39:24] : 16'd0;
+                                 + {1'b0, enter[4] ? weight_index_value[23:0] : 24'd0};
+    assign index_value_term_high = enter[4] ? weight_index_value[39:24] : 16'd0;
     assign sum_index_value       = {sum_index_value_high, sum_index_value_low};
 
     always_ff @(posedge clk) begin
@@ -439,13 +470,13 @@ module dfp_fit (
             sum_index_value_carry <= 1'b0;
             bin_count             <= '0;
         end else begin
-            if (enter[0]) begin
-                sum_weight <= sum_weight + {8'd0, weight_stage2};
-                sum_index  <= sum_index + {8'd0, weight_index_stage2};
+            if (enter[1]) begin
+                sum_weight <= sum_weight + {8'd0, weight_stage[2]};
+                sum_index  <= sum_index + {8'd0, weight_index};
                 sum_value  <= sum_value + {{8{weight_value[31]}}, weight_value};
                 bin_count  <= bin_count + 9'd1;
             end
-            if (enter[1]) begin
+            if (enter[4]) begin
                 sum_square <= sum_square + {8'd0, weight_square};
             end
 
@@ -464,7 +495,7 @@ module dfp_fit (
             flush               <= 1'b0;
             accumulate_finished <= 1'b0;
         end else begin
-            flush               <= enter_last[1];
+            flush               <= enter_last[4];
             accumulate_finished <= flush;
         end
     end
@@ -486,7 +517,7 @@ module dfp_fit (
     // det = S0 S2 - S1 S1
     dfp_fit_product #(
         .WIDTH (50),
-        .CHUNK (25)
+        .CHUNK (10)
     ) u_det (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -503,7 +534,7 @@ module dfp_fit (
     // 256 (S0 T1 - S1 T0)
     dfp_fit_product #(
         .WIDTH (75),
-        .CHUNK (25)
+        .CHUNK (15)
     ) u_slope (
         .clk                 (clk),
         .rst_n               (rst_n),
@@ -520,7 +551,7 @@ module dfp_fit (
     // S2 T0 - S1 T1
     dfp_fit_product #(
         .WIDTH (75),
-        .CHUNK (25)
+        .CHUNK (15)
     ) u_intercept (
         .clk                 (clk),
         .rst_n               (rst_n),

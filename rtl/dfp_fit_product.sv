@@ -89,8 +89,18 @@ module dfp_fit_product #(
     logic [WIDTH-1:0] next_sum;
     logic [WIDTH-1:0] next_carry;
 
-    assign first_bit   = multiplier_first[count];
-    assign second_bit  = multiplier_second[count];
+    // The multiplier bits for the next count are picked one cycle ahead, to
+    // keep the 32-way select off the carry-save adder.
+    always_ff @(posedge clk) begin
+        if (phase == IDLE) begin
+            first_bit  <= multiplier_first[31];
+            second_bit <= multiplier_second[31];
+        end else begin
+            first_bit  <= multiplier_first[count - 5'd1];
+            second_bit <= multiplier_second[count - 5'd1];
+        end
+    end
+
     assign first_term  = first_bit  ? multiplicand_first   : '0;
     assign second_term = second_bit ? ~multiplicand_second : '0;
 

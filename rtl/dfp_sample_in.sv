@@ -97,8 +97,11 @@ module dfp_sample_in (
     end
 
     // Beat data, low half first
+    // Both halves load whenever smp_ready is high, to keep smp_valid off the
+    // select of 128 flops. A load without smp_valid is never used, because
+    // beat is read only in the two cycles after an acceptance.
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (smp_ready) begin
             beat       <= smp_data[63:0];
             upper_half <= smp_data[127:64];
         end else if (beat_first) begin

@@ -723,18 +723,29 @@ module dfp_top #(
     // Host read data
     // ----------------------------------------------------------------------
 
+    // host_select is one-hot or zero, so the words are merged by AND-OR
+    // rather than by a priority chain, to keep the read path shallow.
+    logic [31:0] host_word [7];
+    logic [31:0] host_return;
+
+    assign host_word[TWIDDLE] = twiddle_data;
+    assign host_word[REPLICA] = replica_data;
+    assign host_word[CAL0]    = host_high ? {16'd0, cal_data0[47:32]} : cal_data0[31:0];
+    assign host_word[CAL1]    = host_high ? {16'd0, cal_data1[47:32]} : cal_data1[31:0];
+    assign host_word[PW0]     = host_high ? pw_read_data[0][63:32] : pw_read_data[0][31:0];
+    assign host_word[PW1]     = host_high ? pw_read_data[1][63:32] : pw_read_data[1][31:0];
+    assign host_word[PW2]     = host_high ? pw_read_data[2][63:32] : pw_read_data[2][31:0];
+
+    always_comb begin
+        host_return = '0;
+        for (int m = 0; m < 7; m++) begin
+            host_return = host_return | (host_word[m] & {32{host_select[m]}});
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (host_read) begin
-            case (1'b1)
-                host_select[TWIDDLE]: core_mem_read_data <= twiddle_data;
-                host_select[REPLICA]: core_mem_read_data <= replica_data;
-                host_select[CAL0]:    core_mem_read_data <= host_high ? {16'd0, cal_data0[47:32]} : cal_data0[31:0];
-                host_select[CAL1]:    core_mem_read_data <= host_high ? {16'd0, cal_data1[47:32]} : cal_data1[31:0];
-                host_select[PW0]:     core_mem_read_data <= host_high ? pw_read_data[0][63:32] : pw_read_data[0][31:0];
-                host_select[PW1]:     core_mem_read_data <= host_high ? pw_read_data[1][63:32] : pw_read_data[1][31:0];
-                host_select[PW2]:     core_mem_read_data <= host_high ? pw_read_data[2][63:32] : pw_read_data[2][31:0];
-                default:              core_mem_read_data <= 32'd0;
-            endcase
+            core_mem_read_data <= host_return;
         end
     end
 
