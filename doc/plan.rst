@@ -281,7 +281,9 @@ acceptance of the last record with res_ready held high, and must not exceed
 Each bank is single-port, so a butterfly takes one cycle to read both operands
 and one to write both results, and a stage needs 8 more cycles to drain the
 butterfly pipeline before the next stage reads. FIT starts when HANDOFF ends and
-its 4,968 cycles hide under IFFT and PEAK (5,240). The 22% margin to 16,000 covers
+its budget of 4,968 cycles hides under IFFT and PEAK (5,240). The RTL takes
+4,612 cycles for FIT and 1,565 for the cross-spectrum part of HANDOFF, and the
+workload run measures a frame of 12,564 cycles. The 22% margin to 16,000 covers
 the phase hand-overs, and a two-cycle capture read (LOAD then takes 1,040 cycles)
 if placed timing shows that the 512x32 read cannot close in one cycle.
 
@@ -348,9 +350,14 @@ edge 2, the element input register at edge 3 and the butterfly's operand registe
 at edge 4.
 
 The fit's recurrence takes one bin per cycle with its feedback in one cycle. The
-unwrapped phase is one 24-bit adder and an enabled reference register in a loop.
+low 16 bits of the unwrapped reference U always equal the reference phase P, so
+u(i) takes p(i) as its low half, and the loop is a 16-bit compare and an 8-bit
+add of -1, 0 or +1 to the high byte of U, with an enabled reference register.
 The products for the weighted sums are computed in a pipeline ahead of the
-accumulators, and each accumulator is one adder in a loop.
+accumulators, from 2-bit digits summed in pairs, with f i u formed as (f u) i,
+and each accumulator is one adder in a loop. The solve resolves its products in
+15-bit and 10-bit chunks, and each step of the divider forms both differences
+in its first cycle and selects in its second.
 
 Long paths are cut in the RTL, not by the flow. The first placed run is timed at
 the slow corner with scan flops, clock gates, 5% OCV and the stated uncertainty,
