@@ -20,8 +20,9 @@ the cause and fix of each.
    2    f91d7f0  dfp_top      Floorplan, stopped   n/a        n/a         n/a          n/a       n/a    98.7% (2)      2026-12-22-top-place-spine
    3    8386e97  dfp_element  Sign-off, OPEN       +0.668     0           +0.046       0         0      55.8%, 21,885  2026-12-22-element-route
    4    (3)      dfp_element  Sign-off, PASS       +0.885     0           +0.046       0         0      55.7%, 21,826  2026-12-22-rc-calibration
-   5    1f8737d  dfp_top      Global route         -0.014     -0.042      -0.35 (1)    2         n/a    39.1%, 50,794  2026-12-22-top-place-wide
+   5    1f8737d  dfp_top      Global route         -0.014     -0.042      -0.35 (1)    2         n/a    36.4%, 50,794  2026-12-22-top-place-wide
    6    42de7a2  dfp_element  Sign-off, PASS       +0.841     0           +0.036       0         0      55.7%, 21,836  2026-12-22-rc-calibration
+   7    c48c4b7  dfp_top      Placement            -0.066     -0.134      not run      not run   n/a    38.3%, 52,404  2026-12-22-top-rtl-cut
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -31,8 +32,12 @@ the cause and fix of each.
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.
 
-For run 5, WNS and TNS are at placement; global route before repair read -1.66 ns
-and -60.2 ns.
+For run 5, WNS and TNS are the flow's own report at placement; global route
+before repair read -1.66 ns and -60.2 ns. The project's stage-guard script, which
+times functional mode alone with the test inputs held, reads -0.309 ns and
+-7.07 ns on the same database, and run 7's figures are from that script. For the
+top, area is the flow's standard-cell utilization, standard-cell area over the
+core less the macros.
 
 2 Sign-off of dfp_element, run 6
 ================================

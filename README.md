@@ -22,11 +22,11 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top -0.014 ns at placement, not routed | 6, 42de7a2; 5, 1f8737d |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top -0.066 ns at placement, not routed | 6, 42de7a2; 7, c48c4b7 |
 | Hold at fast | slack >= 0 | element +0.036 ns; top not routed | 6, 42de7a2 |
 | Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 6, 42de7a2 |
 | Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.947, +0.803, +0.695 ns | 6, 42de7a2 |
-| Stage guard, top placement | +0.4 ns | -0.014 ns, missed (signoff/pending) | 5, 1f8737d |
+| Stage guard, top placement | +0.4 ns | -0.066 ns, missed (signoff/pending) | 7, c48c4b7 |
 | RC correlation, per layer | within 5% | element: R within 0.5%, C within 3.3% on Metal2 to Metal5; top not measured | 6, 42de7a2 |
 | Element utilization at placement | 52% | 52.1% (20,609 cells and 3 SRAMs) | 6, 42de7a2 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 5, 1f8737d |
@@ -37,7 +37,7 @@ named with its run and the commit whose files made it.
 | Sign-off, dfp_top | SIGNOFF PASS | not run (lock, design, bench and mutants pass in CI) | |
 | Bench, coverage, mutants | bars of the sign-off | top: lines 99.1%, branches 98.3%, mutants 29/30 and control 14/20; element: 100%, 100%, 29/30, 19/20 | e0d18d9 |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 6, 42de7a2 |
-| Cells, top's own logic | 17,000 planned | 45,809 synthesized, 50,794 placed | 5, 1f8737d |
+| Cells, top's own logic | 17,000 planned | 45,809 synthesized, 50,794 placed; 52,404 placed after the RTL cuts | 5, 1f8737d; 7, c48c4b7 |
 
 ## Status
 
@@ -49,13 +49,14 @@ Closed:
 - `dfp_element` is routed and signed off (SIGNOFF PASS), with its stage guards and
   RC correlation met.
 - Both levels are placed on the floorplan designed from the data flow, within 5%
-  of the period. `LANES` is set to 1 (the specification, section 2).
+  of the period (-0.42 ns). `LANES` is set to 1 (the specification, section 2).
 
 Open:
-- The top misses its 0.4 ns placement guard (-0.014 ns), and global route before
-  repair reads -1.66 ns. The fit's product pipeline and the cross-spectrum
-  write-data select are to be cut in the RTL before freeze. RTL freeze is not
-  declared.
+- The top misses its 0.4 ns placement guard. The first RTL cuts took its worst
+  setup slack at placement from -0.309 to -0.066 ns (runs 5 and 7, by the
+  stage-guard script); the slope solve and the remaining fit and lane paths are
+  the next classes to cut. RTL freeze is not declared. Global route was run on
+  run 5 only (-1.66 ns before repair, two overflows at the west sample pins).
 - The top's clock tree, routing, GDS and sign-off have not been run, so the block
   is **not signed off**. The flat timing, idle power, RC correlation and clock
   report of the top cannot run yet and fail for missing inputs.
