@@ -282,7 +282,7 @@ Each bank is single-port, so a butterfly takes one cycle to read both operands
 and one to write both results, and a stage needs 8 more cycles to drain the
 butterfly pipeline before the next stage reads. FIT starts when HANDOFF ends and
 its budget of 4,968 cycles hides under IFFT and PEAK (5,240). The RTL takes
-4,612 cycles for FIT and 1,565 for the cross-spectrum part of HANDOFF, and the
+4,660 cycles for FIT and 1,565 for the cross-spectrum part of HANDOFF, and the
 workload run measures a frame of 12,564 cycles. The 22% margin to 16,000 covers
 the phase hand-overs, and a two-cycle capture read (LOAD then takes 1,040 cycles)
 if placed timing shows that the 512x32 read cannot close in one cycle.
@@ -353,11 +353,26 @@ The fit's recurrence takes one bin per cycle with its feedback in one cycle. The
 low 16 bits of the unwrapped reference U always equal the reference phase P, so
 u(i) takes p(i) as its low half, and the loop is a 16-bit compare and an 8-bit
 add of -1, 0 or +1 to the high byte of U, with an enabled reference register.
-The products for the weighted sums are computed in a pipeline ahead of the
-accumulators, from 2-bit digits summed in pairs, with f i u formed as (f u) i,
-and each accumulator is one adder in a loop. The solve resolves its products in
-15-bit and 10-bit chunks, and each step of the divider forms both differences
-in its first cycle and selects in its second.
+The running product of slope and index, which gives the fitted line for the
+residual, is kept as two 16-bit halves, the high half one bin behind, and the
+line is formed in a stage of its own after the unwrap. The products for the
+weighted sums are computed in a pipeline ahead of the accumulators, from 2-bit
+digits summed in pairs, with f i u formed as (f u) i. The digit products of
+f u select 0, v, 2v or 3v, with 3v formed over the two stages before them, so
+no stage of the pipeline holds more than one carry chain of 17 bits or one of
+the pair sums. Each accumulator is one adder in a loop, and the 48-bit sum of
+f i u is three 16-bit parts that take their carries one cycle late. The solve
+resolves its products in 15-bit and 10-bit chunks with the sign of the result
+copied into its own register for the negation, and each step of the divider
+forms both differences in its first cycle and selects in its second, one cycle
+after its start is registered.
+
+The host's memory reads are merged in two registered groups, north (twiddle,
+pw0, pw1) and south (replica, cal0, cal1, pw2), each with its own one-hot
+select, so no word crosses the spine in the cycle that selects it. The result
+unit's store shifts down one record on every transfer and sends from its first
+entry, so res_ready, which arrives 3.8 ns into the cycle, only enables
+registers.
 
 Long paths are cut in the RTL, not by the flow. The first placed run is timed at
 the slow corner with scan flops, clock gates, 5% OCV and the stated uncertainty,

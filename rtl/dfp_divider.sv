@@ -21,6 +21,9 @@ module dfp_divider (
     // Every step takes two cycles. The first forms the low difference and both
     // high differences, with and without the low borrow, and the second only
     // selects. Step 0 only checks for overflow.
+    // start is registered once more as load, which fans out to the partial
+    // remainder alone, so the fit's state decode stays off its input muxes.
+    logic       load;
     logic       busy;
     logic       second_half;
     logic [5:0] step;
@@ -28,15 +31,17 @@ module dfp_divider (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            load        <= 1'b0;
             busy        <= 1'b0;
             second_half <= 1'b0;
             step        <= '0;
             finish      <= 1'b0;
             done        <= 1'b0;
         end else begin
+            load   <= start;
             finish <= 1'b0;
             done   <= finish;
-            if (start) begin
+            if (load) begin
                 busy        <= 1'b1;
                 second_half <= 1'b0;
                 step        <= '0;
@@ -80,7 +85,7 @@ module dfp_divider (
     assign remainder       = fits ? {high_difference[22:0], low_result} : partial[47:0];
 
     always_ff @(posedge clk) begin
-        if (start) begin
+        if (load) begin
             partial      <= {7'd0, numerator[73:32]};
             pending_bits <= numerator[31:0];
         end else if (busy && !second_half) begin

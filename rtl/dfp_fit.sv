@@ -196,16 +196,29 @@ module dfp_fit (
         south_word[1] <= south_word[0];
     end
 
+    // Word select
+    // The baseline register fans out across the fit, so the word select is
+    // decoded into its own one-hot register. It follows the baseline one edge
+    // later, and the first bin of a pass arrives three edges after READ.
+    logic [4:0]  word_select;
     logic        arrive;
     logic        arrive_last;
     logic [31:0] arrive_word;
 
+    always_ff @(posedge clk) begin
+        word_select[0] <= memory == 2'd0 && !upper_half;
+        word_select[1] <= memory == 2'd0 && upper_half;
+        word_select[2] <= memory == 2'd1 && !upper_half;
+        word_select[3] <= memory == 2'd1 && upper_half;
+        word_select[4] <= memory == 2'd2;
+    end
+
     always_comb begin
-        case (memory)
-            2'd0:    arrive_word = upper_half ? pw_data0[63:32] : pw_data0[31:0];
-            2'd1:    arrive_word = upper_half ? pw_data1[63:32] : pw_data1[31:0];
-            default: arrive_word = south_word[1];
-        endcase
+        arrive_word = (pw_data0[31:0]  & {32{word_select[0]}})
+                    | (pw_data0[63:32] & {32{word_select[1]}})
+                    | (pw_data1[31:0]  & {32{word_select[2]}})
+                    | (pw_data1[63:32] & {32{word_select[3]}})
+                    | (south_word[1]   & {32{word_select[4]}});
         if (memory == 2'd2) begin
             arrive      = read_valid[4];
             arrive_last = read_last[4];
@@ -219,6 +232,12 @@ module dfp_fit (
     // Bin register
     // ----------------------------------------------------------------------
 
+    // The selected word is registered once before the weight floor's compare,
+    // because the select spans band F.
+    logic        word_valid;
+    logic        word_last;
+    logic [7:0]  word_index;
+    logic [31:0] word_data;
     logic        bin_valid;
     logic        bin_last;
     logic        bin_kept;
@@ -229,12 +248,16 @@ module dfp_fit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            word_valid   <= 1'b0;
+            word_last    <= 1'b0;
             bin_valid    <= 1'b0;
             bin_last     <= 1'b0;
             arrive_index <= '0;
         end else begin
-            bin_valid <= arrive;
-            bin_last  <= arrive_last;
+            word_valid <= arrive;
+            word_last  <= arrive_last;
+            bin_valid  <= word_valid;
+            bin_last   <= word_last;
             if (pass_start) begin
                 arrive_index <= '0;
             end else if (arrive) begin
@@ -244,10 +267,12 @@ module dfp_fit (
     end
 
     always_ff @(posedge clk) begin
-        bin_kept       <= arrive_word[31:16] >= weight_floor;
-        bin_index      <= arrive_index;
-        bin_phase      <= arrive_word[15:0];
-        bin_fit_weight <= arrive_word[31:24];
+        word_index     <= arrive_index;
+        word_data      <= arrive_word;
+        bin_kept       <= word_data[31:16] >= weight_floor;
+        bin_index      <= word_index;
+        bin_phase      <= word_data[15:0];
+        bin_fit_weight <= word_data[31:24];
     end
 
     // ----------------------------------------------------------------------
@@ -263,7 +288,6 @@ module dfp_fit (
     logic        phase_wrap;
     logic [7:0]  value_high;
     logic [23:0] unwrapped;
-    logic [31:0] slope_index;
 
     assign phase_step = bin_phase - reference_value[15:0];
     assign phase_wrap = bin_phase < reference_value[15:0];
@@ -273,12 +297,36 @@ module dfp_fit (
     always_ff @(posedge clk) begin
         if (pass_start) begin
             reference_value <= '0;
-            slope_index     <= '0;
+        end else if (bin_valid && bin_kept) begin
+            reference_value <= unwrapped;
+        end
+    end
+
+    // Slope times index
+    // The running sum of the slope is kept as two 16-bit halves. The high
+    // half takes the low half's carry one bin late, so it runs one bin behind
+    // and starts at minus the slope's high half. The sum for a bin is then
+    // ready one cycle after that bin, in slope_index_high and
+    // slope_index_low_late.
+    logic [15:0] slope_index_low;
+    logic        slope_index_carry;
+    logic [15:0] slope_index_high;
+    logic [15:0] slope_index_low_late;
+    logic [16:0] slope_low_total;
+
+    assign slope_low_total = {1'b0, slope_index_low} + {1'b0, slope[15:0]};
+
+    always_ff @(posedge clk) begin
+        if (pass_start) begin
+            slope_index_low      <= '0;
+            slope_index_carry    <= 1'b0;
+            slope_index_high     <= -slope[31:16];
+            slope_index_low_late <= '0;
         end else if (bin_valid) begin
-            slope_index <= slope_index + slope;
-            if (bin_kept) begin
-                reference_value <= unwrapped;
-            end
+            slope_index_low      <= slope_low_total[15:0];
+            slope_index_carry    <= slope_low_total[16];
+            slope_index_high     <= slope_index_high + slope[31:16] + {15'd0, slope_index_carry};
+            slope_index_low_late <= slope_index_low;
         end
     end
 
@@ -288,7 +336,6 @@ module dfp_fit (
     logic [7:0]  unwrap_index;
     logic [7:0]  unwrap_fit_weight;
     logic [23:0] unwrap_value;
-    logic [23:0] unwrap_line;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -305,7 +352,36 @@ module dfp_fit (
         unwrap_index      <= bin_index;
         unwrap_fit_weight <= bin_fit_weight;
         unwrap_value      <= unwrapped;
-        unwrap_line       <= intercept[23:0] + slope_index[31:8];
+    end
+
+    // ----------------------------------------------------------------------
+    // Fitted line
+    // ----------------------------------------------------------------------
+
+    logic        line_valid;
+    logic        line_last;
+    logic        line_kept;
+    logic [7:0]  line_index;
+    logic [7:0]  line_fit_weight;
+    logic [23:0] line_value;
+    logic [23:0] line_offset;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_valid <= 1'b0;
+            line_last  <= 1'b0;
+        end else begin
+            line_valid <= unwrap_valid;
+            line_last  <= unwrap_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        line_kept       <= unwrap_kept;
+        line_index      <= unwrap_index;
+        line_fit_weight <= unwrap_fit_weight;
+        line_value      <= unwrap_value;
+        line_offset     <= intercept[23:0] + {slope_index_high, slope_index_low_late[15:8]};
     end
 
     // ----------------------------------------------------------------------
@@ -324,14 +400,14 @@ module dfp_fit (
             residual_valid <= 1'b0;
             residual_last  <= 1'b0;
         end else begin
-            residual_valid <= unwrap_valid;
-            residual_last  <= unwrap_last;
+            residual_valid <= line_valid;
+            residual_last  <= line_last;
         end
     end
 
     always_ff @(posedge clk) begin
-        residual_kept <= unwrap_kept;
-        residual      <= unwrap_value - unwrap_line;
+        residual_kept <= line_kept;
+        residual      <= line_value - line_offset;
     end
 
     assign residual_margin = {residual[23], residual} + {9'd0, residual_threshold};
@@ -345,19 +421,19 @@ module dfp_fit (
     end
 
     // Accumulator enables, one per product stage
-    logic enter      [5];
-    logic enter_last [5];
+    logic enter      [7];
+    logic enter_last [7];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int s = 0; s < 5; s++) begin
+            for (int s = 0; s < 7; s++) begin
                 enter[s]      <= 1'b0;
                 enter_last[s] <= 1'b0;
             end
         end else begin
             enter[0]      <= residual_valid && residual_kept && (!second_pass || residual_pass);
             enter_last[0] <= residual_last;
-            for (int s = 1; s < 5; s++) begin
+            for (int s = 1; s < 7; s++) begin
                 enter[s]      <= enter[s-1];
                 enter_last[s] <= enter_last[s-1];
             end
@@ -372,16 +448,16 @@ module dfp_fit (
     // no stage holds more than one carry chain. The weighted index-value
     // product is taken as (f u) i rather than (f i) u for the same reason.
     logic        [7:0]  weight_stage [3];
-    logic        [7:0]  index_stage  [3];
+    logic        [7:0]  index_stage  [5];
     logic signed [25:0] weight_value_part [4];
     logic        [9:0]  weight_index_part [4];
 
     always_ff @(posedge clk) begin
-        weight_stage[0] <= unwrap_fit_weight;
-        index_stage[0]  <= unwrap_index;
+        weight_stage[0] <= line_fit_weight;
+        index_stage[0]  <= line_index;
         for (int q = 0; q < 4; q++) begin
-            weight_value_part[q] <= $signed(unwrap_value) * $signed({1'b0, unwrap_fit_weight[2*q +: 2]});
-            weight_index_part[q] <= unwrap_fit_weight * unwrap_index[2*q +: 2];
+            weight_value_part[q] <= $signed(line_value) * $signed({1'b0, line_fit_weight[2*q +: 2]});
+            weight_index_part[q] <= line_fit_weight * line_index[2*q +: 2];
         end
     end
 
@@ -401,11 +477,44 @@ module dfp_fit (
     logic signed [31:0] weight_value;
     logic        [15:0] weight_index;
 
+    // The terms are zeroed here for bins that are not entered, so that the
+    // enables stay off the accumulators' carry chains. Only the sums read them.
     always_ff @(posedge clk) begin
-        weight_stage[2] <= weight_stage[1];
-        index_stage[2]  <= index_stage[1];
-        weight_value    <= {{4{weight_value_half[0][27]}}, weight_value_half[0]} + {weight_value_half[1], 4'd0};
-        weight_index    <= {4'd0, weight_index_half[0]} + {weight_index_half[1], 4'd0};
+        index_stage[2] <= index_stage[1];
+        if (enter[0]) begin
+            weight_stage[2] <= weight_stage[1];
+            weight_value    <= {{4{weight_value_half[0][27]}}, weight_value_half[0]} + {weight_value_half[1], 4'd0};
+            weight_index    <= {4'd0, weight_index_half[0]} + {weight_index_half[1], 4'd0};
+        end else begin
+            weight_stage[2] <= '0;
+            weight_value    <= '0;
+            weight_index    <= '0;
+        end
+    end
+
+    // Each digit product of the value is a select of 0, v, 2v or 3v, so that
+    // its stage holds no carry chain. 3v is formed ahead of it over two
+    // stages, the low 17 bits in the first and the rest in the second.
+    logic signed [31:0] weight_value_delay  [2];
+    logic        [15:0] weight_index_delay  [2];
+    logic        [17:0] weight_value_triple_low;
+    logic signed [33:0] weight_value_triple;
+
+    always_ff @(posedge clk) begin
+        index_stage[3]          <= index_stage[2];
+        weight_value_delay[0]   <= weight_value;
+        weight_index_delay[0]   <= weight_index;
+        weight_value_triple_low <= {1'b0, weight_value[16:0]} + {1'b0, weight_value[15:0], 1'b0};
+    end
+
+    always_ff @(posedge clk) begin
+        index_stage[4]        <= index_stage[3];
+        weight_value_delay[1] <= weight_value_delay[0];
+        weight_index_delay[1] <= weight_index_delay[0];
+        weight_value_triple   <= {{{2{weight_value_delay[0][31]}}, weight_value_delay[0][31:17]}
+                                  + {weight_value_delay[0][31], weight_value_delay[0][31:16]}
+                                  + {16'd0, weight_value_triple_low[17]},
+                                  weight_value_triple_low[16:0]};
     end
 
     logic signed [33:0] weight_index_value_part [4];
@@ -413,8 +522,13 @@ module dfp_fit (
 
     always_ff @(posedge clk) begin
         for (int q = 0; q < 4; q++) begin
-            weight_index_value_part[q] <= weight_value * $signed({1'b0, index_stage[2][2*q +: 2]});
-            weight_square_part[q]      <= weight_index * index_stage[2][2*q +: 2];
+            case (index_stage[4][2*q +: 2])
+                2'd0:    weight_index_value_part[q] <= '0;
+                2'd1:    weight_index_value_part[q] <= {{2{weight_value_delay[1][31]}}, weight_value_delay[1]};
+                2'd2:    weight_index_value_part[q] <= {weight_value_delay[1][31], weight_value_delay[1], 1'b0};
+                default: weight_index_value_part[q] <= weight_value_triple;
+            endcase
+            weight_square_part[q] <= weight_index_delay[1] * index_stage[4][2*q +: 2];
         end
     end
 
@@ -433,9 +547,14 @@ module dfp_fit (
     logic signed [39:0] weight_index_value;
 
     always_ff @(posedge clk) begin
-        weight_square      <= {4'd0, weight_square_half[0]} + {weight_square_half[1], 4'd0};
-        weight_index_value <= {{4{weight_index_value_half[0][35]}}, weight_index_value_half[0]}
-                            + {weight_index_value_half[1], 4'd0};
+        if (enter[5]) begin
+            weight_square      <= {4'd0, weight_square_half[0]} + {weight_square_half[1], 4'd0};
+            weight_index_value <= {{4{weight_index_value_half[0][35]}}, weight_index_value_half[0]}
+                                + {weight_index_value_half[1], 4'd0};
+        end else begin
+            weight_square      <= '0;
+            weight_index_value <= '0;
+        end
     end
 
     // ----------------------------------------------------------------------
@@ -446,47 +565,85 @@ module dfp_fit (
     logic [23:0] sum_index;
     logic [31:0] sum_square;
     logic [39:0] sum_value;
-    logic [23:0] sum_index_value_low;
-    logic [23:0] sum_index_value_high;
-    logic        sum_index_value_carry;
     logic [47:0] sum_index_value;
-    logic [24:0] index_value_low_total;
-    logic [15:0] index_value_term_high;
+    logic [11:0] sum_index_low;
+    logic [15:0] sum_square_low;
+    logic [19:0] sum_value_low;
+    logic [15:0] sum_index_value_low;
+    logic [11:0] sum_index_high;
+    logic [15:0] sum_square_high;
+    logic [19:0] sum_value_high;
+    logic [15:0] sum_index_value_middle;
+    logic [15:0] sum_index_value_high;
+    logic        sum_index_carry;
+    logic        sum_square_carry;
+    logic        sum_value_carry;
+    logic        sum_index_value_carry_low;
+    logic        sum_index_value_carry_middle;
+    logic [12:0] index_low_total;
+    logic [16:0] square_low_total;
+    logic [20:0] value_low_total;
+    logic [16:0] index_value_low_total;
+    logic [16:0] index_value_middle_total;
     logic        flush;
 
-    assign index_value_low_total = {1'b0, sum_index_value_low}
-                                 + {1'b0, enter[4] ? weight_index_value[23:0] : 24'd0};
-    assign index_value_term_high = enter[4] ? weight_index_value[39:24] : 16'd0;
-    assign sum_index_value       = {sum_index_value_high, sum_index_value_low};
+    // Every sum is split into parts of 12 to 20 bits, and each part takes the
+    // carry of the part below one cycle late. Two cycles after the last bin
+    // every sum is whole.
+    assign index_low_total          = {1'b0, sum_index_low} + {1'b0, weight_index[11:0]};
+    assign square_low_total         = {1'b0, sum_square_low} + {1'b0, weight_square[15:0]};
+    assign value_low_total          = {1'b0, sum_value_low} + {1'b0, weight_value[19:0]};
+    assign index_value_low_total    = {1'b0, sum_index_value_low} + {1'b0, weight_index_value[15:0]};
+    assign index_value_middle_total = {1'b0, sum_index_value_middle} + {1'b0, weight_index_value[31:16]}
+                                    + {16'd0, sum_index_value_carry_low};
+    assign sum_index                = {sum_index_high, sum_index_low};
+    assign sum_square               = {sum_square_high, sum_square_low};
+    assign sum_value                = {sum_value_high, sum_value_low};
+    assign sum_index_value          = {sum_index_value_high, sum_index_value_middle, sum_index_value_low};
 
     always_ff @(posedge clk) begin
         if (pass_start) begin
-            sum_weight            <= '0;
-            sum_index             <= '0;
-            sum_square            <= '0;
-            sum_value             <= '0;
-            sum_index_value_low   <= '0;
-            sum_index_value_high  <= '0;
-            sum_index_value_carry <= 1'b0;
-            bin_count             <= '0;
+            sum_weight                   <= '0;
+            sum_index_low                <= '0;
+            sum_index_high               <= '0;
+            sum_index_carry              <= 1'b0;
+            sum_square_low               <= '0;
+            sum_square_high              <= '0;
+            sum_square_carry             <= 1'b0;
+            sum_value_low                <= '0;
+            sum_value_high               <= '0;
+            sum_value_carry              <= 1'b0;
+            sum_index_value_low          <= '0;
+            sum_index_value_middle       <= '0;
+            sum_index_value_high         <= '0;
+            sum_index_value_carry_low    <= 1'b0;
+            sum_index_value_carry_middle <= 1'b0;
+            bin_count                    <= '0;
         end else begin
             if (enter[1]) begin
-                sum_weight <= sum_weight + {8'd0, weight_stage[2]};
-                sum_index  <= sum_index + {8'd0, weight_index};
-                sum_value  <= sum_value + {{8{weight_value[31]}}, weight_value};
-                bin_count  <= bin_count + 9'd1;
+                bin_count <= bin_count + 9'd1;
             end
-            if (enter[4]) begin
-                sum_square <= sum_square + {8'd0, weight_square};
-            end
+            sum_weight <= sum_weight + {8'd0, weight_stage[2]};
 
-            // The high half takes the low half's carry one cycle late, and one
-            // cycle after the last bin the sum is whole.
-            sum_index_value_low   <= index_value_low_total[23:0];
-            sum_index_value_carry <= index_value_low_total[24];
-            sum_index_value_high  <= sum_index_value_high
-                                   + {{8{index_value_term_high[15]}}, index_value_term_high}
-                                   + {23'd0, sum_index_value_carry};
+            sum_index_low    <= index_low_total[11:0];
+            sum_index_carry  <= index_low_total[12];
+            sum_index_high   <= sum_index_high + {8'd0, weight_index[15:12]} + {11'd0, sum_index_carry};
+
+            sum_square_low   <= square_low_total[15:0];
+            sum_square_carry <= square_low_total[16];
+            sum_square_high  <= sum_square_high + {8'd0, weight_square[23:16]} + {15'd0, sum_square_carry};
+
+            sum_value_low    <= value_low_total[19:0];
+            sum_value_carry  <= value_low_total[20];
+            sum_value_high   <= sum_value_high + {{8{weight_value[31]}}, weight_value[31:20]} + {19'd0, sum_value_carry};
+
+            sum_index_value_low          <= index_value_low_total[15:0];
+            sum_index_value_carry_low    <= index_value_low_total[16];
+            sum_index_value_middle       <= index_value_middle_total[15:0];
+            sum_index_value_carry_middle <= index_value_middle_total[16];
+            sum_index_value_high         <= sum_index_value_high
+                                          + {{8{weight_index_value[39]}}, weight_index_value[39:32]}
+                                          + {15'd0, sum_index_value_carry_middle};
         end
     end
 
@@ -495,7 +652,7 @@ module dfp_fit (
             flush               <= 1'b0;
             accumulate_finished <= 1'b0;
         end else begin
-            flush               <= enter_last[4];
+            flush               <= enter_last[6];
             accumulate_finished <= flush;
         end
     end

@@ -126,7 +126,8 @@ module dfp_fit_product #(
     logic           chunk_carry;
     logic           invert;
 
-    assign invert      = phase == NEGATE && negative;
+    // invert is a copy of the sign that is set only for NEGATE, so the sign
+    // register's own fanout and the phase decode stay off the chunk adder.
     assign chunk_total = {1'b0, sum_vector[CHUNK-1:0] ^ {CHUNK{invert}}}
                        + {1'b0, carry_vector[CHUNK-1:0]}
                        + {{CHUNK{1'b0}}, chunk_carry};
@@ -138,6 +139,7 @@ module dfp_fit_product #(
                     sum_vector   <= '0;
                     carry_vector <= '0;
                     chunk_carry  <= 1'b0;
+                    invert       <= 1'b0;
                 end
             end
             ACCUMULATE: begin
@@ -150,6 +152,7 @@ module dfp_fit_product #(
                 chunk_carry  <= chunk_total[CHUNK];
                 if (phase == RESOLVE && count == 5'd0) begin
                     negative    <= chunk_total[CHUNK-1];
+                    invert      <= chunk_total[CHUNK-1];
                     chunk_carry <= chunk_total[CHUNK-1];
                 end
             end

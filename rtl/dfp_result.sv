@@ -44,8 +44,26 @@ module dfp_result (
     // flag in bit 59, a 9-bit field in 58:50, a 16-bit field in 49:34 and a
     // 32-bit field in 31:0. Entry r holds the record of type r + 1.
     logic [57:0]   entry [10];
+    logic          take;
+    logic          take_late;
+
+    // The store shifts down by one entry on the cycle after every take, and
+    // records leave from entry 0, or from entry 1 while a shift is pending.
+    // res_ready then enables only the output registers and reaches no select.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            take_late <= 1'b0;
+        end else begin
+            take_late <= take;
+        end
+    end
 
     always_ff @(posedge clk) begin
+        if (take_late) begin
+            for (int r = 0; r < 9; r++) begin
+                entry[r] <= entry[r + 1];
+            end
+        end
         if (capture) begin
             for (int e = 0; e < 4; e++) begin
                 entry[e] <= {element_overflow[e], element_peak_lag[9*e +: 9],
@@ -67,18 +85,9 @@ module dfp_result (
 
     logic [3:0]    next_type;
     logic [57:0]   next_entry;
-    logic          take;
 
-    assign take = res_valid & res_ready;
-
-    always_comb begin
-        next_entry = 58'd0;
-        for (int r = 0; r < 10; r++) begin
-            if (next_type == 4'(r + 1)) begin
-                next_entry = entry[r];
-            end
-        end
-    end
+    assign take       = res_valid & res_ready;
+    assign next_entry = take_late ? entry[1] : entry[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -41,6 +41,7 @@ module dfp_sample_in (
     logic          beat_first;
     logic          beat_second;
     logic          beat_trigger;
+    logic          beat_load;
     logic [63:0]   beat;
     logic [63:0]   upper_half;
 
@@ -100,12 +101,22 @@ module dfp_sample_in (
     // Both halves load whenever smp_ready is high, to keep smp_valid off the
     // select of 128 flops. A load without smp_valid is never used, because
     // beat is read only in the two cycles after an acceptance.
+    // beat_load equals smp_ready | beat_first, formed a cycle early so that
+    // its fanout across the channel mouth starts at a register.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_load <= 1'b0;
+        end else begin
+            beat_load <= (startup_done & ~hold_hub) | accept;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (smp_ready) begin
-            beat       <= smp_data[63:0];
             upper_half <= smp_data[127:64];
-        end else if (beat_first) begin
-            beat <= upper_half;
+        end
+        if (beat_load) begin
+            beat <= smp_ready ? smp_data[63:0] : upper_half;
         end
     end
 

@@ -555,6 +555,7 @@ module dfp_top #(
     logic          host_active;
     logic          host_wait;
     logic          host_read;
+    logic          host_merge;
     logic          host_write;
     logic [6:0]    host_select;
     logic [7:0]    host_address;
@@ -579,12 +580,14 @@ module dfp_top #(
             host_active  <= 1'b0;
             host_wait    <= 1'b0;
             host_read    <= 1'b0;
+            host_merge   <= 1'b0;
             core_mem_ack <= 1'b0;
         end else begin
             host_active  <= core_mem_valid;
             host_wait    <= host_active;
             host_read    <= host_wait;
-            core_mem_ack <= host_read;
+            host_merge   <= host_read;
+            core_mem_ack <= host_merge;
         end
     end
 
@@ -723,29 +726,52 @@ module dfp_top #(
     // Host read data
     // ----------------------------------------------------------------------
 
-    // host_select is one-hot or zero, so the words are merged by AND-OR
-    // rather than by a priority chain, to keep the read path shallow.
-    logic [31:0] host_word [7];
-    logic [31:0] host_return;
+    // The memories span the spine, so the read words are merged in two
+    // registered groups, north (twiddle, pw0, pw1) and south (replica, cal0,
+    // cal1, pw2). Each group has its own one-hot word select, decoded a cycle
+    // ahead, so that no select fans out across the spine.
+    logic [4:0]  north_select;
+    logic [6:0]  south_select;
+    logic [31:0] north_word;
+    logic [31:0] south_word;
 
-    assign host_word[TWIDDLE] = twiddle_data;
-    assign host_word[REPLICA] = replica_data;
-    assign host_word[CAL0]    = host_high ? {16'd0, cal_data0[47:32]} : cal_data0[31:0];
-    assign host_word[CAL1]    = host_high ? {16'd0, cal_data1[47:32]} : cal_data1[31:0];
-    assign host_word[PW0]     = host_high ? pw_read_data[0][63:32] : pw_read_data[0][31:0];
-    assign host_word[PW1]     = host_high ? pw_read_data[1][63:32] : pw_read_data[1][31:0];
-    assign host_word[PW2]     = host_high ? pw_read_data[2][63:32] : pw_read_data[2][31:0];
-
-    always_comb begin
-        host_return = '0;
-        for (int m = 0; m < 7; m++) begin
-            host_return = host_return | (host_word[m] & {32{host_select[m]}});
+    always_ff @(posedge clk) begin
+        if (host_wait) begin
+            north_select[0] <= host_select[TWIDDLE];
+            north_select[1] <= host_select[PW0] & !host_high;
+            north_select[2] <= host_select[PW0] & host_high;
+            north_select[3] <= host_select[PW1] & !host_high;
+            north_select[4] <= host_select[PW1] & host_high;
+            south_select[0] <= host_select[REPLICA];
+            south_select[1] <= host_select[CAL0] & !host_high;
+            south_select[2] <= host_select[CAL0] & host_high;
+            south_select[3] <= host_select[CAL1] & !host_high;
+            south_select[4] <= host_select[CAL1] & host_high;
+            south_select[5] <= host_select[PW2] & !host_high;
+            south_select[6] <= host_select[PW2] & host_high;
         end
     end
 
     always_ff @(posedge clk) begin
         if (host_read) begin
-            core_mem_read_data <= host_return;
+            north_word <= (twiddle_data             & {32{north_select[0]}})
+                        | (pw_read_data[0][31:0]    & {32{north_select[1]}})
+                        | (pw_read_data[0][63:32]   & {32{north_select[2]}})
+                        | (pw_read_data[1][31:0]    & {32{north_select[3]}})
+                        | (pw_read_data[1][63:32]   & {32{north_select[4]}});
+            south_word <= (replica_data             & {32{south_select[0]}})
+                        | (cal_data0[31:0]          & {32{south_select[1]}})
+                        | ({16'd0, cal_data0[47:32]} & {32{south_select[2]}})
+                        | (cal_data1[31:0]          & {32{south_select[3]}})
+                        | ({16'd0, cal_data1[47:32]} & {32{south_select[4]}})
+                        | (pw_read_data[2][31:0]    & {32{south_select[5]}})
+                        | (pw_read_data[2][63:32]   & {32{south_select[6]}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (host_merge) begin
+            core_mem_read_data <= north_word | south_word;
         end
     end
 
