@@ -47,7 +47,11 @@ if {!$free_test_inputs} {
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The hand-off timing views are written with NO_PORT_DRIVERS set, because
+# write_timing_model would fold the clock port's driver into every arc.
+if {![info exists ::env(NO_PORT_DRIVERS)] || !$::env(NO_PORT_DRIVERS)} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

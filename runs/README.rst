@@ -23,11 +23,26 @@ the cause and fix of each.
    5    1f8737d  dfp_top      Global route         -0.014     -0.042      -0.35 (1)    2         n/a    36.4%, 50,794  2026-12-22-top-place-wide
    6    42de7a2  dfp_element  Sign-off, PASS       +0.841     0           +0.036       0         0      55.7%, 21,836  2026-12-22-rc-calibration
    7    c48c4b7  dfp_top      Placement            -0.066     -0.134      not run      not run   n/a    38.3%, 52,404  2026-12-22-top-rtl-cut
+   8    (4)      dfp_top      Placement            -0.343     -0.512      not run      not run   n/a    n/a            2026-12-22-top-placement-guard
+   9    (4)      dfp_top      Placement            -0.313     -1.592      not run      not run   n/a    n/a            2026-12-22-top-placement-guard
+   10   (4)      dfp_top      Global route, fail   +0.40 (5)  n/a         -0.040 (5)   988       n/a    n/a            2026-12-22-top-placement-guard
+   11   (4)      dfp_top      Placement            -0.281     -1.499      not run      not run   n/a    n/a            2026-12-22-top-placement-guard
+   12   (4)      dfp_top      Global route, fail   +0.049     0           not run      6,896     n/a    n/a            2026-12-22-top-placement-guard
+   13   (4)      dfp_top      Placement            +0.068     0           not run      not run   n/a    n/a            2026-12-22-top-placement-guard
+   14   (4)      dfp_top      Placement            +0.115     0           not run      not run   n/a    n/a            2026-12-22-top-placement-guard
+   15   42bd4b1  dfp_top      Global route, fail   not run    not run     not run      6,725     n/a    n/a            2026-12-22-top-placement-guard
+   16   42bd4b1  dfp_top      Global route, fail   +0.38 (5)  not run     not run      49        n/a    n/a            2026-12-22-top-placement-guard
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
 
 (2) Cell area over the free area of the 865 um spine; placement did not start.
+
+(4) Made from the working tree between commits e25b929 and 42bd4b1; those files
+were not committed as such, so the run cannot be rebuilt. Run 12's WNS is at
+placement.
+
+(5) The flow's own report after the clock tree, with the test inputs free.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.

@@ -30,13 +30,13 @@ ifneq ($(XSTATE_ELEMENT_NETLIST),)
 	$(XSTATE) --level dfp_element --netlist $(XSTATE_ELEMENT_NETLIST) \
 	    --work $(OWNSIM_WORK)/xstate/element_netlist
 else
-	@echo "xstate-check: no dfp_element synthesis netlist, netlist run not made"
+	@echo "xstate-check: FAIL, no dfp_element synthesis netlist for the netlist run"; exit 1
 endif
 ifneq ($(XSTATE_TOP_NETLIST),)
 	$(XSTATE) --level dfp_top $(addprefix --netlist ,$(XSTATE_TOP_NETLIST) $(XSTATE_ELEMENT_NETLIST)) \
 	    --work $(OWNSIM_WORK)/xstate/top_netlist
 else
-	@echo "xstate-check: no dfp_top synthesis netlist, netlist run not made"
+	@echo "xstate-check: FAIL, no dfp_top synthesis netlist for the netlist run"; exit 1
 endif
 
 xstate-selftest:

@@ -54,7 +54,8 @@ TOP_RTL := $(shell python3 -c \
     "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/dfp_top.json'))['files']))")
 export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/dfp_element.sv,$(TOP_RTL)))
 export SYNTH_HDL_FRONTEND     = slang
-export SDC_FILE               = $(PROJECT_ROOT)/constraints/dfp_top.func.sdc
+export TOP_SDC                = $(PROJECT_ROOT)/constraints/dfp_top.func.sdc
+export SDC_FILE               = $(TOP_SDC)
 export ABC_CLOCK_PERIOD_IN_PS = 8474
 export ABC_AREA               = 1
 export REMOVE_ABC_BUFFERS     = 1
@@ -90,12 +91,36 @@ export SKIP_REPAIR_TIE_FANOUT = 1
 # The spine leaves 2.5 times the placed cell area free. A target of 0.60
 # keeps each band's logic together and leaves the rest of the spine open.
 export PLACE_DENSITY          = 0.60
+
+# Fanout trees of sg13g2_buf_1 took 0.5 to 1.2 ns a stage across the fit's
+# operand registers and the sample port's load enable, so repair at the top
+# builds them from sg13g2_buf_2 and up.
+export DONT_USE_CELLS        += sg13g2_buf_1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(DFP_TOP_DIR)/global_place.tcl
+# TOP_PORT_REGISTERS = 1 fixes the sample port's registers in the west
+# channel mouth for global placement (port_registers.tcl). It is off, because
+# global route then overflowed 6,725 times in the mouth, against 49 with the
+# registers placed freely (runs 15 and 16).
+TOP_PORT_REGISTERS ?= 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(if $(filter 1,$(TOP_PORT_REGISTERS)),$(DFP_TOP_DIR)/port_registers.tcl)
+export POST_GLOBAL_PLACE_TCL         = $(DFP_TOP_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(DFP_TOP_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN     = 0.4
 export TNS_END_PERCENT        = 100
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree builder reads the elements' insertion delay from their Liberty
+# views and balances the top's registers against it.
+export PRE_CTS_TCL            = $(DFP_TOP_DIR)/clock_trunk.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(DFP_TOP_DIR)/clock.tcl
+export HOLD_SLACK_MARGIN      = 0.05
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -103,4 +128,8 @@ export TNS_END_PERCENT        = 100
 
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(TECH_DIR)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DFP_TOP_DIR)/global_route.tcl
+
+# Repair at global route is slow at this size and would mend hold with plain
+# buffers, so timing is repaired after the tree and closed by ECO.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -26,7 +26,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-report top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-congestion top-report top-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -41,6 +41,15 @@ top-floorplan: tech $(TOP_VIEWS)
 
 top-place: tech $(TOP_VIEWS)
 	$(TOP_ORFS) place
+
+top-cts: tech $(TOP_VIEWS)
+	$(TOP_ORFS) cts
+
+top-route: tech $(TOP_VIEWS)
+	$(TOP_ORFS) route
+
+top-final: tech $(TOP_VIEWS)
+	$(TOP_ORFS) finish
 
 # ORFS stage targets, for example make top-do-3_3_place_gp
 top-do-%: tech $(TOP_VIEWS)

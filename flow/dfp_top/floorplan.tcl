@@ -75,10 +75,10 @@ foreach row $::floorplan(rows) {
 
 # Only the sample and result paths use the channels. Their edge registers sit
 # in the open mouth at the die edge, and repair may still buffer under the
-# soft blockage that covers the rest. The mouths are 480 um long. At 240 um
-# the west mouth held about 9,000 um2, no more than the sample port's beat
-# registers take, and the placer spread them into the hub (-0.27 ns from
-# smp_valid).
+# soft blockage that covers the rest. The mouths are 600 um long, because the
+# sample port's 130 registers take every other row of the west mouth with
+# their muxes and input buffers in the rows between. In 374 um of all ten
+# rows, detailed placement found no site for two of them.
 set channel_y0 $::floorplan(channel_y0)
 set channel_y1 $::floorplan(channel_y1)
 set west_mouth [expr {$::floorplan(core_x0) + $::floorplan(channel_mouth)}]

@@ -79,5 +79,12 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Sample port registers, fixed in the channel mouth for global placement
+foreach inst [instances_named u_sample_in.*] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 source $::env(DFP_TOP_DIR)/read_registers.tcl
 source $::env(DFP_TOP_DIR)/scan_stitch.tcl

@@ -15,7 +15,8 @@ set ::floorplan(sram_halo)       40.0
 set ::floorplan(pin_keepout)      7.56
 set ::floorplan(back_gap)         3.78
 set ::floorplan(band_min)        40.0
-set ::floorplan(channel_mouth)  480.0
+set ::floorplan(channel_mouth)  600.0
+set ::floorplan(port_gap)         4.0
 set ::floorplan(outline_ratio)    1.5
 
 set ::floorplan(site)             0.48

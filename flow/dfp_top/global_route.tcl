@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl
+# dfp_top layer margins and antenna diodes
+# ---------------------------------------------------------------------------
+
+source $::env(DFP_TOP_DIR)/setup.tcl
+source $::env(FLOW_LIBRARY)/antenna.tcl
+
+source $::env(TECH_DIR)/global_route.tcl
+
+protect_input_ports sg13g2_antennanp
+protect_partition_loads dfp_element sg13g2_antennanp

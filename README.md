@@ -22,11 +22,11 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top -0.066 ns at placement, not routed | 6, 42de7a2; 7, c48c4b7 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top +0.115 ns at placement, +0.38 ns after the clock tree (flow report), not routed | 6, 42de7a2; 14, before 42bd4b1; 16, 42bd4b1 |
 | Hold at fast | slack >= 0 | element +0.036 ns; top not routed | 6, 42de7a2 |
 | Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 6, 42de7a2 |
 | Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.947, +0.803, +0.695 ns | 6, 42de7a2 |
-| Stage guard, top placement | +0.4 ns | -0.066 ns, missed (signoff/pending) | 7, c48c4b7 |
+| Stage guard, top placement | +0.4 ns | +0.115 ns, missed (signoff/pending) | 14, before 42bd4b1 |
 | RC correlation, per layer | within 5% | element: R within 0.5%, C within 3.3% on Metal2 to Metal5; top not measured | 6, 42de7a2 |
 | Element utilization at placement | 52% | 52.1% (20,609 cells and 3 SRAMs) | 6, 42de7a2 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 5, 1f8737d |
@@ -52,15 +52,18 @@ Closed:
   of the period (-0.42 ns). `LANES` is set to 1 (the specification, section 2).
 
 Open:
-- The top misses its 0.4 ns placement guard. The first RTL cuts took its worst
-  setup slack at placement from -0.309 to -0.066 ns (runs 5 and 7, by the
-  stage-guard script); the slope solve and the remaining fit and lane paths are
-  the next classes to cut. RTL freeze is not declared. Global route was run on
-  run 5 only (-1.66 ns before repair, two overflows at the west sample pins).
-- The top's clock tree, routing, GDS and sign-off have not been run, so the block
-  is **not signed off**. The flat timing, idle power, RC correlation and clock
-  report of the top cannot run yet and fail for missing inputs.
-- The hand-off views of the whole block do not exist yet.
+- The top misses its 0.4 ns placement guard. Five rounds of RTL cuts (commit
+  42bd4b1) took its worst setup slack at placement from -0.066 to +0.115 ns
+  (runs 7 and 14). The last class, the sample port's load enable, was cut in
+  42bd4b1 and has not been timed. RTL freeze is not declared.
+- The top's global route overflows 49 times (run 16, commit 42bd4b1), so the
+  top is not routed and the block is **not signed off**. The top's clock tree
+  (trunk down the spine, balanced to the elements' insertion delay) and the
+  antenna diodes at the elements' outputs have run; detailed routing, the GDS,
+  the top's sign-off, its flat timing, idle power, RC correlation and clock
+  report have not. The own checks of the top fail for missing inputs.
+- `make handoff` and `make signoff` are written but have not been run, because
+  the top has no routed database.
 - The stricter antenna deck was not run on the element's GDS.
 
 ## Tools
@@ -82,7 +85,9 @@ synthesis with its early sign-off, and the four-state and scan self-tests.
 | Target | What it does |
 |---|---|
 | `make element-final`, then `make element-views` | dfp_element to GDS, then its LEF and Liberty views for the top |
-| `make top-place` | dfp_top through placement with the element's views |
+| `make top-place`, `make top-cts`, `make top-route`, `make top-final` | dfp_top through each stage with the element's views |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
+| `make signoff` | both levels to GDS, both sign-off runs and the own checks, with a summary of what passed |
 | `make floorplan-check` | floorplan and scan targets of both levels |
 | `make own-checks` | flat timing, idle power, RC correlation, stage guards, clock report |
 | `signoff run signoff/dfp_element.toml --out build/signoff/dfp_element` | the element's whole sign-off |
