@@ -21,23 +21,21 @@ scan_netlist = $(or $(firstword $(wildcard $(addprefix $(call orfs_results,$(1))
 # Four-state simulation
 # ---------------------------------------------------------------------------
 
-XSTATE_ELEMENT_NETLIST ?= $(wildcard $(call orfs_results,dfp_element)/1_2_yosys.v)
-XSTATE_TOP_NETLIST     ?= $(wildcard $(call orfs_results,dfp_top)/1_2_yosys.v)
+# The netlists are looked for when the recipe runs, since in one make the
+# synthesis steps that write them run after this file is read.
+XSTATE_ELEMENT_NETLIST ?= $(call orfs_results,dfp_element)/1_2_yosys.v
+XSTATE_TOP_NETLIST     ?= $(call orfs_results,dfp_top)/1_2_yosys.v
 
 xstate-check: xstate-selftest
 	$(XSTATE) --level all --work $(OWNSIM_WORK)/xstate/rtl
-ifneq ($(XSTATE_ELEMENT_NETLIST),)
+	@test -f $(XSTATE_ELEMENT_NETLIST) || \
+	    { echo "xstate-check: FAIL, no dfp_element synthesis netlist $(XSTATE_ELEMENT_NETLIST)"; exit 1; }
 	$(XSTATE) --level dfp_element --netlist $(XSTATE_ELEMENT_NETLIST) \
 	    --work $(OWNSIM_WORK)/xstate/element_netlist
-else
-	@echo "xstate-check: FAIL, no dfp_element synthesis netlist for the netlist run"; exit 1
-endif
-ifneq ($(XSTATE_TOP_NETLIST),)
-	$(XSTATE) --level dfp_top $(addprefix --netlist ,$(XSTATE_TOP_NETLIST) $(XSTATE_ELEMENT_NETLIST)) \
+	@test -f $(XSTATE_TOP_NETLIST) || \
+	    { echo "xstate-check: FAIL, no dfp_top synthesis netlist $(XSTATE_TOP_NETLIST)"; exit 1; }
+	$(XSTATE) --level dfp_top --netlist $(XSTATE_TOP_NETLIST) --netlist $(XSTATE_ELEMENT_NETLIST) \
 	    --work $(OWNSIM_WORK)/xstate/top_netlist
-else
-	@echo "xstate-check: FAIL, no dfp_top synthesis netlist for the netlist run"; exit 1
-endif
 
 xstate-selftest:
 	$(XSTATE) --selftest --work $(OWNSIM_WORK)/xstate
