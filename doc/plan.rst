@@ -381,6 +381,11 @@ and the RTL is changed until the worst setup slack is within 5% of the period
 (section 11), so a path class that repair cannot bring there is fixed in the RTL
 before freeze.
 
+RTL freeze is declared at commit 3a0e6b4, whose RTL is that of commit 42bd4b1:
+the top's placement of that commit held its guard at +0.771 ns (runs table,
+run 18). After freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and names it in its commit.
+
 7 Clocks, resets and crossings
 ==============================
 
@@ -537,6 +542,12 @@ rule above and stops if S falls below the macro's width with halos.
    Die                              3,293.76 x 2,196.18 um (1.4998:1)
    Spine bands F, hub, C, S         452.0, 648.6, 62.7, 60.5 um
    ===============================  ===========================
+
+At RTL freeze (commit 3a0e6b4, runs table run 17) the element's placed standard
+cells (20,609 cells, 296,820 um2) and its three SRAMs (178,697 um2) fill 52.06%
+of its 918.72 x 994.14 um core (913,336 um2). With that element, the rule above
+gives the die of Table 10, 3,293.76 x 2,196.18 um (1.4998:1), which the flow
+derives from the element's abstract in every run.
 
 The spine's height less the margins is 2 H + 40. Its seven macro rows take
 7 x 118.78 = 831 um, and the bands F, C and S and the hub share the rest. Band F

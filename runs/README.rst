@@ -32,6 +32,8 @@ the cause and fix of each.
    14   (4)      dfp_top      Placement            +0.115     0           not run      not run   n/a    n/a            2026-12-22-top-placement-guard
    15   42bd4b1  dfp_top      Global route, fail   not run    not run     not run      6,725     n/a    n/a            2026-12-22-top-placement-guard
    16   42bd4b1  dfp_top      Global route, fail   +0.38 (5)  not run     not run      49        n/a    n/a            2026-12-22-top-placement-guard
+   17   3a0e6b4  dfp_element  Sign-off, PASS       +0.841     0           +0.036       0         0      55.7%, 21,836  2026-12-22-top-route
+   18   3a0e6b4  dfp_top      Global route, fail   +0.77 (6)  0           +0.05 (5)    49        n/a    n/a            2026-12-22-top-route
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -43,6 +45,9 @@ were not committed as such, so the run cannot be rebuilt. Run 12's WNS is at
 placement.
 
 (5) The flow's own report after the clock tree, with the test inputs free.
+
+(6) At placement, from the stage-guard script: +0.771 ns; +0.429 ns after the
+clock tree.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.

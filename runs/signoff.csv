@@ -1,9 +1,9 @@
 name,figure,value
-dfp_element,bench_busy_end_ns,1.4292e+06
-dfp_element,bench_busy_start_ns,1.32273e+06
+dfp_element,bench_busy_end_ns,1.4321e+06
+dfp_element,bench_busy_start_ns,1.32563e+06
 dfp_element,bench_frame_cycles,12564
-dfp_element,bench_idle_end_ns,1.55261e+06
-dfp_element,bench_idle_start_ns,1.44614e+06
+dfp_element,bench_idle_end_ns,1.55552e+06
+dfp_element,bench_idle_start_ns,1.44905e+06
 dfp_element,cell_area_um2,329676
 dfp_element,core_area_um2,913336
 dfp_element,die_area_um2,954672
@@ -11,7 +11,7 @@ dfp_element,excepted_endpoints,0
 dfp_element,exceptions,4
 dfp_element,hold_slack_ns,0.036213
 dfp_element,period_ns,8.474
-dfp_element,power_mw,7.38637
+dfp_element,power_mw,7.38177
 dfp_element,setup_slack_ns,0.840519
 dfp_element,synth_cells,19926
 dfp_element,timed_endpoints,9822

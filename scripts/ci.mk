@@ -30,12 +30,12 @@ ci-docs:
 	! python3 scripts/check_docs.py tests/cases/docs_bad/broken_table.rst > $(CI_OUT)/docs_bad.log
 
 # ---------------------------------------------------------------------------
-# Function: lock, design, bench and mutants of both levels
+# Function: lock, design, bench, coverage (from RTL freeze on) and mutants of both levels
 # ---------------------------------------------------------------------------
 
 ci-function:
-	signoff run signoff/dfp_element.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-element
-	signoff run signoff/dfp_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/function-top
+	signoff run signoff/dfp_element.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-element
+	signoff run signoff/dfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function-top
 
 # ---------------------------------------------------------------------------
 # Element through global placement, and its early sign-off

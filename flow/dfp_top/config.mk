@@ -129,6 +129,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(DFP_TOP_DIR)/global_route.tcl
+# With the lower margins of global_route.tcl the router needed 40 rounds to
+# clear band C (runs table, run 19); the stock limit is 30.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # Repair at global route is slow at this size and would mend hold with plain
 # buffers, so timing is repaired after the tree and closed by ECO.
