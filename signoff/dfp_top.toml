@@ -82,8 +82,13 @@ reason = "acknowledge levels and held event requests, clk to hclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["stopped", "core_ready"]
-reason = "core status levels from u_sequencer, read by the fabric side"
+from = ["u_sequencer.stopped", "u_sequencer.core_ready"]
+reason = "core status levels from u_sequencer, read by the fabric side through u_stopped_sync and u_core_ready_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.event_acknowledge"]
+reason = "event acknowledge levels, hclk to clk, each held until the core lowers its request"
 
 [[crossing]]
 scheme = "qualified"
@@ -95,8 +100,20 @@ scheme = "qualified"
 from = ["u_bridge.memory_answer_data", "u_bridge.memory_answer_error"]
 reason = "answer held under the acknowledge, loaded in hclk only once the synchronized acknowledge is seen"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); the slave takes no bursts, so IDLE and BUSY are answered alike"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains stitched after global placement"
+
+# The top is fed at its ring on all four sides, where the chip grid will
+# attach (the specification, section 9): three points on each side of each ring,
+# TopMetal1 on the west and east sides, TopMetal2 on the south and north.
+[power]
+sources.VDD = [["TopMetal1", 33.0, 579.28], ["TopMetal1", 3260.76, 579.28], ["TopMetal2", 853.44, 33.48], ["TopMetal2", 853.44, 2162.7], ["TopMetal1", 33.0, 1098.09], ["TopMetal1", 3260.76, 1098.09], ["TopMetal2", 1646.88, 33.48], ["TopMetal2", 1646.88, 2162.7], ["TopMetal1", 33.0, 1616.89], ["TopMetal1", 3260.76, 1616.89], ["TopMetal2", 2440.32, 33.48], ["TopMetal2", 2440.32, 2162.7]]
+sources.VSS = [["TopMetal1", 47.0, 579.28], ["TopMetal1", 3246.76, 579.28], ["TopMetal2", 853.44, 47.48], ["TopMetal2", 853.44, 2148.7], ["TopMetal1", 47.0, 1098.09], ["TopMetal1", 3246.76, 1098.09], ["TopMetal2", 1646.88, 47.48], ["TopMetal2", 1646.88, 2148.7], ["TopMetal1", 47.0, 1616.89], ["TopMetal1", 3246.76, 1616.89], ["TopMetal2", 2440.32, 47.48], ["TopMetal2", 2440.32, 2148.7]]

@@ -133,6 +133,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(DFP_TOP_DIR)/global_route.tcl
 # clear band C (runs table, run 19); the stock limit is 30.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
+# Nets that detailed routing leaves with violations lose their non-default
+# rule and are routed again.
+export POST_DETAIL_ROUTE_TCL = $(DFP_TOP_DIR)/route_repair.tcl
+
 # Repair at global route is slow at this size and would mend hold with plain
 # buffers, so timing is repaired after the tree and closed by ECO.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -26,7 +26,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-congestion top-report top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repair top-eco top-final top-congestion top-report top-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -50,6 +50,31 @@ top-route: tech $(TOP_VIEWS)
 
 top-final: tech $(TOP_VIEWS)
 	$(TOP_ORFS) finish
+
+# route_repair.tcl on a database routed without it, in place
+TOP_REPORTS_ORFS := $(BUILD)/orfs/dfp_top/reports/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)
+
+top-route-repair: $(TOP_RESULTS)/5_2_route.odb
+	REPAIR_IN=$< REPAIR_OUT=$< REPORTS_DIR=$(TOP_REPORTS_ORFS) DFP_TOP_DIR=$(PROJECT_ROOT)/flow/dfp_top \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/route_repair_session.tcl \
+	    > $(TOP_REPORTS_ORFS)/5_2_route_repair.log
+	grep FLW-097 $(TOP_REPORTS_ORFS)/5_2_route_repair.log
+
+# ECO on the routed database (eco.tcl): design, setup and hold repair on
+# extracted parasitics. It writes 6_1_fill.odb, from which the final report,
+# netlist, SPEF and GDS are made again.
+TOP_ECO_WORK := $(BUILD)/eco/dfp_top
+
+top-eco: $(TOP_RESULTS)/5_route.odb
+	mkdir -p $(TOP_ECO_WORK)
+	ECO_IN=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
+	ECO_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
+	ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
+	ECO_LAYER_RC=$(TECH_DIR)/layer_rc.tcl ECO_RULES=$(KIT_RCX_RULES) ECO_WORK=$(TOP_ECO_WORK) \
+	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/dfp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q FLW-0983 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco.log
+	$(TOP_ORFS) do-6_report do-gds
 
 # ORFS stage targets, for example make top-do-3_3_place_gp
 top-do-%: tech $(TOP_VIEWS)
