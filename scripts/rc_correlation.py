@@ -319,13 +319,19 @@ END DESIGN
 """
 
 
-def selftest_spef(scale):
+def selftest_spef(scale, layers, vias):
+    """The selftest nets with the flow's own per-um values, scaled in capacitance.
+
+    The values come from the flow's layer RC, so that the matched case stays
+    matched when the technology set-up changes its factors (a copy of the
+    first values failed the matched case once they changed)."""
+    (r2, c2), (r3, c3), via = layers["Metal2"], layers["Metal3"], vias["Via2"]
     lines = ['*SPEF "IEEE 1481-1998"', "*T_UNIT 1 NS", "*C_UNIT 1 FF", "*R_UNIT 1 OHM", "*NAME_MAP",
              "*1 a", "*2 b", "*3 c", ""]
     # Net a: 100 um of Metal2, 6 um of Metal3 and one Via2; b and c: Metal3 alone
-    for key, metal2, metal3, vias in (("*1", 100.0, 6.0, 1), ("*2", 0.0, 200.0, 0), ("*3", 0.0, 80.0, 0)):
-        resistance = 0.4404 * (metal2 + metal3) + 20.0 * vias
-        capacitance = scale * (0.1469 * metal2 + 0.1513 * metal3)
+    for key, metal2, metal3, cuts in (("*1", 100.0, 6.0, 1), ("*2", 0.0, 200.0, 0), ("*3", 0.0, 80.0, 0)):
+        resistance = r2 * metal2 + r3 * metal3 + via * cuts
+        capacitance = scale * (c2 * metal2 + c3 * metal3)
         lines += [f"*D_NET {key} {capacitance:.4f}", "*RES", f"1 {key}:1 {key}:2 {resistance:.4f}", "*END", ""]
     return "\n".join(lines)
 
@@ -339,7 +345,7 @@ def selftest(args):
     cuts = {"Via2_TEST": "Via2"}
     nets = routed_nets(work / "selftest.def", cuts)
     for label, scale, failing in (("matched", 1.0, False), ("capacitance_10pct_high", 1.10, True)):
-        (work / f"{label}.spef").write_text(selftest_spef(scale))
+        (work / f"{label}.spef").write_text(selftest_spef(scale, layers, vias))
         case = Verdict(f"rc_correlation_{label}")
         lines = []
         rows = compare(nets, spef_totals(work / f"{label}.spef"), layers, vias, min_nets=1)

@@ -7,6 +7,7 @@ TOP_RESULTS := $(call orfs_results,dfp_top)
 TOP_PLACED  := $(TOP_RESULTS)/3_place.odb
 TOP_REPORTS := $(BUILD)/reports/dfp_top
 TOP_PICTURE := $(BUILD)/dfp_top_placed.png
+TOP_ROUTED_PICTURE := $(BUILD)/dfp_top_routed.png
 TOP_MACROS  := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # The element's views come from element.mk, so that both levels name the same files.
@@ -111,7 +112,15 @@ top-congestion: $(TOP_PLACED)
 	grep -A14 'Final congestion report' $(TOP_REPORTS)/congestion.log
 	grep -E '^(setup|hold) ' $(TOP_REPORTS)/congestion.log
 
-top-picture: $(TOP_PICTURE)
+top-picture: $(TOP_PICTURE) $(if $(wildcard $(TOP_RESULTS)/6_final.odb),$(TOP_ROUTED_PICTURE))
+
+$(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_REPORTS)
+	DEF_ODB=$< DEF_OUT=$(TOP_REPORTS)/6_final.def \
+	openroad -no_init -exit flow/lib/write_def.tcl > $(TOP_REPORTS)/6_final_def.log
+	klayout -zz -r flow/lib/picture.py -rd def_file=$(TOP_REPORTS)/6_final.def \
+	    -rd lefs="$(TOP_LEFS)" -rd tech=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyt \
+	    -rd layers=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyp -rd png=$@ -rd width=1200
 
 $(TOP_PICTURE): $(TOP_PLACED)
 	mkdir -p $(TOP_REPORTS)

@@ -14,6 +14,13 @@
 # nets whose pins were added or moved, fills the rows and writes the
 # database that the final report and the GDS are made from.
 #
+# Status: this stage does not yet serve. Its sixth trial (this file) placed
+# and repaired (setup +0.129 ns and hold +0.050 ns on the global route's
+# wires), but the detailed route of the 4,229 nets it opened stood at 351,898
+# violations in round 3 and was stopped, so no database was written. It is
+# not a step of make signoff. The runs record of the top's route gives the
+# trials.
+#
 # Inputs (environment): ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBS, ECO_FAST_LIBS,
 # ECO_LAYER_RC, ECO_RULES, ECO_WORK, ECO_SETUP_MARGIN, ECO_HOLD_MARGIN,
 # FILL_CELLS, MIN_ROUTING_LAYER, MAX_ROUTING_LAYER, TECH_DIR, FLOW_LIBRARY.
@@ -82,9 +89,22 @@ report_corners "Before the repair"
 # ---------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [$inst getLocation]
+
+# What each signal net's wires were drawn for: its pins, and each pin's cell
+# with its place, orientation and master.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] \
+            [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 source $::env(TECH_DIR)/platform/ihp-sg13g2/fastroute.tcl
@@ -112,19 +132,33 @@ set_dont_use $::tech_hold_cells
 unset_dont_use [get_lib_cells */sg13g2_buf_*]
 bar_cells $::env(DONT_USE_CELLS)
 report_corners "After hold repair"
-detailed_placement
+# Buffers that repair_design sets along a long wire can fall over an element
+# or in the margin. With the stock reach (500 sites, 100 rows) nine of them
+# found no row in the second trial (DPL-0036), so the reach is 1 mm.
+detailed_placement -max_displacement {1000 1000}
 check_placement -verbose
 
-# Nets of new or moved cells lose their wires and are routed again.
+# Every net whose pins changed (a new, removed, moved, resized or swapped
+# cell) loses its wires and is routed again. Comparing cell places alone
+# missed removed buffers and swapped pins, and the router then stopped on
+# the old wires (DRT-1010, third and fourth trials).
 set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    dict set touched $name $net
+}
+# The router also stopped (DRT-1010, fifth trial) on the untouched wires of
+# nets that end on a macro's or an element's pin or on a port, where it read
+# the last step to the pin as a slanted wire. Those nets are routed again too.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set on_edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { set on_edge 1; break }
     }
+    if {$on_edge} { dict set touched [$net getName] $net }
 }
 foreach net [dict values $touched] {
     set wire [$net getWire]

@@ -10,10 +10,11 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![dfp_top placed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_placed.png)
+![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top after global placement (runs table run 5). The four element areas left
-and right carry only the top's TopMetal2 straps in this picture.*
+*dfp_top routed (runs table run 19, commit 59d38b7). The four element areas
+left and right show the element's abstract and the top's TopMetal2 straps;
+the west and east channels run between them at mid-height.*
 
 ## Targets and results
 
@@ -22,49 +23,65 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top +0.115 ns at placement, +0.38 ns after the clock tree (flow report), not routed | 6, 42de7a2; 14, before 42bd4b1; 16, 42bd4b1 |
-| Hold at fast | slack >= 0 | element +0.036 ns; top not routed | 6, 42de7a2 |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 6, 42de7a2 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.947, +0.803, +0.695 ns | 6, 42de7a2 |
-| Stage guard, top placement | +0.4 ns | +0.115 ns, missed (signoff/pending) | 14, before 42bd4b1 |
-| RC correlation, per layer | within 5% | element: R within 0.5%, C within 3.3% on Metal2 to Metal5; top not measured | 6, 42de7a2 |
-| Element utilization at placement | 52% | 52.1% (20,609 cells and 3 SRAMs) | 6, 42de7a2 |
-| Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 5, 1f8737d |
-| Channels between elements | <= 40 um | 39.90 um | 5, 1f8737d |
-| Static IR drop per level | 1.5% | element 0.09%; top not measured | 6, 42de7a2 |
-| Idle power against full load | <= 15% | element 7.4%, an estimate from RTL activity; top not measured | 3, 8386e97 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 6, 42de7a2 |
-| Sign-off, dfp_top | SIGNOFF PASS | not run (lock, design, bench and mutants pass in CI) | |
-| Bench, coverage, mutants | bars of the sign-off | top: lines 99.1%, branches 98.3%, mutants 29/30 and control 14/20; element: 100%, 100%, 29/30, 19/20 | e0d18d9 |
-| Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 6, 42de7a2 |
-| Cells, top's own logic | 17,000 planned | 45,809 synthesized, 50,794 placed; 52,404 placed after the RTL cuts | 5, 1f8737d; 7, c48c4b7 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top -1.127 ns at sign-off (sample port input paths, 27 endpoints) | 17, 3a0e6b4; 19, 59d38b7 |
+| Hold at fast | slack >= 0 | element +0.036 ns; top -0.253 ns (hub to fit registers, 73 endpoints) | 17, 3a0e6b4; 19, 59d38b7 |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 17, 3a0e6b4 |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.947, +0.803, +0.695 ns | 17, 3a0e6b4 |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.771, +0.429 ns met; routed -1.283 ns missed | 18, 3a0e6b4; 19, 59d38b7 |
+| Global route overflow, top | 0 | 0 | 19, 59d38b7 |
+| RC correlation, per layer | within 5% | element: R within 0.5%, C within 3.3%; top: Metal2 +2.0%, Metal3 -9.2%, Metal4 -8.2%, Metal5 -17.9% in C (missed) | 17, 3a0e6b4; 19, 59d38b7 |
+| Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
+| Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
+| Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
+| Static IR drop per level | 1.5% | element 0.09%; top 0.90%, fed at 12 ring points a rail | 17, 3a0e6b4; 19 with commit aed791a's configuration |
+| Idle power against full load | <= 15% | element 7.6%; top 15.4% (missed), estimates from RTL activity | 17, 3a0e6b4; 19, 59d38b7 |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 17, 3a0e6b4 |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF FAIL: 23 passed (drc, lvs, routing, antenna, equiv, rtl, gatesim, power among them); slack, electrical and clocks fail; structure, crossings, grid and ir pass with commit aed791a's configuration | 19, 59d38b7 |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 17 and run 19's sign-off, and in CI | 17, 19 |
+| Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
+| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair | 7, c48c4b7; 19, 59d38b7 |
 
 ## Status
+
+The figures come from commit aed791a's checkout, with the runs named in
+[runs/README.rst](runs/README.rst); the records there give each run's cause
+and fix.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
 - The bit-exact reference model and its generated cases; the RTL of every unit at
   full size; the top-level testbench written from the specification, with twelve
-  runs that pass and mutants above both bars at both levels.
-- `dfp_element` is routed and signed off (SIGNOFF PASS), with its stage guards and
-  RC correlation met.
-- Both levels are placed on the floorplan designed from the data flow, within 5%
-  of the period (-0.42 ns). `LANES` is set to 1 (the specification, section 2).
+  runs that pass, coverage and mutants above the bars at both levels.
+- **RTL freeze** at commit 3a0e6b4 (RTL of commit 42bd4b1): the top's placement
+  holds its 0.4 ns guard (+0.771 ns, run 18). The element core at 52.06% and the
+  3:2 outline derived from it are in the specification, section 10. From freeze
+  on, CI runs coverage too.
+- `dfp_element` is routed and signed off (SIGNOFF PASS, run 17), with its stage
+  guards, RC correlation and idle power met.
+- The top is routed to GDS (run 19): global route with no overflow, detailed
+  route with no violation, antennas repaired. Its whole sign-off ran once; drc,
+  lvs, routing, antenna, equivalence, gate-level simulation, power and 19 other
+  checks pass. Scan shift simulation passes on all 11 chains at the top and both
+  chains of the element; the four-state simulation passes at both levels.
+  `make handoff` writes the hand-off views.
 
-Open:
-- The top misses its 0.4 ns placement guard. Five rounds of RTL cuts (commit
-  42bd4b1) took its worst setup slack at placement from -0.066 to +0.115 ns
-  (runs 7 and 14). The last class, the sample port's load enable, was cut in
-  42bd4b1 and has not been timed. RTL freeze is not declared.
-- The top's global route overflows 49 times (run 16, commit 42bd4b1), so the
-  top is not routed and the block is **not signed off**. The top's clock tree
-  (trunk down the spine, balanced to the elements' insertion delay) and the
-  antenna diodes at the elements' outputs have run; detailed routing, the GDS,
-  the top's sign-off, its flat timing, idle power, RC correlation and clock
-  report have not. The own checks of the top fail for missing inputs.
-- `make handoff` and `make signoff` are written but have not been run, because
-  the top has no routed database.
-- The stricter antenna deck was not run on the element's GDS.
+Open (signoff/pending gives each with its figure):
+- **The block is not signed off.** The top fails slack, electrical and clocks
+  (run 19): setup -1.127 ns on the sample port's input paths, hold -0.253 ns
+  between the hub's and the fit's trees, 532 slew and 153 capacitance misses on
+  long nets along the channels, and a clock slew of 587 ps on four fit
+  registers. The flow repairs on estimated wires only, and the top's per-layer
+  capacitance reads 8 to 18% under extraction on Metal3 to Metal5. The
+  routed-database ECO stage (`make top-eco`) repairs on global-route wires
+  (setup +0.129 ns, hold +0.050 ns) but its partial detailed route did not
+  converge in six trials; it is not part of `make signoff`.
+- The top misses its routed stage guard, flat timing, RC correlation on
+  Metal3 to Metal5, and idle power (15.4% against 15%).
+- The top's sign-off was not rerun as a whole on commit aed791a; its mended
+  configuration was run on the checks it touches.
+- `make signoff` as a whole has not been run from a clean checkout; its steps
+  were run one by one in this checkout.
+- The stricter antenna deck on the element's GDS did not finish.
 
 ## Tools
 
@@ -78,7 +95,7 @@ files.
 
 The test command is `bash .ci/run`, which installs what it needs and runs
 `make ci`: the model's tests and regenerated cases, the document check, lock,
-design, bench and mutants of both levels, the element through global placement
+design, bench, coverage and mutants of both levels, the element through global placement
 with its placed-database and floorplan checks and early sign-off, the top's
 synthesis with its early sign-off, and the four-state and scan self-tests.
 
@@ -86,11 +103,15 @@ synthesis with its early sign-off, and the four-state and scan self-tests.
 |---|---|
 | `make element-final`, then `make element-views` | dfp_element to GDS, then its LEF and Liberty views for the top |
 | `make top-place`, `make top-cts`, `make top-route`, `make top-final` | dfp_top through each stage with the element's views |
+| `make top-route-repair` | reroutes nets that detailed routing left with violations (the flow runs it after detailed routing) |
+| `make top-eco` | repair on the routed top; does not yet converge (see Status) |
+| `make top-picture`, `make element-picture` | layout pictures of the placed and routed levels |
+| `make scan-check`, `make xstate-check` | scan shift simulation of every chain, and the four-state simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks, with a summary of what passed |
 | `make floorplan-check` | floorplan and scan targets of both levels |
 | `make own-checks` | flat timing, idle power, RC correlation, stage guards, clock report |
-| `signoff run signoff/dfp_element.toml --out build/signoff/dfp_element` | the element's whole sign-off |
+| `signoff run signoff/dfp_element.toml --out build/signoff/dfp_element` | the element's whole sign-off (likewise signoff/dfp_top.toml) |
 
 `build/` holds every result and is not committed.
 
