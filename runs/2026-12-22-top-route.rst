@@ -119,6 +119,13 @@ failures:
   register, the event acknowledges were not listed, and the ring had no feed
   points. Commit aed791a mends the configuration, and those four checks then
   passed on the same database (IR drop 0.90% against the level's 1.5%).
+  A second whole run on the same database with the configuration and
+  pending list of commit 362d9b3 (run 20) ended with::
+
+     SIGNOFF OPEN dfp_top (not signed off): 27 passed; open: slack, clocks,
+     electrical
+
+  with the same figures (drc took 1,750 s).
 - slack: setup -1.127 ns at the slow corner from smp_valid to
   u_sample_in.count_high[0] (27 endpoints), and hold -0.253 ns at the fast
   corner from u_cross_spectrum.write_bin[4] to u_fit.south_word[0][19]

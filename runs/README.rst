@@ -35,6 +35,7 @@ the cause and fix of each.
    17   3a0e6b4  dfp_element  Sign-off, PASS       +0.841     0           +0.036       0         0      55.7%, 21,836  2026-12-22-top-route
    18   3a0e6b4  dfp_top      Global route, fail   +0.77 (6)  0           +0.05 (5)    49        n/a    n/a            2026-12-22-top-route
    19   59d38b7  dfp_top      Sign-off, FAIL       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
+   20   362d9b3  dfp_top      Sign-off, OPEN       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -51,8 +52,9 @@ placement.
 clock tree.
 
 Run 19's figures are from its whole sign-off run; its configuration
-failures (structure, crossings, grid, ir) were mended in commit aed791a and
-those checks then passed on the same database.
+failures (structure, crossings, grid, ir) were mended in commit aed791a.
+Run 20 is the whole sign-off run again on run 19's database, with the
+configuration and pending list of commit 362d9b3.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.

@@ -36,14 +36,14 @@ named with its run and the commit whose files made it.
 | Static IR drop per level | 1.5% | element 0.09%; top 0.90%, fed at 12 ring points a rail | 17, 3a0e6b4; 19 with commit aed791a's configuration |
 | Idle power against full load | <= 15% | element 7.6%; top 15.4% (missed), estimates from RTL activity | 17, 3a0e6b4; 19, 59d38b7 |
 | Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 17, 3a0e6b4 |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF FAIL: 23 passed (drc, lvs, routing, antenna, equiv, rtl, gatesim, power among them); slack, electrical and clocks fail; structure, crossings, grid and ir pass with commit aed791a's configuration | 19, 59d38b7 |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF OPEN: 27 passed (drc, lvs, routing, antenna, equiv, rtl, gatesim, power, ir among them); slack, electrical and clocks open on signoff/pending | 20, 362d9b3 on run 19's database |
 | Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 17 and run 19's sign-off, and in CI | 17, 19 |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair | 7, c48c4b7; 19, 59d38b7 |
 
 ## Status
 
-The figures come from commit aed791a's checkout, with the runs named in
+The figures come from commit 362d9b3's checkout, with the runs named in
 [runs/README.rst](runs/README.rst); the records there give each run's cause
 and fix.
 
@@ -59,15 +59,16 @@ Closed:
 - `dfp_element` is routed and signed off (SIGNOFF PASS, run 17), with its stage
   guards, RC correlation and idle power met.
 - The top is routed to GDS (run 19): global route with no overflow, detailed
-  route with no violation, antennas repaired. Its whole sign-off ran once; drc,
-  lvs, routing, antenna, equivalence, gate-level simulation, power and 19 other
-  checks pass. Scan shift simulation passes on all 11 chains at the top and both
+  route with no violation, antennas repaired. Its whole sign-off passes drc,
+  lvs, routing, antenna, equivalence, gate-level simulation, power, IR drop
+  and 19 other checks (run 20). Scan shift simulation passes on all 11 chains at the top and both
   chains of the element; the four-state simulation passes at both levels.
   `make handoff` writes the hand-off views.
 
 Open (signoff/pending gives each with its figure):
-- **The block is not signed off.** The top fails slack, electrical and clocks
-  (run 19): setup -1.127 ns on the sample port's input paths, hold -0.253 ns
+- **The block is not signed off.** The top's whole sign-off ends SIGNOFF OPEN
+  (run 20): 27 checks pass, and slack, electrical and clocks stand open
+  (run 19's database): setup -1.127 ns on the sample port's input paths, hold -0.253 ns
   between the hub's and the fit's trees, 532 slew and 153 capacitance misses on
   long nets along the channels, and a clock slew of 587 ps on four fit
   registers. The flow repairs on estimated wires only, and the top's per-layer
@@ -77,8 +78,6 @@ Open (signoff/pending gives each with its figure):
   converge in six trials; it is not part of `make signoff`.
 - The top misses its routed stage guard, flat timing, RC correlation on
   Metal3 to Metal5, and idle power (15.4% against 15%).
-- The top's sign-off was not rerun as a whole on commit aed791a; its mended
-  configuration was run on the checks it touches.
 - `make signoff` as a whole has not been run from a clean checkout; its steps
   were run one by one in this checkout.
 - The stricter antenna deck on the element's GDS did not finish.
