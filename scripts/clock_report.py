@@ -114,7 +114,7 @@ def measure(level, corner, database, work, stage="route", extra_sdc=None):
         _, spefs = extract(level, database, work.parent)
         parasitics = f"read_spef -corner {corner} {spefs[corner]}"
     else:
-        parasitics = f"source {require(LAYER_RC, 'layer RC of the flow')}\n    estimate_parasitics -placement"
+        parasitics = f"source {require(LAYER_RC[level], 'layer RC of the flow')}\n    estimate_parasitics -placement"
     name = f"{level}_{stage}_{corner}"
     script = work / f"{name}.tcl"
     work.mkdir(parents=True, exist_ok=True)

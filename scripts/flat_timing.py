@@ -26,13 +26,15 @@ WORK = BUILD / "ownchecks"
 TECH = BUILD / "tech"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 RCX_RULES = TECH / "platform" / "ihp-sg13g2" / "rcx_patterns.rules"
-LAYER_RC = TECH / "layer_rc.tcl"
 VIEWS = BUILD / "views" / "dfp_element"
 
 TOP = "dfp_top"
 ELEMENT = "dfp_element"
 ELEMENT_INSTANCES = ["u_element0", "u_element1", "u_element2", "u_element3"]
 LEVELS = (ELEMENT, TOP)
+
+# Each level estimates with its own per-layer capacitance
+LAYER_RC = {ELEMENT: TECH / "layer_rc.tcl", TOP: TECH / "layer_rc_top.tcl"}
 MODES = ("func", "shift")
 
 # Liberty corners of the standard cells and of the SRAMs
@@ -103,10 +105,10 @@ def liberty(corner, macros, element_view=False):
 
 def rc_factors():
     """Capacitance scale of the slow and fast corners, as the flow's layer RC sets it."""
-    text = require(LAYER_RC, "layer RC of the flow").read_text()
+    text = require(LAYER_RC[ELEMENT], "layer RC of the flow").read_text()
     match = re.search(r"\{slow ([\d.]+) fast ([\d.]+)\}", text)
     if not match:
-        raise CannotRun(f"no corner scale found in {LAYER_RC}")
+        raise CannotRun(f"no corner scale found in {LAYER_RC[ELEMENT]}")
     return {"typ": 1.0, "slow": float(match.group(1)), "fast": float(match.group(2))}
 
 

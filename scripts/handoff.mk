@@ -46,7 +46,7 @@ $(TOP_HANDOFF)/dfp_top.lef: $(TOP_HANDOFF)/dfp_top_typ.lib
 
 $(TOP_HANDOFF)/dfp_top_%.lib: $(TOP_FINAL) $(TOP_HANDOFF)/dfp_top.spef constraints/dfp_top.func.sdc
 	VIEW_ODB=$(TOP_FINAL) VIEW_SPEF=$(TOP_HANDOFF)/dfp_top.spef VIEW_CORNER=$* VIEW_LIBS="$(TOP_LIBS_$*)" \
-	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
+	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl \
 	VIEW_DIR=$(TOP_HANDOFF) NO_PORT_DRIVERS=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/views.tcl > $(TOP_HANDOFF)/dfp_top_$*.log
 

@@ -293,7 +293,7 @@ def correlate(level, work, verdict, lines):
     run_tool(["openroad", "-no_init", "-threads", "1", "-exit", str(script)], def_path.with_suffix(".log"),
              end_mark="def end")
     cuts = lef_via_cuts(require(TECH / "platform" / "ihp-sg13g2" / "lef" / "sg13g2_tech.lef", "technology LEF").read_text())
-    layers, vias = flow_values(LAYER_RC)
+    layers, vias = flow_values(LAYER_RC[level])
     rows = compare(routed_nets(def_path, cuts), spef_totals(spefs["typ"]), layers, vias)
     report(level, rows, verdict, lines)
 
@@ -341,7 +341,7 @@ def selftest(args):
     work = Path(args.work) / "rc_correlation" / "selftest"
     work.mkdir(parents=True, exist_ok=True)
     (work / "selftest.def").write_text(SELFTEST_DEF)
-    layers, vias = flow_values(LAYER_RC)
+    layers, vias = flow_values(LAYER_RC["dfp_element"])
     cuts = {"Via2_TEST": "Via2"}
     nets = routed_nets(work / "selftest.def", cuts)
     for label, scale, failing in (("matched", 1.0, False), ("capacitance_10pct_high", 1.10, True)):

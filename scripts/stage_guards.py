@@ -78,7 +78,7 @@ def time_stage(level, stage, database, work, extra_sdc=None):
         _, spefs = extract(level, database, work.parent)
         parasitics = EXTRACTED.format(spef=spefs["slow"])
     else:
-        parasitics = ESTIMATED.format(layer_rc=require(LAYER_RC, "layer RC of the flow"))
+        parasitics = ESTIMATED.format(layer_rc=require(LAYER_RC[level], "layer RC of the flow"))
     name = f"{level}_{stage}"
     script = work / f"{name}.tcl"
     script.write_text(SESSION.format(

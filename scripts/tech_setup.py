@@ -43,10 +43,15 @@ ROUTE_ADJUSTMENT = {"Metal2": 0.65, "Metal3": 0.5, "Metal4": 0.15, "Metal5": 0.1
 # track of the layer and of the crossing layers below and above.
 NEIGHBOUR_STEP = 2
 
-# The routed element is denser than the pattern on Metal3 and Metal5 and sparser on
-# Metal4. Each layer's capacitance is scaled to the mean extracted capacitance per
-# micron of its single-layer nets over the element's first two routed runs.
-DENSITY_FACTOR = {"Metal2": 0.973, "Metal3": 1.060, "Metal4": 0.912, "Metal5": 1.049}
+# Each layer's capacitance is scaled to the mean extracted capacitance per
+# micron of the routed nets that run at least 90% on that layer. The element's
+# factors come from its first two routed runs. The top's channels and spine
+# are denser than the element on Metal3 to Metal5, and its factors come from
+# its run 19 (the RC correlation of that run, estimate against extraction).
+DENSITY_FACTOR = {
+    "element": {"Metal2": 0.973, "Metal3": 1.060, "Metal4": 0.912, "Metal5": 1.049},
+    "top":     {"Metal2": 0.954, "Metal3": 1.168, "Metal4": 0.994, "Metal5": 1.278},
+}
 
 
 def fail(message):
@@ -192,29 +197,34 @@ def extract_layers(work):
         if result.returncode or not spef.exists():
             fail(f"extraction of the {layer} pattern failed, see {log}")
         farads, ohms = victim_rc(spef)
-        found[layer] = {"resistance": ohms / 200.0 / 1000.0,
-                        "capacitance": farads / 200.0 * DENSITY_FACTOR.get(layer, 1.0)}
+        found[layer] = {"resistance": ohms / 200.0 / 1000.0, "capacitance": farads / 200.0}
     return found
+
+
+def scaled(rc, factors):
+    return {layer: {"resistance": values["resistance"],
+                    "capacitance": values["capacitance"] * factors.get(layer, 1.0)}
+            for layer, values in rc.items()}
 
 
 # ---------------------------------------------------------------------------
 # Writers
 # ---------------------------------------------------------------------------
 
-def write_layer_rc(out, rc, vias, directions):
+def write_layer_rc(out, rc, vias, directions, factors):
     horizontal = [name for name in ROUTING_LAYERS[1:] if directions[name] == "HORIZONTAL"]
     vertical = [name for name in ROUTING_LAYERS[1:] if directions[name] == "VERTICAL"]
     mean = lambda names, key: statistics.mean(rc[name][key] for name in names)
     lines = [
         "# " + "-" * 75,
-        "# layer_rc.tcl",
+        f"# {out.name}",
         "# Per-layer RC for estimation, from the kit's rules",
         "# " + "-" * 75,
         "",
         f"# Source: {RULES}",
         f"# Pattern: a 200 um minimum-width wire with neighbours on every {NEIGHBOUR_STEP}nd track",
         "# of its own layer and of the crossing layers, capacitance scaled per layer by",
-        f"# the routed density factors {DENSITY_FACTOR}.",
+        f"# the routed density factors {factors}.",
         "# Via cuts take the technology LEF's",
         "# resistance. Units are kohm/um and pF/um. Slow and fast scale the capacitance by",
         "# the kit's RC spread, as the extraction at those corners does.",
@@ -337,13 +347,13 @@ def write_macros(folder, names):
     (folder / "macros.mk").write_text("\n".join(lines))
 
 
-def write_platform(folder):
+def write_platform(folder, name, layer_rc):
     """A copy of the platform whose RC, tracks and routing set-up are the generated ones."""
-    copy = folder / "platform" / PLATFORM.name
+    copy = folder / name / PLATFORM.name
     if copy.exists():
         shutil.rmtree(copy)
     copy.mkdir(parents=True)
-    own = {"setRC.tcl": "layer_rc.tcl", "make_tracks.tcl": "tracks.tcl", "fastroute.tcl": "fastroute.tcl"}
+    own = {"setRC.tcl": layer_rc, "make_tracks.tcl": "tracks.tcl", "fastroute.tcl": "fastroute.tcl"}
     for entry in sorted(PLATFORM.iterdir()):
         if entry.name in own:
             shutil.copyfile(folder / own[entry.name], copy / entry.name)
@@ -388,15 +398,22 @@ def main():
     if "sg13g2_buf_1" not in cells:
         fail(f"no buffers found in {SLOW_LIB}")
 
-    write_layer_rc(out / "layer_rc.tcl", rc, vias, directions)
-    write_layer_table(out / "layer_rc.txt", rc, vias)
+    # One layer RC and platform copy for each level
+    write_layer_rc(out / "layer_rc.tcl", scaled(rc, DENSITY_FACTOR["element"]), vias, directions,
+                   DENSITY_FACTOR["element"])
+    write_layer_rc(out / "layer_rc_top.tcl", scaled(rc, DENSITY_FACTOR["top"]), vias, directions,
+                   DENSITY_FACTOR["top"])
+    write_layer_table(out / "layer_rc.txt", scaled(rc, DENSITY_FACTOR["element"]), vias)
+    write_layer_table(out / "layer_rc_top.txt", scaled(rc, DENSITY_FACTOR["top"]), vias)
     write_tracks(out / "tracks.tcl", x_pitch, y_pitch)
     write_route_adjustments(out)
     write_cells(out, cells)
     write_macros(out, design_macros())
-    write_platform(out)
+    write_platform(out, "platform", "layer_rc.tcl")
+    write_platform(out, "platform_top", "layer_rc_top.tcl")
     (out / "stamp").write_text("done\n")
     print((out / "layer_rc.txt").read_text(), end="")
+    print((out / "layer_rc_top.txt").read_text(), end="")
 
 
 if __name__ == "__main__":

@@ -98,10 +98,11 @@ export PLACE_DENSITY          = 0.60
 export DONT_USE_CELLS        += sg13g2_buf_1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-# TOP_PORT_REGISTERS = 1 fixes the sample port's registers in the west
-# channel mouth for global placement (port_registers.tcl). It is off, because
-# global route then overflowed 6,725 times in the mouth, against 49 with the
-# registers placed freely (runs 15 and 16).
+# TOP_PORT_REGISTERS = 1 fixes the sample port's control registers in the
+# west channel mouth for global placement (port_registers.tcl). It is off:
+# run 21 placed so, and global route then sent the select of the beat
+# registers round an element (-3.0 ns) and repair could not place its
+# buffers. Fixing all 130 port registers there overflowed 6,725 times (run 15).
 TOP_PORT_REGISTERS ?= 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(if $(filter 1,$(TOP_PORT_REGISTERS)),$(DFP_TOP_DIR)/port_registers.tcl)
 export POST_GLOBAL_PLACE_TCL         = $(DFP_TOP_DIR)/global_place.tcl
@@ -137,6 +138,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter
 # rule and are routed again.
 export POST_DETAIL_ROUTE_TCL = $(DFP_TOP_DIR)/route_repair.tcl
 
-# Repair at global route is slow at this size and would mend hold with plain
-# buffers, so timing is repaired after the tree and closed by ECO.
+# The stock repair at global route mends hold with plain buffers, so the
+# top's own repair (global_route_repair.tcl) runs after global routing in its
+# place, with delay cells for hold.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(DFP_TOP_DIR)/global_route_repair.tcl

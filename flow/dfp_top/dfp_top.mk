@@ -71,8 +71,8 @@ top-eco: $(TOP_RESULTS)/5_route.odb
 	ECO_IN=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
 	ECO_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
 	ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
-	ECO_LAYER_RC=$(TECH_DIR)/layer_rc.tcl ECO_RULES=$(KIT_RCX_RULES) ECO_WORK=$(TOP_ECO_WORK) \
-	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.05 \
+	ECO_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl ECO_RULES=$(KIT_RCX_RULES) ECO_WORK=$(TOP_ECO_WORK) \
+	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/dfp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q FLW-0983 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco.log
 	$(TOP_ORFS) do-6_report do-gds
@@ -92,7 +92,7 @@ top-report: $(TOP_PLACED)
 	mkdir -p $(TOP_REPORTS)
 	REPORT_ODB=$(TOP_PLACED) REPORT_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
 	REPORT_SLOW_LIBS="$(TOP_LIBS_slow)" REPORT_FAST_LIBS="$(TOP_LIBS_fast)" \
-	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc.tcl FREE_TEST_INPUTS=1 \
+	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl FREE_TEST_INPUTS=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/report.tcl \
 	    > $(TOP_REPORTS)/place.txt
 	head -12 $(TOP_REPORTS)/place.txt | grep -v '^read_liberty'
@@ -106,7 +106,7 @@ top-congestion: $(TOP_PLACED)
 	ROUTE_ENDPOINTS=$(TOP_REPORTS)/route_endpoints.txt \
 	REPORT_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
 	REPORT_SLOW_LIBS="$(TOP_LIBS_slow)" REPORT_FAST_LIBS="$(TOP_LIBS_fast)" \
-	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc.tcl FREE_TEST_INPUTS=1 TECH_DIR=$(TECH_DIR) \
+	REPORT_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl FREE_TEST_INPUTS=1 TECH_DIR=$(TECH_DIR) \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/congestion.tcl \
 	    > $(TOP_REPORTS)/congestion.log
 	grep -A14 'Final congestion report' $(TOP_REPORTS)/congestion.log
