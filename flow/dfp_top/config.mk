@@ -139,7 +139,6 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter
 export POST_DETAIL_ROUTE_TCL = $(DFP_TOP_DIR)/route_repair.tcl
 
 # The stock repair at global route mends hold with plain buffers, so the
-# top's own repair (global_route_repair.tcl) runs after global routing in its
-# place, with delay cells for hold.
+# top's own repair (global_route_repair.tcl) runs after the global route
+# step in its place, with delay cells for hold (dfp_top.mk, top-route).
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(DFP_TOP_DIR)/global_route_repair.tcl

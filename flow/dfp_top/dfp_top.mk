@@ -27,7 +27,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repair top-eco top-final top-congestion top-report top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-final top-congestion top-report top-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -46,10 +46,22 @@ top-place: tech $(TOP_VIEWS)
 top-cts: tech $(TOP_VIEWS)
 	$(TOP_ORFS) cts
 
+# The repair on the global route (global_route_repair_session.tcl) runs
+# between ORFS's global and detailed route steps, from a copy of the
+# unrepaired database, so that it can run again on its own.
 top-route: tech $(TOP_VIEWS)
-	$(TOP_ORFS) route
+	$(TOP_ORFS) cts do-5_1_grt
+	$(MAKE) --no-print-directory top-route-repaired
+
+top-route-repaired:
+	cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_unrepaired.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/dfp_top/global_route_repair_session.tcl \
+	    RUN_LOG_NAME_STEM=5_1_grt_repair
+	grep -q FLW-0994 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/5_1_grt_repair.log
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: tech $(TOP_VIEWS)
+	$(if $(wildcard $(TOP_RESULTS)/5_route.odb),,$(MAKE) --no-print-directory top-route)
 	$(TOP_ORFS) finish
 
 # route_repair.tcl on a database routed without it, in place
@@ -65,6 +77,8 @@ top-route-repair: $(TOP_RESULTS)/5_2_route.odb
 # extracted parasitics. It writes 6_1_fill.odb, from which the final report,
 # netlist, SPEF and GDS are made again.
 TOP_ECO_WORK := $(BUILD)/eco/dfp_top
+TOP_ECO_SETUP_MARGIN ?= 0.1
+TOP_ECO_HOLD_MARGIN  ?= 0.1
 
 top-eco: $(TOP_RESULTS)/5_route.odb
 	mkdir -p $(TOP_ECO_WORK)
@@ -72,7 +86,7 @@ top-eco: $(TOP_RESULTS)/5_route.odb
 	ECO_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
 	ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
 	ECO_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl ECO_RULES=$(KIT_RCX_RULES) ECO_WORK=$(TOP_ECO_WORK) \
-	ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/dfp_top/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q FLW-0983 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco.log
 	$(TOP_ORFS) do-6_report do-gds

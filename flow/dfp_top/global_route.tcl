@@ -6,25 +6,11 @@
 source $::env(DFP_TOP_DIR)/setup.tcl
 source $::env(FLOW_LIBRARY)/antenna.tcl
 
-source $::env(TECH_DIR)/global_route.tcl
+source $::env(DFP_TOP_DIR)/route_margins.tcl
 
 # ---------------------------------------------------------------------------
-# Horizontal margins of the top
+# Antenna diodes
 # ---------------------------------------------------------------------------
-
-# The flow keeps half of Metal3 and 15% of Metal5 free for the detailed
-# router. At the top two places need more horizontal tracks than that leaves:
-# the west channel's mouth, where the 130 sample port pins enter the 40 um
-# channel (about 130 tracks against 128), and band C, where the calibration
-# words, the south host read group and pw2's data run to the corridors beside
-# the two calibration SRAMs and cross the TopMetal1 straps' via stacks. Global
-# route of commit 3a0e6b4 overflowed there 8 and 41 times (runs table, run 18).
-# Region margins did not serve: with them the router counted 50 times the
-# Metal3 tracks and overflowed 397 times. The top's Metal3 is under half used
-# and its Metal5 a quarter, so both margins are lowered everywhere, and
-# config.mk gives the router 100 rounds to clear the last overflows.
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal5 0.0
 
 protect_input_ports sg13g2_antennanp
 protect_partition_loads dfp_element sg13g2_antennanp

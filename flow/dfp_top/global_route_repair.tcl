@@ -25,13 +25,6 @@ proc place_and_route_again {} {
     estimate_parasitics -global_routing
 }
 
-# The routed database before repair, to restart this step from
-write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
-
-# Placement and the tree estimate with the element's per-layer capacitance.
-# From here on the top's own values are used, which its RC correlation of
-# run 19 set 8 to 18% higher on Metal3 to Metal5.
-source $::env(TECH_DIR)/layer_rc_top.tcl
 estimate_parasitics -global_routing
 report_route_repair "Global route"
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
