@@ -141,5 +141,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 place_and_route_again
 report_route_repair "After hold repair"
+
+# The mark would stop antenna repair after detailed routing (ODB-0373, run 22).
+foreach name $detoured {
+    unset_dont_touch [get_nets $name]
+}
 report_checks -path_delay max -fields {slew cap fanout} -digits 3
 global_connect
