@@ -6,10 +6,14 @@
 include = "signoff/dfp_top.limits.toml"
 design = "designs/dfp_top.json"
 
+# An ECO variant of the routed top is judged with -D variant=NAME.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/orfs/dfp_top/results/ihp-sg13g2/dfp_top/base/1_2_yosys.v"
-odb = "build/orfs/dfp_top/results/ihp-sg13g2/dfp_top/base/6_final.odb"
-gds = "build/orfs/dfp_top/results/ihp-sg13g2/dfp_top/base/6_final.gds"
+odb = "build/orfs/dfp_top/results/ihp-sg13g2/dfp_top/$variant/6_final.odb"
+gds = "build/orfs/dfp_top/results/ihp-sg13g2/dfp_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
