@@ -36,6 +36,8 @@ the cause and fix of each.
    18   3a0e6b4  dfp_top      Global route, fail   +0.77 (6)  0           +0.05 (5)    49        n/a    n/a            2026-12-22-top-route
    19   59d38b7  dfp_top      Sign-off, FAIL       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
    20   362d9b3  dfp_top      Sign-off, OPEN       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
+   21   (7)      dfp_top      Global route, stop   -3.017 (8) n/a         -0.442 (8)   0         n/a    n/a            2026-12-22-top-route-repair
+   22   19c5aee  dfp_top      Sign-off, FAIL (9)   -0.265     -1.285      -0.032       0         0      n/a            2026-12-22-top-route-repair
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -55,6 +57,18 @@ Run 19's figures are from its whole sign-off run; its configuration
 failures (structure, crossings, grid, ir) were mended in commit aed791a.
 Run 20 is the whole sign-off run again on run 19's database, with the
 configuration and pending list of commit 362d9b3.
+
+(7) Made from the working tree between commits 04a3b0f and bd41ff8, with the
+sample port's control registers fixed in the west mouth; those files were not
+committed as such.
+
+(8) On the global route's wires before repair, with the top's layer RC.
+
+(9) 27 checks passed, slack and electrical open; clocks failed only because
+its pending row had nothing left to cover, and the row was removed.
+
+Run 22 is run 19's tree database (the same checksum) with the repair on the
+global route's wires of commits 177b80c and 19c5aee, routed again.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.
