@@ -1,6 +1,6 @@
-===========================================
+============================================
 Run record: top repair on global-route wires
-===========================================
+============================================
 
 1 Cause
 =======

@@ -13,9 +13,9 @@ the cause and fix of each.
 
 .. table:: Table 1. Runs
 
-   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
+   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
    Run  Commit   Level        Stage reached        WNS (ns)   TNS (ns)    Hold (ns)    Overflow  DRC    Area           Record
-   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
+   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
    1    ba69241  dfp_element  Placement            +0.597     0           -0.168 (1)   not run   n/a    52.0%, 20,602  2026-12-22-element-route
    2    f91d7f0  dfp_top      Floorplan, stopped   n/a        n/a         n/a          n/a       n/a    98.7% (2)      2026-12-22-top-place-spine
    3    8386e97  dfp_element  Sign-off, OPEN       +0.668     0           +0.046       0         0      55.8%, 21,885  2026-12-22-element-route
@@ -38,7 +38,7 @@ the cause and fix of each.
    20   362d9b3  dfp_top      Sign-off, OPEN       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
    21   (7)      dfp_top      Global route, stop   -3.017 (8) n/a         -0.442 (8)   0         n/a    n/a            2026-12-22-top-route-repair
    22   19c5aee  dfp_top      Sign-off, FAIL (9)   -0.265     -1.285      -0.032       0         0      n/a            2026-12-22-top-route-repair
-   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ======================
+   ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
 
