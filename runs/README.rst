@@ -36,7 +36,7 @@ the cause and fix of each.
    18   3a0e6b4  dfp_top      Global route, fail   +0.77 (6)  0           +0.05 (5)    49        n/a    n/a            2026-12-22-top-route
    19   59d38b7  dfp_top      Sign-off, FAIL       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
    20   362d9b3  dfp_top      Sign-off, OPEN       -1.127     -13.76      -0.253       0         0      n/a            2026-12-22-top-route
-   21   (7)      dfp_top      Global route, stop   -3.017 (8) n/a         -0.442 (8)   0         n/a    n/a            2026-12-22-top-route-repair
+   21   (7)      dfp_top      Global route, stop   -3.02 (8)  n/a         -0.442 (8)   0         n/a    n/a            2026-12-22-top-route-repair
    22   19c5aee  dfp_top      Sign-off, FAIL (9)   -0.265     -1.285      -0.032       0         0      n/a            2026-12-22-top-route-repair
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
