@@ -15,12 +15,17 @@ set chains [dict create \
     clk  {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}} \
     hclk {{scan_in[10] scan_out[10]}}]
 
-# The flops west of the spine (the sample port in the west strip) and east
-# of it (the result port) are stitched as columns of their own. A serpentine
-# over whole rows would cross the western element once for every row of the
-# strip, each time through the west channel.
+# Each chain walks to the nearest flop left, column by column: the flops
+# west of the spine (the sample port in the west strip) first, then the
+# spine's, then those east of it (the result port). Taken row by row across
+# the whole die, as in the element, the chains ran 0.54 m between flops on
+# run 28's placement, 193 hops over 500 um, each a load on a functional
+# output. One hop, from u_cross_spectrum.g_lane[0].second_re[1] in the hub
+# to a sample port register at the far end of the west mouth, put 0.28 pF
+# on that register's Q and took the placement guard to +0.068 ns. The
+# columns keep a walk from crossing the west channel more than once.
 source $::env(DFP_TOP_DIR)/setup.tcl
-stitch_scan_chains $chains scan_en *first_stage* [list $::floorplan(spine_x0) $::floorplan(spine_x1)]
+stitch_scan_chains $chains scan_en *first_stage* nearest [list $::floorplan(spine_x0) $::floorplan(spine_x1)]
 
 # The stitching joins the top's own scan ports straight to their first and
 # last flops. Each gets a port buffer, as the other ports have one from the

@@ -125,6 +125,71 @@ proc serpentine {flops row_height {column_edges {}}} {
     return [lmap entry $ordered {lindex $entry 3}]
 }
 
+# Flops split into columns at the given edges (x in microns, ascending),
+# west first
+proc flops_by_column {flops column_edges} {
+    set columns [lrepeat [expr {[llength $column_edges] + 1}] {}]
+    foreach flop $flops {
+        set x [microns [lindex [[lindex $flop 0] getLocation] 0]]
+        set column 0
+        foreach edge $column_edges {
+            if {$x >= $edge} { incr column }
+        }
+        lset columns $column [concat [lindex $columns $column] [list $flop]]
+    }
+    return $columns
+}
+
+# Order flops by walking from the given point to the nearest flop not yet
+# taken, over buckets of the given size in um.
+proc nearest_first {flops x y {bucket 20.0}} {
+    set step [dbu $bucket]
+    array set buckets {}
+    set index 0
+    foreach flop $flops {
+        lassign [[lindex $flop 0] getLocation] fx fy
+        set position($index) [list $fx $fy]
+        lappend buckets([expr {$fx / $step}],[expr {$fy / $step}]) $index
+        incr index
+    }
+    set x [dbu $x]
+    set y [dbu $y]
+    set left [llength $flops]
+    set reach [expr {[dbu [lindex [die_box] 2]] / $step + [dbu [lindex [die_box] 3]] / $step + 2}]
+    set ordered {}
+    while {$left > 0} {
+        set bx [expr {$x / $step}]
+        set by [expr {$y / $step}]
+        set best -1
+        set best_distance 0
+        for {set ring 0} {$ring <= $reach} {incr ring} {
+            # A bucket on ring r lies at least (r - 1) buckets away.
+            if {$best >= 0 && ($ring - 1) * $step > $best_distance} break
+            for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+                set stride [expr {abs($i - $bx) == $ring ? 1 : 2 * $ring}]
+                for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j $stride} {
+                    if {![info exists buckets($i,$j)]} continue
+                    foreach candidate $buckets($i,$j) {
+                        lassign $position($candidate) fx fy
+                        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                        if {$best < 0 || $distance < $best_distance} {
+                            set best $candidate
+                            set best_distance $distance
+                        }
+                    }
+                }
+            }
+        }
+        lassign $position($best) x y
+        set key [expr {$x / $step}],[expr {$y / $step}]
+        set buckets($key) [lsearch -all -inline -not -exact $buckets($key) $best]
+        if {[llength $buckets($key)] == 0} { unset buckets($key) }
+        lappend ordered [lindex $flops $best]
+        incr left -1
+    }
+    return $ordered
+}
+
 # A flop whose reset pin is held by a tie cell has no reset.
 proc flop_has_reset {inst} {
     set reset [$inst findITerm RESET_B]
@@ -140,8 +205,11 @@ proc flop_has_reset {inst} {
 }
 
 # Stitch the scan flops of each clock root into the chains listed for it.
-# chains is a dict: clock port -> list of {scan_in scan_out}.
-proc stitch_scan_chains {chains enable_port {avoid_last *first_stage*} {column_edges {}}} {
+# chains is a dict: clock port -> list of {scan_in scan_out}. order is
+# serpentine (rows in turn) or nearest (from the first scan_in pin). With
+# column edges (x in microns, ascending) the flops are taken column by
+# column from the west.
+proc stitch_scan_chains {chains enable_port {avoid_last *first_stage*} {order serpentine} {column_edges {}}} {
     lassign [site_size] site_width row_height
     set enable [port_net $enable_port]
     set by_clock [dict create]
@@ -156,7 +224,23 @@ proc stitch_scan_chains {chains enable_port {avoid_last *first_stage*} {column_e
     }
     dict for {clock ports} $chains {
         if {![dict exists $by_clock $clock]} { utl::error FLW 912 "no scan flops on clock $clock" }
-        set ordered [serpentine [dict get $by_clock $clock] $row_height $column_edges]
+        if {$order eq "nearest"} {
+            set bterm [[ord::get_db_block] findBTerm [lindex $ports 0 0]]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set ordered {}
+            foreach column [flops_by_column [dict get $by_clock $clock] $column_edges] {
+                if {[llength $column] == 0} continue
+                set walked [nearest_first $column $x $y]
+                lappend ordered {*}$walked
+                lassign [[lindex $walked end 0] getLocation] x y
+                set x [microns $x]
+                set y [microns $y]
+            }
+        } else {
+            set ordered [serpentine [dict get $by_clock $clock] $row_height $column_edges]
+        }
         set count [llength $ports]
         set total [llength $ordered]
         for {set index 0} {$index < $count} {incr index} {
@@ -179,10 +263,18 @@ proc stitch_scan_chains {chains enable_port {avoid_last *first_stage*} {column_e
             set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
 
             set previous [port_net $scan_in]
+            set hops 0.0
+            set last_location {}
             foreach flop $chain {
                 lassign $flop inst data enable_pin output
                 connect_to_net $inst $data $previous
                 connect_to_net $inst $enable_pin $enable
+                set location [$inst getLocation]
+                if {[llength $last_location]} {
+                    set hops [expr {$hops + abs([lindex $location 0] - [lindex $last_location 0])
+                                          + abs([lindex $location 1] - [lindex $last_location 1])}]
+                }
+                set last_location $location
                 set previous [[$inst findITerm [$output getName]] getNet]
                 if {$previous eq "NULL"} {
                     set previous [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
@@ -190,8 +282,9 @@ proc stitch_scan_chains {chains enable_port {avoid_last *first_stage*} {column_e
                 }
             }
             drive_port_from $scan_out $previous
-            puts [format "Scan chain %s -> %s on %s: %d flops, ends on %s" \
-                $scan_in $scan_out $clock [llength $chain] [[lindex $chain end 0] getName]]
+            puts [format "Scan chain %s -> %s on %s: %d flops, %.1f mm between flops, ends on %s" \
+                $scan_in $scan_out $clock [llength $chain] [expr {[microns $hops] / 1000.0}] \
+                [[lindex $chain end 0] getName]]
         }
     }
     set plain [flops_without_scan]
