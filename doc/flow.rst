@@ -48,6 +48,7 @@ the library files and the level files that use them.
    extract.tcl, views.tcl  SPEF, abstract and one-corner timing model          views.tcl of both levels
    handoff_extract.tcl     Timing netlist and SPEF of every corner             make handoff
    handoff_sdc.tcl         Constraints as the timer holds them                 make handoff, with scripts/handoff_sdc.py
+   tighten_liberty.py      Liberty copies with scaled slew limits              make top-eco, for the SRAM views
    abstract.py             Abstract with the ring as its supply pins           make handoff, for the top
    write_def.tcl,          DEF of a database and its picture                   the picture targets
    picture.py
@@ -70,7 +71,10 @@ threads of every tool session and ``FLOW_VARIANT`` the ORFS variant.
    make element-views                The element's abstract and timing models for the top
    make top-place, top-cts,          dfp_top through each stage, with the element's views
    top-route, top-final
-   make top-eco                      The repair on the routed top, the last step of top-final
+   make top-eco                      The repair on the routed top, the last step of top-final:
+                                     eco.tcl, then top-eco-clean (router violations routed
+                                     again) and top-eco-pins (a buffer beside each pin still
+                                     over a slew limit)
    make own-checks                   Flat timing, idle power, RC correlation, stage guards, clock
                                      trees
    make handoff                      The hand-off views of both levels and their manifest
@@ -118,6 +122,14 @@ gives each item.
 Each level gets its own platform copy and layer RC (layer_rc.tcl for the
 element, layer_rc_top.tcl for the top), because the top's spine and channels
 are denser than the element on Metal3 to Metal5.
+
+The top's ECO stages read two other views. The cells are timed by the kit's
+own Liberty (revision 0.1.4), which flat timing reads too, where the
+platform's copy is revision 0.1.3. The newer file gives each input pin a
+capacitance range, so it is the more pessimistic of the two for setup and for
+hold. The SRAMs are read from copies whose input slew limits are scaled to
+80% (tighten_liberty.py), because sign-off read up to 25% more slew on SRAM
+pins than the ECO's own extraction of run 30.
 
 4 Results the flow must hold
 ============================

@@ -27,7 +27,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-eco-clean top-final top-congestion top-report top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-eco-clean top-eco-libs top-eco-pins top-final top-congestion top-report top-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -81,19 +81,39 @@ TOP_ECO_WORK := $(BUILD)/eco/dfp_top
 TOP_ECO_SETUP_MARGIN ?= 0.1
 TOP_ECO_HOLD_MARGIN  ?= 0.1
 
+# The ECO times the cells by the kit's own Liberty (revision 0.1.4), which
+# flat timing reads too, in place of the technology set-up's copy of the
+# platform's file (0.1.3). The newer file gives each input pin a capacitance
+# range, so early paths are faster and late paths slower than by the copy,
+# and run 30 met hold at sign-off but missed it by 5 ps in flat timing. All
+# three corners must come from one revision: mixed, 72 arcs of the older
+# file found no match (STA-1111) and went untimed.
+KIT_CELL_LIB_DIR := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+# The SRAMs' input slew limits are read at 80% in the ECO. Run 30's ECO met
+# them on its own extraction, while sign-off read up to 0.741 ns against
+# 0.595 ns on the same pins.
+TOP_ECO_LIBS        := $(TOP_ECO_WORK)/libs
+TOP_ECO_SLEW_FACTOR := 0.8
+TOP_SRAM_LIBS        = $(foreach macro,$(TOP_MACROS),$($(macro)_SLOW) $($(macro)_TYP) $($(macro)_FAST))
+eco_libs = $(foreach lib,$(patsubst $(KIT_LIB_DIR)/%,$(KIT_CELL_LIB_DIR)/%,$(1)),\
+    $(if $(filter $(lib),$(TOP_SRAM_LIBS)),$(TOP_ECO_LIBS)/$(notdir $(lib)),$(lib)))
+
 # OpenROAD reads a script while it runs it, so the run takes a copy: an edit
 # of eco.tcl during run 25 broke that run's last lines.
-top-eco: $(TOP_RESULTS)/5_route.odb
+top-eco: $(TOP_RESULTS)/5_route.odb top-eco-libs
 	mkdir -p $(TOP_ECO_WORK)
 	cp flow/dfp_top/eco.tcl $(TOP_ECO_WORK)/eco.tcl
 	ECO_IN=$(TOP_RESULTS)/5_route.odb ECO_OUT=$(TOP_RESULTS)/6_1_fill.odb \
 	ECO_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
-	ECO_SLOW_LIBS="$(TOP_LIBS_slow)" ECO_TYP_LIBS="$(TOP_LIBS_typ)" ECO_FAST_LIBS="$(TOP_LIBS_fast)" \
+	ECO_SLOW_LIBS="$(call eco_libs,$(TOP_LIBS_slow))" ECO_TYP_LIBS="$(call eco_libs,$(TOP_LIBS_typ))" \
+	ECO_FAST_LIBS="$(call eco_libs,$(TOP_LIBS_fast))" \
 	ECO_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl ECO_RULES=$(KIT_RCX_RULES) ECO_WORK=$(TOP_ECO_WORK) \
 	ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_WORK)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	grep -q FLW-0983 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco.log
 	$(MAKE) --no-print-directory top-eco-clean
+	$(MAKE) --no-print-directory top-eco-pins
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) do-6_report do-gds
 
@@ -105,6 +125,20 @@ top-eco-clean:
 	CLEAN_WORK=$(TOP_ECO_WORK)/clean \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_WORK)/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean
 	grep -q "FLW-0956\|FLW-0960" $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco_clean.log
+
+top-eco-libs:
+	python3 flow/lib/tighten_liberty.py --factor $(TOP_ECO_SLEW_FACTOR) --out $(TOP_ECO_LIBS) $(TOP_SRAM_LIBS)
+
+# Pins left over a slew limit after the clean stage get a buffer beside
+# them, in place on the ECO's database.
+top-eco-pins: top-eco-libs
+	cp flow/dfp_top/eco_pins.tcl $(TOP_ECO_WORK)/eco_pins.tcl
+	PINS_ODB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc \
+	ECO_SLOW_LIBS="$(call eco_libs,$(TOP_LIBS_slow))" ECO_TYP_LIBS="$(call eco_libs,$(TOP_LIBS_typ))" \
+	ECO_FAST_LIBS="$(call eco_libs,$(TOP_LIBS_fast))" \
+	ECO_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl ECO_RULES=$(KIT_RCX_RULES) ECO_WORK=$(TOP_ECO_WORK) \
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_WORK)/eco_pins.tcl RUN_LOG_NAME_STEM=6_0_eco_pins
+	grep -q FLW-0947 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco_pins.log
 
 # ORFS stage targets, for example make top-do-3_3_place_gp
 top-do-%: tech $(TOP_VIEWS)

@@ -1,0 +1,178 @@
+# ---------------------------------------------------------------------------
+# eco_pins.tcl
+# dfp_top slew misses left after the ECO, buffered at their pins
+# ---------------------------------------------------------------------------
+
+# Inputs (environment): PINS_ODB, ECO_SDC, ECO_SLOW_LIBS, ECO_TYP_LIBS,
+# ECO_FAST_LIBS, ECO_LAYER_RC, ECO_RULES, ECO_WORK, FILL_CELLS, TECH_DIR,
+# FLOW_LIBRARY, DFP_TOP_DIR.
+
+source $::env(FLOW_LIBRARY)/setup.tcl
+source $::env(TECH_DIR)/cells.tcl
+
+# Run 30's ECO ended with no slew miss on its own extraction, yet sign-off
+# named ten SRAM input pins (u_pw_ram2 A_DIN[63] at 0.741 ns against
+# 0.595 ns), after the clean stage had routed 48 nets again. This stage
+# times the database as it leaves the clean stage, with the SRAM limits of
+# the ECO's Liberty copies, and gives each pin over its limit a buffer of
+# its own beside it, so that only a short wire is left between them.
+define_corners slow typ fast
+foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_TYP_LIBS)  { read_liberty -corner typ $lib }
+foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(PINS_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_LAYER_RC)
+set_propagated_clock [all_clocks]
+
+source $::env(TECH_DIR)/platform/ihp-sg13g2/fastroute.tcl
+source $::env(TECH_DIR)/global_route.tcl
+
+set work $::env(ECO_WORK)/pins
+file mkdir $work
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Procedures
+# ---------------------------------------------------------------------------
+
+# Extraction reorders the wires of the database it reads, so it runs in a
+# session of its own on the database as written (see eco.tcl).
+proc extract_and_read {odb folder} {
+    file mkdir $folder
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_DIR) $folder
+    exec openroad -no_init -threads [thread_count] -exit $::env(DFP_TOP_DIR)/eco_extract.tcl \
+        >& $folder/extract.log
+    foreach corner {slow typ fast} {
+        read_spef -corner $corner $folder/$corner.spef
+    }
+}
+
+# Pins over their slew limit at any corner, from report_check_types. A
+# line that names a violation but does not parse stops the stage.
+proc slew_misses {folder} {
+    set misses [dict create]
+    foreach corner {slow typ fast} {
+        set report $folder/max_slew_$corner.rpt
+        report_check_types -max_slew -violators -scenes $corner -max_count 100000 -no_line_splits > $report
+        set file [open $report r]
+        while {[gets $file line] >= 0} {
+            if {![string match *VIOLATED* $line]} continue
+            if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+                utl::error FLW 951 "Unparsed line in $report: $line"
+            }
+            dict lappend misses $pin [list $corner $limit $slew]
+        }
+        close $file
+    }
+    set counted [sta::max_slew_violation_count]
+    if {$counted > 0 && [dict size $misses] == 0} {
+        utl::error FLW 952 "$counted slew misses counted, none read from the reports in $folder."
+    }
+    return $misses
+}
+
+proc report_state {label misses} {
+    set setup [sta::worst_slack -max -scene slow]
+    set hold  [sta::worst_slack -min -scene fast]
+    utl::info FLW 953 [format "%s: setup %.3f ns at slow, hold %.3f ns at fast, %d pins over a slew limit, %d capacitance misses" \
+        $label $setup $hold [dict size $misses] [sta::max_capacitance_violation_count]]
+}
+
+proc marker_count {report} {
+    set count 0
+    set file [open $report r]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $file
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+
+set odb $::env(PINS_ODB)
+extract_and_read $odb $work/round0
+set misses [slew_misses $work/round0]
+report_state "As cleaned" $misses
+
+set buffer_master sg13g2_buf_4
+set added 0
+for {set round 1} {$round <= 3 && [dict size $misses] > 0} {incr round} {
+    remove_fillers
+    global_route -start_incremental -allow_congestion
+
+    # insert_buffer needs the legalizer set up by a detailed placement
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+    }
+    detailed_placement
+
+    # Each load pin over its limit gets a buffer at its own position. A
+    # driver's output pin is left: its loads are named too, and their
+    # buffers take the long wire's load off the short one to the pin.
+    set touched {}
+    set new_buffers {}
+    foreach pin_name [dict keys $misses] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [get_property $pin direction] ne "input"} {
+            utl::info FLW 954 "Left as it is: $pin_name [dict get $misses $pin_name]"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} { utl::error FLW 955 "No instance pin $pin_name in the database." }
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+            utl::info FLW 954 "Left as it is, on a clock net: $pin_name [dict get $misses $pin_name]"
+            continue
+        }
+        lappend touched [$iterm getNet]
+        set box [$iterm getBBox]
+        set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                           [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        set name slew_pin_$added
+        insert_buffer -buffer_cell $buffer_master -load_pins $pin -location $location \
+            -buffer_name ${name}_buffer -net_name $name
+        lappend touched [$iterm getNet]
+        lappend new_buffers ${name}_buffer
+        utl::info FLW 949 "Buffer ${name}_buffer for $pin_name [dict get $misses $pin_name]"
+        incr added
+    }
+    foreach inst $placed { $inst setPlacementStatus LOCKED }
+    detailed_placement -max_displacement {1000 1000}
+    foreach inst $placed { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+
+    foreach net [lsort -unique $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
+
+    set report $work/round${round}_drc.rpt
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    for {set antenna 1} {$antenna <= 3 && [check_antennas]} {incr antenna} {
+        repair_antennas -allow_congestion -ratio_margin 20
+        set report $work/round${round}_drc_antenna$antenna.rpt
+        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    }
+    utl::info FLW 948 "Round $round: router violations left [marker_count $report]"
+    check_antennas -report_file $work/round${round}_antenna.rpt
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    write_db $odb
+
+    extract_and_read $odb $work/round$round
+    set misses [slew_misses $work/round$round]
+    report_state "After round $round" $misses
+}
+
+utl::info FLW 947 "Pin buffers added: $added, pins over a slew limit left: [dict size $misses]; database written: $odb"
