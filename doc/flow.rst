@@ -117,19 +117,20 @@ gives each item.
                                    at global route
    SRAM views                      The kit's own Liberty of each SRAM              The platform's copies give the read data's
                                                                                    max_capacitance in farads
+   Cell Liberty                    The kit's own Liberty of the standard cells     The platform's copy is an older revision
+                                   (revision 0.1.4) in place of the platform's     (0.1.3) with one capacitance per input
+                                   copy                                            pin; the newer one gives each pin a range,
+                                                                                   which made late paths 0.25 ns slower at
+                                                                                   the top's placement than the flow saw
    ==============================  ==============================================  ==============================================
 
 Each level gets its own platform copy and layer RC (layer_rc.tcl for the
 element, layer_rc_top.tcl for the top), because the top's spine and channels
 are denser than the element on Metal3 to Metal5.
 
-The top's ECO stages read two other views. The cells are timed by the kit's
-own Liberty (revision 0.1.4), which flat timing reads too, where the
-platform's copy is revision 0.1.3. The newer file gives each input pin a
-capacitance range, so it is the more pessimistic of the two for setup and for
-hold. The SRAMs are read from copies whose input slew limits are scaled to
-80% (tighten_liberty.py), because sign-off read up to 25% more slew on SRAM
-pins than the ECO's own extraction of run 30.
+The top's ECO stages read the SRAMs from copies whose input slew limits are
+scaled to 80% (tighten_liberty.py), because sign-off read up to 25% more
+slew on SRAM pins than the ECO's own extraction of run 30.
 
 4 Results the flow must hold
 ============================

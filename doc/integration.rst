@@ -190,9 +190,9 @@ with the capacitance scaled by the kit's RC spread at the slow and fast corners.
    fast    1.32 V, -40 C    fast_1p32V_m40C         fast_1p32V_m55C          x 0.88
    ======  ===============  ======================  =======================  ====================
 
-The standard cells are timed by the Liberty of the flow platform, revision
-0.1.3. The kit installed carries revision 0.1.4, whose effect on these views was
-not measured, so chip timing should use 0.1.3 with them.
+The standard cells are timed by the kit's own Liberty, revision 0.1.4, which
+gives each cell input a capacitance range. Chip timing should use the same
+revision with these views.
 
 In func mode scan_en and test_mode are held at 0. In shift mode both are 1 and
 both clocks run at 25 MHz (40 ns), and every port takes a quarter of the shift

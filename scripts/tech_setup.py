@@ -21,7 +21,11 @@ PLATFORM = FLOW_HOME / "platforms" / "ihp-sg13g2"
 KIT = PDK_ROOT / "ihp-sg13g2"
 TECH_LEF = PLATFORM / "lef" / "sg13g2_tech.lef"
 CELL_LEF = PLATFORM / "lef" / "sg13g2_stdcell.lef"
-SLOW_LIB = PLATFORM / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
+# The cells are timed by the kit's own Liberty, revision 0.1.4 here, where the
+# platform carries an older copy (0.1.3). The newer file gives each input pin
+# a capacitance range, and the project's own timing checks read it.
+CELL_LIB = KIT / "libs.ref" / "sg13g2_stdcell" / "lib"
+SLOW_LIB = CELL_LIB / "sg13g2_stdcell_slow_1p08V_125C.lib"
 RULES = KIT / "libs.tech" / "librelane" / "openrcx" / "IHP_rcx_patterns.rules"
 SRAM = KIT / "libs.ref" / "sg13g2_sram"
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -360,8 +364,17 @@ def write_platform(folder, name, layer_rc):
     for entry in sorted(PLATFORM.iterdir()):
         if entry.name in own:
             shutil.copyfile(folder / own[entry.name], copy / entry.name)
+        elif entry.name == "lib":
+            (copy / "lib").mkdir()
+            for view in sorted(entry.iterdir()):
+                kit_view = CELL_LIB / view.name
+                (copy / "lib" / view.name).symlink_to(kit_view if kit_view.exists() else view)
         else:
             (copy / entry.name).symlink_to(entry)
+    for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
+        view = copy / "lib" / f"sg13g2_stdcell_{corner}.lib"
+        if view.resolve().parent != CELL_LIB.resolve():
+            fail(f"{view.name} is not the kit's own Liberty")
     missing = [name for name in own if not (PLATFORM / name).exists()]
     if missing:
         fail(f"the platform has no {missing[0]} to replace")

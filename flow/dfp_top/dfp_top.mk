@@ -81,23 +81,13 @@ TOP_ECO_WORK := $(BUILD)/eco/dfp_top
 TOP_ECO_SETUP_MARGIN ?= 0.1
 TOP_ECO_HOLD_MARGIN  ?= 0.1
 
-# The ECO times the cells by the kit's own Liberty (revision 0.1.4), which
-# flat timing reads too, in place of the technology set-up's copy of the
-# platform's file (0.1.3). The newer file gives each input pin a capacitance
-# range, so early paths are faster and late paths slower than by the copy,
-# and run 30 met hold at sign-off but missed it by 5 ps in flat timing. All
-# three corners must come from one revision: mixed, 72 arcs of the older
-# file found no match (STA-1111) and went untimed.
-KIT_CELL_LIB_DIR := $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-
 # The SRAMs' input slew limits are read at 80% in the ECO. Run 30's ECO met
 # them on its own extraction, while sign-off read up to 0.741 ns against
 # 0.595 ns on the same pins.
 TOP_ECO_LIBS        := $(TOP_ECO_WORK)/libs
 TOP_ECO_SLEW_FACTOR := 0.8
 TOP_SRAM_LIBS        = $(foreach macro,$(TOP_MACROS),$($(macro)_SLOW) $($(macro)_TYP) $($(macro)_FAST))
-eco_libs = $(foreach lib,$(patsubst $(KIT_LIB_DIR)/%,$(KIT_CELL_LIB_DIR)/%,$(1)),\
-    $(if $(filter $(lib),$(TOP_SRAM_LIBS)),$(TOP_ECO_LIBS)/$(notdir $(lib)),$(lib)))
+eco_libs = $(foreach lib,$(1),$(if $(filter $(lib),$(TOP_SRAM_LIBS)),$(TOP_ECO_LIBS)/$(notdir $(lib)),$(lib)))
 
 # OpenROAD reads a script while it runs it, so the run takes a copy: an edit
 # of eco.tcl during run 25 broke that run's last lines.
