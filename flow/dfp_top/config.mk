@@ -11,7 +11,11 @@ DFP_TOP_DIR  := $(PROJECT_ROOT)/flow/dfp_top
 export DESIGN_NAME     = dfp_top
 export DESIGN_NICKNAME = dfp_top
 export PLATFORM        = ihp-sg13g2
-export PLATFORM_DIR    = $(TECH_DIR)/platform/ihp-sg13g2
+# The top's own platform copy carries the top's layer RC (layer_rc_top.tcl),
+# which the stage guards, the repair on the global route and the ECO read.
+# With the element's copy, placement and tree repair saw the top's paths up
+# to 0.25 ns better than the guards did.
+export PLATFORM_DIR    = $(TECH_DIR)/platform_top/ihp-sg13g2
 export FLOW_LIBRARY
 export TECH_DIR
 export DFP_TOP_DIR

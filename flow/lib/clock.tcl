@@ -7,13 +7,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Port budgets follow the tree, so the SDC is read again once the tree is
 # built. ORFS unsets SDC_FILE by then, so the level names its own.
-# The parasitics are estimated before the SDC is read, because it takes each
-# port budget's reference from the mean clock arrival as it is read. Read the
-# other way round, the top's tree stage saw its res_ready paths 0.13 ns
-# better than the stage guard and sign-off, and left them at +0.179 ns.
 proc reload_constraints {sdc} {
     set ::clock_tree_built 1
-    estimate_parasitics -placement
     read_sdc $sdc
     estimate_parasitics -placement
 }
