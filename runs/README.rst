@@ -48,6 +48,12 @@ the cause and fix of each.
    30   7d14743  dfp_top      Sign-off, FAIL (14)  +0.370     0           +0.026       0         0      n/a            2026-12-23-top-west-strip
    31   95f5baf  dfp_top      Placement, stopped   n/a        n/a         n/a          n/a       n/a    n/a            2026-12-23-top-west-strip
    32   18de274  both         Global route (15)    -8.553     n/a         -0.517       0         n/a    n/a            2026-12-23-top-west-strip
+   33   bdcd53d  dfp_top      ECO, pins (16)       +0.405     n/a         +0.025       0         0      n/a            2026-12-24-closing-runs
+   34   (17)     dfp_top      Tree stage           -0.021     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
+   35   (17)     dfp_top      Tree stage           -1.043     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
+   36   (18)     both         Global route (19)    -0.143     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
+   37   ef4a354  both         Detailed route (20)  +0.207     n/a         +0.089       0         n/a    n/a            2026-12-24-closing-runs
+   38   b3b60ee  both         Tree stage (19)      +0.179     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -117,6 +123,28 @@ off (29 checks).
 
 Runs 29 to 32 were built on this machine at 7 or 8 threads, runs 30 to 32
 each in a build folder of its own.
+
+(16) The ECO's and the pin stage's own figures (slow setup, fast hold) on
+the final database. sign-off's electrical check alone passed on it (19
+items); the whole sign-off was not run, since run 37 and its successor
+replaced the run.
+
+(17) Commit bdcd53d synthesized with ABC_CLOCK_PERIOD_IN_PS = 6700 (run 34)
+or ABC_AREA = 0 (run 35) on make's command line; WNS is the tree stage's
+guard figure.
+
+(18) Commit bdcd53d with the files of merge 18de274 (the clock trees),
+judged at global route and stopped after 77 extra iterations of overflow
+removal.
+
+(19) WNS is the tree stage's guard figure; the run was stopped after the
+stage named.
+
+(20) Figures after the repair on the global route's wires. The run was
+stopped in detailed routing once run 39 met both stage guards.
+
+Runs 33 to 39 were built on a new machine, each in a build folder of its
+own, at 8 threads, and the trials at 6.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.
