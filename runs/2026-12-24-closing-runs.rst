@@ -137,9 +137,9 @@ points the top at its own copy (run 39).
 
 Run 33's ECO left 3 slew misses against the tightened limits and the clean
 stage routed 2 nets again. The pin stage then found 22 SRAM input pins
-over 80% of a limit, 6 of them over the limit itself (u_cal_ram0 A_DIN[7]
-at 0.62 ns against 0.595 ns at slow), and buffered all of them in one
-round::
+over 80% of a limit, 10 of them over the limit itself (u_pw_ram1
+A_DIN[34] at 1.35 ns against 0.595 ns at slow), and buffered all of them in
+one round::
 
    [INFO FLW-0953] As cleaned: setup 0.403 ns at slow, hold 0.024 ns at fast, 22 pins over a slew limit, 0 capacitance misses
    [INFO FLW-0953] After round 1: setup 0.405 ns at slow, hold 0.025 ns at fast, 0 pins over a slew limit, 0 capacitance misses
