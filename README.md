@@ -25,11 +25,11 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.841 ns, signed off; top +0.370 ns at sign-off | 17, 3a0e6b4; 30, 7d14743 |
-| Hold at fast | slack >= 0 | element +0.036 ns; top +0.026 ns at sign-off; flat timing -0.005 ns at one SRAM pin | 17, 3a0e6b4; 30, 7d14743 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.752 ns, signed off; top +0.370 ns at sign-off | 39, f63e29a; 30, 7d14743 |
+| Hold at fast | slack >= 0 | element +0.072 ns, signed off; top +0.026 ns at sign-off; flat timing -0.005 ns at one SRAM pin | 39, f63e29a; 30, 7d14743 |
 | Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 17, 3a0e6b4 |
 | Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.947, +0.803, +0.695 ns | 17, 3a0e6b4 |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | with the top's layer RC +0.101 and -0.095 ns (missed, the fit's logic), routed +0.163 ns | 30, 7d14743 |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.509 and +0.515 ns with the kit's cell Liberty and the top's layer RC in the flow; routed +0.163 ns on run 30 | 39, f63e29a; 30, 7d14743 |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
 | RC correlation, per layer | within 5% | element: R within 0.5%, C within 3.3%; top, with factors from run 28: within 1% on Metal2 to Metal5 (TopMetal1 not judged, under 20 nets) | 17, 3a0e6b4; 30, 7d14743 |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
@@ -37,15 +37,20 @@ named with its run and the commit whose files made it.
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
 | Static IR drop per level | 1.5% | element 0.09%; top 0.19%, fed at 12 ring points a rail | 17, 3a0e6b4; 30, 7d14743 |
 | Idle power against full load | <= 15% | element 7.6%; top 12.2% with the SRAM clocks gated, from RTL activity | 17, 3a0e6b4; 30, 7d14743 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in run 30's build folder | 17, 3a0e6b4; 30, 7d14743 |
-| Sign-off, dfp_top | SIGNOFF PASS | not signed off: 29 checks pass (drc, lvs, routing, antenna, ir, slack, clocks, levels among them); electrical open on 10 SRAM input pin slews; record failed only on power against the first run's figure (corrected in runs/signoff.csv) | 30, 7d14743 |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks, element built with the kit's cell Liberty | 39, f63e29a |
+| Sign-off, dfp_top | SIGNOFF PASS | not signed off: run 30's whole sign-off passed 29 checks with electrical open on 10 SRAM input pin slews; the pin stage cleared them and sign-off's electrical check alone passed on run 33; run 39's whole sign-off is running | 30, 7d14743; 33, bdcd53d |
 | Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 17 and run 19's sign-off, and in CI | 17, 19 |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
 
 ## Status
 
-The top's figures come from run 30: commit 7d14743, with the ECO of commit
+The closing runs of this machine (runs 33 to 39, record of the closing runs)
+brought the kit's own cell Liberty and the top's own layer RC into the flow,
+which closed the top's stage guards at placement and tree, and a pin stage
+after the ECO, which cleared the SRAM pin slews that left run 30's
+electrical check open. Until run 39's sign-off ends, the top's sign-off
+figures come from run 30: commit 7d14743, with the ECO of commit
 c9b73d2 and the clean stage of commit 84add11, built on this machine in a
 build folder of its own with run 17's element. Its floorplan is the west
 strip of the specification, section 10.1: the sample port's registers stand
@@ -67,7 +72,9 @@ Closed:
   freeze on, CI runs coverage too.
 - `dfp_element` is routed and signed off (SIGNOFF PASS, runs 17 and 23, and
   again in run 30's build folder, 30 checks), with its stage guards, RC
-  correlation and idle power met.
+  correlation and idle power met. Rebuilt with the kit's cell Liberty in run
+  39, it signed off again (29 checks); its own checks there had not run when
+  this was written.
 - `make signoff` rebuilt both levels from a clean checkout of commit 5c60ad3
   (run 23, 2 h 50 min at 8 threads): the element's and the top's databases
   came out byte for byte those of runs 17 and 22.
@@ -88,29 +95,26 @@ Closed:
   views, two open on signoff/pending).
 
 Open (signoff/pending gives each with its figure):
-- **The block is not signed off.** Run 30's sign-off leaves electrical open:
-  8 SRAM input pins over their slew limit at slow (worst u_pw_ram2
-  A_DIN[63], 0.741 ns against 0.595 ns) and 2 at fast (0.383 ns against
-  0.380 ns), which the ECO's own extraction did not see. The last whole
-  sign-off ended with 29 checks passed, electrical open and record failed on
-  power only (46.81 mW against 17.28 mW written by the first run, which had
-  no element sign-off to count; runs/signoff.csv now holds 46.81 mW).
-- The top's stage guards at placement (+0.101 ns) and tree (-0.095 ns) miss
-  on the fit (u_fit.weight_index_value[39]). Nearest-flop scan chains read
-  +0.867 ns at placement on run 28's floorplan (record of the placement
-  guard and flat hold), and the rebuilt clock trees cut the top's insertion
-  delay from 3.50 to 2.19 ns at the tree stage (record of the clock trees).
-  Built together with the grid from the rows in run 32, they sent 61 nets
-  over 1 mm round their pins at global route, so all three were taken out
-  of the mainline (commit cb392b3) until that is traced.
-- Flat hold -0.005 ns at u_cal_ram1 A_DIN[38] (run 30), where sign-off meets
-  hold: flat timing reads the kit's cell Liberty 0.1.4, the flow and
-  sign-off the technology set-up's copy of 0.1.3.
-- The four-state simulation and the hand-off read-back were not run on run
-  30's netlist; the element views' read-back rows stay open.
-- `make signoff` of the current commit has not been run from a clean
-  checkout; run 23 is of commit 5c60ad3, before the ECO stage. `make
-  handoff` wrote both levels' views from run 28's databases (not signed off).
+- **The block is not signed off.** The last whole sign-off of the top is
+  run 30's: 29 checks passed, electrical open on 10 SRAM input pin slews
+  that the ECO's own extraction did not see. The cause was the clean stage,
+  which routes nets again after the ECO's last timing; the pin stage
+  (`make top-eco-pins`) now times the cleaned database and buffers every
+  pin over 80% of its limit. On run 33 it buffered 22 pins, 10 of them over
+  the limit itself (worst 1.35 ns against 0.595 ns), and sign-off's
+  electrical check alone passed on the result. Run 39 (commit f63e29a), a
+  `make signoff` with the kit's cell Liberty and the top's layer RC in the
+  flow, met both stage guards (+0.509 and +0.515 ns); its top was in the
+  ECO when this was written, and its sign-off, scan, four-state, own checks
+  and hand-off had not run.
+- The clock trees of the clock plan (record of the clock trees) stay out
+  of the mainline. On commit bdcd53d alone (run 36) they made global
+  routing run 77 extra iterations of overflow removal without converging,
+  against 42 for run 33; the cause is not traced.
+- Flat hold on run 39 is not measured yet. Run 30's miss (-0.005 ns) came
+  from the cell Liberty revision, which the flow now takes from the kit.
+- The element views' read-back rows stay open until run 39's `make
+  handoff-check`.
 
 ## Tools
 
