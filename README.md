@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 30, commit 7d14743 with its ECO and clean
+*dfp_top routed (runs table run 39, commit f63e29a, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
