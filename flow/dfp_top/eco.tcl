@@ -72,16 +72,10 @@ proc extract_corners {odb work} {
     read_corners $work
 }
 
-# The SDC takes each port budget's reference from the mean clock arrival as
-# it is read, so it is read again once the parasitics are in. Read only at
-# the start, the reference of run 39's ECO came from the database before the
-# repair without parasitics, and its hold repair left the sample port's
-# registers 13 ps short at fast against the reference taken after the SPEF.
 proc read_corners {work} {
     foreach corner {slow typ fast} {
         read_spef -corner $corner $work/$corner.spef
     }
-    read_sdc $::env(ECO_SDC)
 }
 
 proc bar_cells {patterns} {

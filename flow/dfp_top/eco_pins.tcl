@@ -48,7 +48,6 @@ proc extract_and_read {odb folder} {
     foreach corner {slow typ fast} {
         read_spef -corner $corner $folder/$corner.spef
     }
-    read_sdc $::env(ECO_SDC)
 }
 
 # Pins over their slew limit at any corner, from report_check_types. A
