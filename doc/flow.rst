@@ -148,41 +148,40 @@ Table 4 is filled from the release run's own checks. Until that run it holds
 run 28's (commit 663b82a, the top's west variant and the element rebuilt for
 that run).
 
-.. table:: Table 4. RC correlation, error of the estimate (release run: to be filled; run 28 shown)
+.. table:: Table 4. RC correlation, error of the estimate (run 39, commit f63e29a)
 
    =========  ==========================  ==========================
    Layer      dfp_element R, C            dfp_top R, C
    =========  ==========================  ==========================
-   Metal2     -0.3%, +3.1%                -0.2%, -1.7%
-   Metal3     -0.3%, -2.4%                -0.2%, -6.1% (missed)
-   Metal4     +0.5%, +2.9%                +0.3%, +5.5% (missed)
-   Metal5     -0.1%, +3.3%                -0.1%, +0.6%
-   TopMetal1  no nets                     11 nets, not judged
+   Metal2     -0.4%, +5.1% (missed)       -0.2%, +0.8%
+   Metal3     -0.3%, -2.9%                -0.2%, -0.9%
+   Metal4     +0.2%, +6.6% (missed)       +0.7%, +2.4%
+   Metal5     -0.1%, +5.0%                -0.1%, -1.6%
+   TopMetal1  no nets                     9 nets, not judged
    =========  ==========================  ==========================
 
-The top's factors come from run 19's placement. Run 28 routes more on Metal3,
-and its Metal3 and Metal4 misses stand on signoff/pending.
+The top's factors come from run 28 and hold on run 39. The element's factors
+come from its first two routed runs, and the element of run 39, synthesized
+with the kit's cell Liberty, routes differently: its Metal2 and Metal4
+capacitance miss and stand on signoff/pending until the factors are derived
+again from that element.
 
 4.2 Stage guards
 ----------------
 
 The worst setup slack of func mode at the slow corner must hold 0.4 ns after
 placement and 0.2 ns after the clock tree, and be at least 0 once routed and
-extracted. Table 5 is filled from the release run's own checks. Until that run
-it holds run 28's.
+extracted. Table 5 gives the figures of run 39's own checks.
 
-.. table:: Table 5. Stage guards, worst setup slack (release run: to be filled; run 28 shown)
+.. table:: Table 5. Stage guards, worst setup slack (run 39, commit f63e29a)
 
    ===========  ===========  ===========  ===========
    Level        Placement    Clock tree   Routed
    ===========  ===========  ===========  ===========
    Guard        0.4 ns       0.2 ns       0 ns
-   dfp_element  +0.947 ns    +0.803 ns    +0.695 ns
-   dfp_top      +0.068 ns    -0.043 ns    -0.218 ns
+   dfp_element  +0.678 ns    +0.324 ns    +0.612 ns
+   dfp_top      +0.509 ns    +0.515 ns    +0.729 ns
    ===========  ===========  ===========  ===========
-
-The top misses all three guards in run 28. The placement and tree misses lie
-on the hub's cross-spectrum lane, and the routed miss on the sample port paths.
 
 5 Hand-off
 ==========

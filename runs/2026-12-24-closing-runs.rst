@@ -166,3 +166,53 @@ The element of runs 37 to 39 (the kit's cell Liberty) signed off::
    SIGNOFF PASS dfp_element: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with setup +0.752 ns and hold +0.072 ns.
+
+3.3 Run 39
+----------
+
+Run 39's ECO left 2 slew misses against the tightened limits, the clean
+stage found no router violation, and the pin stage buffered 9 SRAM pins in
+one round. Its whole sign-off ended with::
+
+   SIGNOFF PASS dfp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Table 3 gives the main figures of both levels' sign-off, which
+runs/signoff.csv records, and Table 4 the project's own checks on the same
+databases.
+
+.. table:: Table 3. Sign-off of run 39
+
+   ==============================  =====================  =====================
+   Figure                          dfp_element            dfp_top
+   ==============================  =====================  =====================
+   Verdict                         SIGNOFF PASS, 29       SIGNOFF PASS, 30
+   Setup at slow                   +0.752 ns              +0.991 ns
+   Hold at fast                    +0.072 ns              +0.026 ns
+   Workload power                  7.37 mW                46.82 mW
+   Cell area                       330,490 um2            1,011,100 um2
+   Wire length                     0.98 m                 4.19 m
+   drc, lvs, electrical, ir        pass                   pass
+   ==============================  =====================  =====================
+
+.. table:: Table 4. Own checks of run 39
+
+   ===============================  ==============================================
+   Check                            Result
+   ===============================  ==============================================
+   Scan shift                       pass, 11 chains, 15,474 flops
+   Four-state simulation            pass
+   Flat timing, func and shift      setup +0.654 ns at slow, hold +0.038 ns at
+                                    fast (u_sample_in.beat[0])
+   Idle against busy power          element 7.7%, top 12.4% (limit 15%)
+   Stage guards, element            +0.678, +0.324, +0.612 ns
+   Stage guards, top                +0.509, +0.515, +0.729 ns
+   RC correlation, top              within 2.4% on Metal2 to Metal5
+   RC correlation, element          Metal2 C +5.1% and Metal4 C +6.6% missed,
+                                    Metal3 and Metal5 within 5%
+   Clock trees, top, slow           mean latency 3.535 ns, skew 0.785 ns
+   ===============================  ==============================================
+
+The element's RC correlation misses on Metal2 and Metal4: its density
+factors come from its first two routed runs, and the element synthesized
+with the kit's cell Liberty routes differently. Both stand on
+signoff/pending. The run's ``make own-checks`` step failed on them alone.

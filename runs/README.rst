@@ -54,7 +54,7 @@ the cause and fix of each.
    36   (18)     both         Global route (19)    -0.143     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
    37   ef4a354  both         Detailed route (20)  +0.207     n/a         +0.089       0         n/a    n/a            2026-12-24-closing-runs
    38   b3b60ee  both         Tree stage (19)      +0.179     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
-   39   f63e29a  both         Global route (21)    +0.033     n/a         +0.100       0         n/a    n/a            2026-12-24-closing-runs
+   39   f63e29a  both         Sign-off, PASS (21)  +0.991     0           +0.026       0         0      n/a            2026-12-24-closing-runs
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -144,9 +144,9 @@ stage named.
 (20) Figures after the repair on the global route's wires. The run was
 stopped in detailed routing once run 39 met both stage guards.
 
-(21) Figures after the repair on the global route's wires; stage guards
-+0.509 ns at placement and +0.515 ns at the tree stage. The run went on to
-its ECO and sign-off, recorded in the record of the closing runs.
+(21) Both levels signed off (element 29 checks, top 30). Global route
+repaired to +0.033 ns and +0.100 ns; stage guards +0.509 ns at placement,
++0.515 ns at the tree stage and +0.729 ns routed.
 
 Runs 33 to 39 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6.

@@ -25,41 +25,39 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.752 ns, signed off; top +0.370 ns at sign-off | 39, f63e29a; 30, 7d14743 |
-| Hold at fast | slack >= 0 | element +0.072 ns, signed off; top +0.026 ns at sign-off; flat timing -0.005 ns at one SRAM pin | 39, f63e29a; 30, 7d14743 |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 17, 3a0e6b4 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.947, +0.803, +0.695 ns | 17, 3a0e6b4 |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.509 and +0.515 ns with the kit's cell Liberty and the top's layer RC in the flow; routed +0.163 ns on run 30 | 39, f63e29a; 30, 7d14743 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.752 ns, top +0.991 ns at sign-off; flat +0.654 ns | 39, f63e29a |
+| Hold at fast | slack >= 0 | element +0.072 ns, top +0.026 ns at sign-off; flat +0.038 ns | 39, f63e29a |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 39, f63e29a |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.678, +0.324, +0.612 ns | 39, f63e29a |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.509, +0.515, +0.729 ns | 39, f63e29a |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
-| RC correlation, per layer | within 5% | element: R within 0.5%, C within 3.3%; top, with factors from run 28: within 1% on Metal2 to Metal5 (TopMetal1 not judged, under 20 nets) | 17, 3a0e6b4; 30, 7d14743 |
+| RC correlation, per layer | within 5% | top: R within 0.7%, C within 2.4% on Metal2 to Metal5 (TopMetal1, 9 nets, not judged); element: C +5.1% on Metal2 and +6.6% on Metal4 (missed), the rest within 5% | 39, f63e29a |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level | 1.5% | element 0.09%; top 0.19%, fed at 12 ring points a rail | 17, 3a0e6b4; 30, 7d14743 |
-| Idle power against full load | <= 15% | element 7.6%; top 12.2% with the SRAM clocks gated, from RTL activity | 17, 3a0e6b4; 30, 7d14743 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks, element built with the kit's cell Liberty | 39, f63e29a |
-| Sign-off, dfp_top | SIGNOFF PASS | not signed off: run 30's whole sign-off passed 29 checks with electrical open on 10 SRAM input pin slews; the pin stage cleared them and sign-off's electrical check alone passed on run 33; run 39's whole sign-off is running | 30, 7d14743; 33, bdcd53d |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 17 and run 19's sign-off, and in CI | 17, 19 |
+| Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 39, f63e29a |
+| Idle power against full load | <= 15% | element 7.7%; top 12.4%, from RTL activity | 39, f63e29a |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 39, f63e29a |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 39, f63e29a |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 39's sign-off and in CI | 39, f63e29a |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
 
 ## Status
 
-The closing runs of this machine (runs 33 to 39, record of the closing runs)
-brought the kit's own cell Liberty and the top's own layer RC into the flow,
-which closed the top's stage guards at placement and tree, and a pin stage
-after the ECO, which cleared the SRAM pin slews that left run 30's
-electrical check open. Until run 39's sign-off ends, the top's sign-off
-figures come from run 30: commit 7d14743, with the ECO of commit
-c9b73d2 and the clean stage of commit 84add11, built on this machine in a
-build folder of its own with run 17's element. Its floorplan is the west
-strip of the specification, section 10.1: the sample port's registers stand
-in a strip of rows beside the west edge, and the west channel has no rows
-and carries 84 nets, none of them detoured. Run 30 also carries the top's
-SRAM clock gates, the renewed layer RC of the top and element views timed on
-each corner's parasitics. The runs are named in
-[runs/README.rst](runs/README.rst), and the records there give each run's
-cause and fix.
+**Both levels are signed off** by `make signoff` of commit f63e29a (run 39
+of [runs/README.rst](runs/README.rst), record of the closing runs):
+SIGNOFF PASS for dfp_element (29 checks) and for dfp_top (30 checks). The
+run's own scripts passed scan shift (11 chains, 15,474 flops), the
+four-state simulation, flat timing in both modes at slow and fast, idle
+power and both levels' stage guards. The element's RC correlation misses
+on Metal2 and Metal4 and stands on signoff/pending. The run was built on
+this machine at 8 threads from a clean checkout with an empty build
+folder. Its `make signoff` loop was stopped by mistake during detailed
+routing; the top's own make ran on to the end, and the remaining steps
+were run by the same make targets (record of the closing runs, section
+3.2). The element was built from commit b3b60ee, whose element inputs
+equal f63e29a's, and came out byte for byte as in run 37.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -95,26 +93,15 @@ Closed:
   views, two open on signoff/pending).
 
 Open (signoff/pending gives each with its figure):
-- **The block is not signed off.** The last whole sign-off of the top is
-  run 30's: 29 checks passed, electrical open on 10 SRAM input pin slews
-  that the ECO's own extraction did not see. The cause was the clean stage,
-  which routes nets again after the ECO's last timing; the pin stage
-  (`make top-eco-pins`) now times the cleaned database and buffers every
-  pin over 80% of its limit. On run 33 it buffered 22 pins, 10 of them over
-  the limit itself (worst 1.35 ns against 0.595 ns), and sign-off's
-  electrical check alone passed on the result. Run 39 (commit f63e29a), a
-  `make signoff` with the kit's cell Liberty and the top's layer RC in the
-  flow, met both stage guards (+0.509 and +0.515 ns); its top was in the
-  ECO when this was written, and its sign-off, scan, four-state, own checks
-  and hand-off had not run.
+- The element's RC correlation on Metal2 (C +5.1%) and Metal4 (C +6.6%),
+  against 5%: its density factors come from the element's first runs, and
+  the element synthesized with the kit's cell Liberty routes differently.
+- The element views' read-back rows (model_dfp_element_slow and fast) until
+  run 39's `make handoff-check` is recorded.
 - The clock trees of the clock plan (record of the clock trees) stay out
-  of the mainline. On commit bdcd53d alone (run 36) they made global
-  routing run 77 extra iterations of overflow removal without converging,
-  against 42 for run 33; the cause is not traced.
-- Flat hold on run 39 is not measured yet. Run 30's miss (-0.005 ns) came
-  from the cell Liberty revision, which the flow now takes from the kit.
-- The element views' read-back rows stay open until run 39's `make
-  handoff-check`.
+  of the mainline; on commit bdcd53d (run 36) global routing did not
+  converge within 77 extra iterations, cause not traced.
+- Release 1.0 (tag, release notes) is not made yet.
 
 ## Tools
 
