@@ -68,23 +68,14 @@ Closed:
   held its 0.4 ns guard then (+0.771 ns, run 18). The element core at 52.06% and
   the 3:2 outline derived from it are in the specification, section 10. From
   freeze on, CI runs coverage too.
-- `dfp_element` is routed and signed off (SIGNOFF PASS, runs 17 and 23, and
-  again in run 30's build folder, 30 checks), with its stage guards, RC
-  correlation and idle power met. Rebuilt with the kit's cell Liberty in run
-  39, it signed off again (29 checks); its own checks there had not run when
-  this was written.
-- `make signoff` rebuilt both levels from a clean checkout of commit 5c60ad3
-  (run 23, 2 h 50 min at 8 threads): the element's and the top's databases
-  came out byte for byte those of runs 17 and 22.
-- The top is routed to GDS with no global-route overflow and ends with an ECO
-  on the routed database and a clean stage for the router violations it
-  leaves (`make top-eco`, the last step of `make top-final`). Run 30's
-  sign-off meets setup (+0.370 ns) and hold (+0.026 ns) in every mode and
-  corner, and passes drc, lvs, antenna, routing, ir (0.19%), clocks,
-  equivalence, gate-level simulation and the rest. Its own checks meet flat
-  setup, idle power (12.2%), the RC correlation and the routed stage guard.
-  Scan shift passed through all 11 of the top's chains (15,474 flops) on run
-  30's final netlist.
+- `dfp_element` and `dfp_top` are routed and signed off (run 39, commit
+  f63e29a). The top ends with an ECO on the routed database, a clean stage
+  for the router violations it leaves and a pin stage that buffers every
+  SRAM pin still over 80% of its slew limit (`make top-eco`, the last step
+  of `make top-final`).
+- The flow takes the standard cells' Liberty from the kit (revision 0.1.4)
+  and runs the top on its own layer RC, which closed the top's stage guards
+  (record of the closing runs).
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
