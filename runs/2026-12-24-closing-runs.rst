@@ -216,3 +216,23 @@ The element's RC correlation misses on Metal2 and Metal4: its density
 factors come from its first two routed runs, and the element synthesized
 with the kit's cell Liberty routes differently. Both stand on
 signoff/pending. The run's ``make own-checks`` step failed on them alone.
+
+3.4 Hand-off of run 39
+----------------------
+
+``make handoff`` wrote every view of both levels. ``make handoff-check``
+stopped in its self-test: on the bad copies of the element's views the
+expected items failed, and with them model_dfp_element_typ and the
+element's hold and setup items of every mode and corner, so the self-test's
+list no longer matches. The read-back itself was then run by hand with the
+same command and no self-test::
+
+   handoff_check: 86 passed, 24 failed
+
+Slow setup agrees with sign-off at both levels, but the typical and fast
+corners read 19 to 28 ps off sign-off (top hold at fast -0.002 ns against
+sign-off's +0.026 ns), the timing models miss the 3% on some port arcs (up
+to 5.4%, element peak_power[11]), and sides_dfp_top names clk. None of these
+causes was traced in this session; each failing item stands on
+signoff/pending with its figure. The self-test's miss is listed, not
+changed.

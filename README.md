@@ -87,8 +87,11 @@ Open (signoff/pending gives each with its figure):
 - The element's RC correlation on Metal2 (C +5.1%) and Metal4 (C +6.6%),
   against 5%: its density factors come from the element's first runs, and
   the element synthesized with the kit's cell Liberty routes differently.
-- The element views' read-back rows (model_dfp_element_slow and fast) until
-  run 39's `make handoff-check` is recorded.
+- The hand-off read-back of run 39 (`make handoff-check`): its self-test
+  fails (the bad-view case fails more items than it lists), and the
+  read-back, run by hand, passed 86 items and failed 24: typical and fast
+  timing 19 to 28 ps off sign-off, timing-model arcs up to 5.4% against 3%,
+  and the side of clk. Causes not traced; each item is on signoff/pending.
 - The clock trees of the clock plan (record of the clock trees) stay out
   of the mainline; on commit bdcd53d (run 36) global routing did not
   converge within 77 extra iterations, cause not traced.
