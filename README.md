@@ -97,6 +97,26 @@ Open (signoff/pending gives each with its figure):
   converge within 77 extra iterations, cause not traced.
 - Release 1.0 (tag, release notes) is not made yet.
 
+## Release 1.0
+
+Release 1.0 (git tag v1.0, flow library 1.0.0) hands over run 39 of commit
+f63e29a. Later commits change only documents, run records and
+signoff/pending; the flow, RTL, constraints and scripts are those of
+f63e29a, on which CI passed.
+
+- Signed off: dfp_element (SIGNOFF PASS, 29 checks) and dfp_top (SIGNOFF
+  PASS, 30 checks), both from that run's `make signoff`, with scan shift,
+  the four-state simulation, flat timing, idle power and every stage guard
+  passing in the same run.
+- Open on signoff/pending: the element's RC correlation on Metal2 and
+  Metal4, and 24 items of the hand-off read-back (typical and fast timing of
+  the hand-off views against sign-off, timing-model arcs, the side of clk),
+  whose causes were not traced.
+- Not run: `make signoff` from a checkout of the tagged commit itself; the
+  hand-off read-back's self-test fails and the read-back was run by hand
+  after it; the run's make loop was stopped by mistake and its last steps
+  run by the same targets (record of the closing runs, section 3.2).
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and
