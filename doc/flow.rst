@@ -221,9 +221,8 @@ stop it.
    ======================  ================================================  ==============================
 
 The top's timing rests on the element's timing models, as sign-off's does, so
-its figures are estimates in the same way. The element's models are written on
-the typical SPEF at every corner (make element-views), and run 28's slow and
-fast models miss the 3% by up to 0.132 ns (4.2%, transpose_data[0] clock to
-output). Both misses stand on signoff/pending until the element's views are
-written on each corner's SPEF, which changes the views that the top is built
-and signed off with.
+its figures are estimates in the same way. Each corner's model is written on
+that corner's SPEF in an openroad session of its own. On run 39 the read-back
+passed 86 items and failed 24: the typical and fast corners read 19 to 28 ps
+off sign-off at both levels while slow setup agrees, and some model arcs miss
+the 3% (up to 5.4%). These stand on signoff/pending.
