@@ -78,7 +78,7 @@ define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_RESULTS_$(1))/6_final.odb $(HANDOFF)/$(1)/$(1)_$(3).spef \
         constraints/$(1).$(2).sdc scripts/handoff_sdc.py
 	mkdir -p $(HANDOFF_WORK)/$(1)
-	SDC_ODB=$$< SDC_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_LIBS="$$(HANDOFF_LIBS_$(1)_$(3))" \
+	SDC_ODB=$$< SDC_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef SDC_LIBS="$$(call signoff_libs,$$(HANDOFF_LIBS_$(1)_$(3)))" \
 	SDC_CONSTRAINTS=$(PROJECT_ROOT)/constraints/$(1).$(2).sdc \
 	SDC_RAW=$(HANDOFF_WORK)/$(1)/$(2)_$(3).raw.sdc SDC_ARRIVALS=$(HANDOFF_WORK)/$(1)/$(2)_$(3).arrivals \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/$(2)_$(3).log
@@ -108,7 +108,7 @@ $(HANDOFF)/dfp_top/dfp_top.gds: $(HANDOFF_RESULTS_dfp_top)/6_final.gds
 $(HANDOFF)/dfp_top/dfp_top_%.lib: $(HANDOFF_RESULTS_dfp_top)/6_final.odb $(HANDOFF)/dfp_top/dfp_top_%.spef \
         constraints/dfp_top.func.sdc
 	mkdir -p $(HANDOFF_WORK)/dfp_top
-	VIEW_ODB=$< VIEW_SPEF=$(HANDOFF)/dfp_top/dfp_top_$*.spef VIEW_CORNER=$* VIEW_LIBS="$(TOP_LIBS_$*)" \
+	VIEW_ODB=$< VIEW_SPEF=$(HANDOFF)/dfp_top/dfp_top_$*.spef VIEW_CORNER=$* VIEW_LIBS="$(call signoff_libs,$(TOP_LIBS_$*))" \
 	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl \
 	VIEW_DIR=$(HANDOFF_WORK)/dfp_top VIEW_RINGS=$(HANDOFF_WORK)/dfp_top/rings.txt NO_PORT_DRIVERS=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/views.tcl > $(HANDOFF_WORK)/dfp_top/views_$*.log

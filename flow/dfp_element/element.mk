@@ -31,6 +31,15 @@ ELEMENT_ROUTED_PICTURE := $(BUILD)/dfp_element_routed.png
 
 KIT_LIB_DIR        := $(TECH_DIR)/platform/ihp-sg13g2/lib
 KIT_RCX_RULES      := $(TECH_DIR)/platform/ihp-sg13g2/rcx_patterns.rules
+
+# Sign-off times the standard cells by the flow platform's Liberty (revision
+# 0.1.3), where the flow reads the kit's 0.1.4. Every view that stands for a
+# signed-off level is written with sign-off's file, so that it times as
+# sign-off did. Run 39's views, written with the kit's file, read 19 to 28 ps
+# off sign-off at typical and fast.
+SIGNOFF_LIB_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+signoff_libs        = $(patsubst $(KIT_LIB_DIR)/sg13g2_stdcell_%,$(SIGNOFF_LIB_DIR)/sg13g2_stdcell_%,$(1))
+
 ELEMENT_LIBS_slow   = $(KIT_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach macro,$(ELEMENT_MACROS),$($(macro)_SLOW))
 ELEMENT_LIBS_typ    = $(KIT_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(ELEMENT_MACROS),$($(macro)_TYP))
 ELEMENT_LIBS_fast   = $(KIT_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(foreach macro,$(ELEMENT_MACROS),$($(macro)_FAST))
@@ -106,7 +115,7 @@ $(ELEMENT_LEF): $(ELEMENT_LIB_TYP)
 $(ELEMENT_VIEWS)/dfp_element_%.lib: $(ELEMENT_VIEW_ODB) $(ELEMENT_SPEF) constraints/dfp_element.func.sdc
 	mkdir -p $(ELEMENT_VIEWS)
 	VIEW_ODB=$(ELEMENT_VIEW_ODB) VIEW_SPEF=$(if $(ELEMENT_SPEF),$(ELEMENT_VIEWS)/dfp_element_$*.spef) \
-	VIEW_CORNER=$* VIEW_LIBS="$(ELEMENT_LIBS_$*)" \
+	VIEW_CORNER=$* VIEW_LIBS="$(call signoff_libs,$(ELEMENT_LIBS_$*))" \
 	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_element.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
 	VIEW_DIR=$(ELEMENT_VIEWS) NO_PORT_DRIVERS=1 FREE_TEST_INPUTS=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_element/views.tcl \
