@@ -51,12 +51,13 @@ ROUNDING_NS = 0.001
 MODEL_SHARE = 0.03
 
 # Sides of the top's pins in the specification. The element's pins all
-# stand on its east edge, in the southern half (orientation R0).
+# stand on its east edge, in the southern half (orientation R0). clk stands
+# on the spine's centre line, which the west strip puts east of the die's.
 TOP_SIDES = [
     (re.compile(r"^smp_"), "west", None),
     (re.compile(r"^(res_|irq$)"), "east", None),
     (re.compile(r"^(h[a-z]+|hclk)(\[|$)"), "east", "south"),
-    (re.compile(r"^clk$"), "north", "centre"),
+    (re.compile(r"^clk$"), "north", "spine"),
 ]
 SESSION_TIMEOUT = 3600
 
@@ -366,7 +367,18 @@ def check_abstract(handoff, level, verdict):
     verdict.item(f"abstract_{level}_obstructions", not uncovered,
                  f"obstructions on {', '.join(sorted(obstructions))}"
                  + (f", layout outside them on {', '.join(uncovered)}" if uncovered else ", nothing drawn outside"))
-    return (width, height), pins
+
+    # The spine lies between the western and the eastern elements.
+    spine = None
+    elements = [instance.bbox() for instance in top.each_inst() if instance.cell.name == "dfp_element"]
+    if elements:
+        middle = outline.center().x
+        west = [box.right for box in elements if box.center().x < middle]
+        east = [box.left for box in elements if box.center().x > middle]
+        if not west or not east:
+            raise CannotRun(f"no element on each side of the die's centre in {level}'s layout")
+        spine = (max(west) + min(east)) / 2 / unit
+    return (width, height), pins, spine
 
 
 def side_of(box, width, height):
@@ -377,7 +389,7 @@ def side_of(box, width, height):
     return "inside"
 
 
-def check_sides(level, size, pins, verdict):
+def check_sides(level, size, pins, spine, verdict):
     width, height = size
     signal = {pin: shapes for pin, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
     wrong = []
@@ -396,11 +408,13 @@ def check_sides(level, size, pins, verdict):
                 continue
             judged += 1
             good = False
+            if where == "spine" and spine is None:
+                raise CannotRun(f"no element instances in {level}'s layout to place the spine by")
             for _, box in shapes:
                 centre_x = (box[0] + box[2]) / 2
                 good = good or (side_of(box, width, height) == side
                                 and (where != "south" or box[3] <= height / 4)
-                                and (where != "centre" or abs(centre_x - width / 2) <= 1.0))
+                                and (where != "spine" or abs(centre_x - spine) <= 1.0))
             if not good:
                 wrong.append(pin)
             break
@@ -808,8 +822,8 @@ def main():
         check_manifest(args.handoff, args.levels, verdict)
         for level in args.levels:
             check_interface(args.handoff, level, verdict)
-            size, pins = check_abstract(args.handoff, level, verdict)
-            check_sides(level, size, pins, verdict)
+            size, pins, spine = check_abstract(args.handoff, level, verdict)
+            check_sides(level, size, pins, spine, verdict)
             standalone_items(args.handoff, level, verdict)
         for level in args.levels:
             time_level(args.handoff, level, args, verdict, work / level)
