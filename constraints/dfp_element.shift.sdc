@@ -45,10 +45,13 @@ foreach port [all_inputs -no_clocks] {
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 
-if {![info exists ::env(NO_PORT_DRIVERS)] || !$::env(NO_PORT_DRIVERS)} {
+# Timing views are written with TIMING_VIEW set. write_timing_model would
+# fold the clock port's driver into every arc, and the output load into every
+# output arc on top of the load axis.
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+    set_load 0.020 [all_outputs]
 }
-set_load 0.020 [all_outputs]
 
 # ---------------------------------------------------------------------------
 # Port budgets, against the mean clock arrival

@@ -47,12 +47,13 @@ if {!$free_test_inputs} {
 # Port drivers and loads
 # ---------------------------------------------------------------------------
 
-# The hand-off timing views are written with NO_PORT_DRIVERS set, because
-# write_timing_model would fold the clock port's driver into every arc.
-if {![info exists ::env(NO_PORT_DRIVERS)] || !$::env(NO_PORT_DRIVERS)} {
+# Timing views are written with TIMING_VIEW set. write_timing_model would
+# fold the clock port's driver into every arc, and the output load into every
+# output arc on top of the load axis.
+if {![info exists ::env(TIMING_VIEW)] || !$::env(TIMING_VIEW)} {
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+    set_load 0.020 [all_outputs]
 }
-set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_clock   [at_mean_arrival clk]

@@ -123,10 +123,10 @@ def run_tool(command, log, timeout=SESSION_TIMEOUT, end_mark=None):
     log = Path(log)
     log.parent.mkdir(parents=True, exist_ok=True)
 
-    # The SDCs read these flow settings, which would free the test inputs and drop the port drivers
+    # The SDCs read these flow settings, which would free the test inputs and drop the port drivers and loads
     environment = dict(os.environ)
     environment.pop("FREE_TEST_INPUTS", None)
-    environment.pop("NO_PORT_DRIVERS", None)
+    environment.pop("TIMING_VIEW", None)
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, cwd=ROOT,
                                 env=environment)

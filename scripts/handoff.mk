@@ -110,7 +110,7 @@ $(HANDOFF)/dfp_top/dfp_top_%.lib: $(HANDOFF_RESULTS_dfp_top)/6_final.odb $(HANDO
 	mkdir -p $(HANDOFF_WORK)/dfp_top
 	VIEW_ODB=$< VIEW_SPEF=$(HANDOFF)/dfp_top/dfp_top_$*.spef VIEW_CORNER=$* VIEW_LIBS="$(call signoff_libs,$(TOP_LIBS_$*))" \
 	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_top.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc_top.tcl \
-	VIEW_DIR=$(HANDOFF_WORK)/dfp_top VIEW_RINGS=$(HANDOFF_WORK)/dfp_top/rings.txt NO_PORT_DRIVERS=1 \
+	VIEW_DIR=$(HANDOFF_WORK)/dfp_top VIEW_RINGS=$(HANDOFF_WORK)/dfp_top/rings.txt TIMING_VIEW=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/views.tcl > $(HANDOFF_WORK)/dfp_top/views_$*.log
 	cp $(HANDOFF_WORK)/dfp_top/dfp_top_$*.lib $@
 
@@ -153,8 +153,9 @@ HANDOFF_CHECK = python3 scripts/handoff_check.py --handoff $(HANDOFF) --work $(B
 
 .PHONY: handoff-check handoff-check-selftest
 
-handoff-check: handoff-check-selftest
-	$(HANDOFF_CHECK)
+# The read-back runs even when the self-test fails, and the target then fails.
+handoff-check:
+	status=0; $(HANDOFF_CHECK) --selftest || status=1; $(HANDOFF_CHECK) || status=1; exit $$status
 
 # Bad copies of the element's views, made in the build folder, must fail.
 handoff-check-selftest:

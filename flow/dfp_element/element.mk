@@ -117,7 +117,7 @@ $(ELEMENT_VIEWS)/dfp_element_%.lib: $(ELEMENT_VIEW_ODB) $(ELEMENT_SPEF) constrai
 	VIEW_ODB=$(ELEMENT_VIEW_ODB) VIEW_SPEF=$(if $(ELEMENT_SPEF),$(ELEMENT_VIEWS)/dfp_element_$*.spef) \
 	VIEW_CORNER=$* VIEW_LIBS="$(call signoff_libs,$(ELEMENT_LIBS_$*))" \
 	VIEW_SDC=$(PROJECT_ROOT)/constraints/dfp_element.func.sdc VIEW_LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
-	VIEW_DIR=$(ELEMENT_VIEWS) NO_PORT_DRIVERS=1 FREE_TEST_INPUTS=1 \
+	VIEW_DIR=$(ELEMENT_VIEWS) TIMING_VIEW=1 FREE_TEST_INPUTS=1 \
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_element/views.tcl \
 	    > $(ELEMENT_VIEWS)/dfp_element_$*.log
 
