@@ -55,6 +55,7 @@ the cause and fix of each.
    37   ef4a354  both         Detailed route (20)  +0.207     n/a         +0.089       0         n/a    n/a            2026-12-24-closing-runs
    38   b3b60ee  both         Tree stage (19)      +0.179     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
    39   f63e29a  both         Sign-off, PASS (21)  +0.991     0           +0.026       0         0      n/a            2026-12-24-closing-runs
+   40   35f4011  both         Sign-off, PASS (22)  +0.075     0           +0.104       0         0      n/a            2026-12-24-handoff-views
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -148,7 +149,13 @@ stopped in detailed routing once run 39 met both stage guards.
 repaired to +0.033 ns and +0.100 ns; stage guards +0.509 ns at placement,
 +0.515 ns at the tree stage and +0.729 ns routed.
 
-Runs 33 to 39 were built on a new machine, each in a build folder of its
+(22) Both levels signed off (element 29 checks, top 30) and the hand-off
+read back within a picosecond of sign-off. The own checks missed flat setup
+(-0.198 ns), the top's routed guard (-0.107 ns) and the element's placement
+guard (+0.390 ns), all on signoff/pending. Element +0.560 ns setup and
++0.067 ns hold.
+
+Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
