@@ -128,6 +128,14 @@ Each level gets its own platform copy and layer RC (layer_rc.tcl for the
 element, layer_rc_top.tcl for the top), because the top's spine and channels
 are denser than the element on Metal3 to Metal5.
 
+Sign-off times the standard cells by the platform's revision 0.1.3. Every
+view that stands for a signed-off level (the element's timing views that
+the top reads, the hand-off's models and the reference arrivals of its
+standalone SDC) is therefore written with that file, so that it times as
+sign-off did. The timing views are written with TIMING_VIEW set, which
+drops the port drivers and output loads from the constraints, because
+write_timing_model folds both into its arcs.
+
 The top's ECO stages read the SRAMs from copies whose input slew limits are
 scaled to 80% (tighten_liberty.py), because sign-off read up to 25% more
 slew on SRAM pins than the ECO's own extraction of run 30.
@@ -144,43 +152,41 @@ them on the routed nets that run at least 90% of their length on one layer,
 at the nominal corner. A layer with fewer than 20 such nets is reported and
 not judged.
 
-Table 4 is filled from the release run's own checks. Until that run it holds
-run 28's (commit 663b82a, the top's west variant and the element rebuilt for
-that run).
+Table 4 gives run 40's own checks.
 
-.. table:: Table 4. RC correlation, error of the estimate (run 39, commit f63e29a)
+.. table:: Table 4. RC correlation, error of the estimate (run 40, commit 35f4011)
 
    =========  ==========================  ==========================
    Layer      dfp_element R, C            dfp_top R, C
    =========  ==========================  ==========================
-   Metal2     -0.4%, +5.1% (missed)       -0.2%, +0.8%
-   Metal3     -0.3%, -2.9%                -0.2%, -0.9%
-   Metal4     +0.2%, +6.6% (missed)       +0.7%, +2.4%
-   Metal5     -0.1%, +5.0%                -0.1%, -1.6%
-   TopMetal1  no nets                     9 nets, not judged
+   Metal2     -0.2%, +2.1%                -0.3%, +0.5%
+   Metal3     -0.3%, +2.7%                -0.2%, -0.6%
+   Metal4     +0.5%, -3.8%                +0.5%, -1.1%
+   Metal5     -0.1%, +0.9%                -0.1%, -2.9%
+   TopMetal1  no nets                     -0.2%, -2.3% (14 nets)
    =========  ==========================  ==========================
 
-The top's factors come from run 28 and hold on run 39. The element's factors
-come from its first two routed runs, and the element of run 39, synthesized
-with the kit's cell Liberty, routes differently: its Metal2 and Metal4
-capacitance miss and stand on signoff/pending until the factors are derived
-again from that element.
+The top's factors come from run 28 and hold on run 40. The element's factors
+come from run 39, each its factor times extracted over estimated capacitance
+on that run's element, where the factors of its first two runs had missed
+Metal2 (+5.1%) and Metal4 (+6.6%).
 
 4.2 Stage guards
 ----------------
 
 The worst setup slack of func mode at the slow corner must hold 0.4 ns after
 placement and 0.2 ns after the clock tree, and be at least 0 once routed and
-extracted. Table 5 gives the figures of run 39's own checks.
+extracted. Table 5 gives the figures of run 40's own checks. Two of them
+miss and stand on signoff/pending (README, status).
 
-.. table:: Table 5. Stage guards, worst setup slack (run 39, commit f63e29a)
+.. table:: Table 5. Stage guards, worst setup slack (run 40, commit 35f4011)
 
    ===========  ===========  ===========  ===========
    Level        Placement    Clock tree   Routed
    ===========  ===========  ===========  ===========
    Guard        0.4 ns       0.2 ns       0 ns
-   dfp_element  +0.678 ns    +0.324 ns    +0.612 ns
-   dfp_top      +0.509 ns    +0.515 ns    +0.729 ns
+   dfp_element  +0.390 ns    +0.212 ns    +0.402 ns
+   dfp_top      +0.615 ns    +0.500 ns    -0.107 ns
    ===========  ===========  ===========  ===========
 
 5 Hand-off
@@ -222,7 +228,9 @@ stop it.
 
 The top's timing rests on the element's timing models, as sign-off's does, so
 its figures are estimates in the same way. Each corner's model is written on
-that corner's SPEF in an openroad session of its own. On run 39 the read-back
-passed 86 items and failed 24: the typical and fast corners read 19 to 28 ps
-off sign-off at both levels while slow setup agrees, and some model arcs miss
-the 3% (up to 5.4%). These stand on signoff/pending.
+that corner's SPEF in an openroad session of its own. On run 40 the
+self-test passed and the read-back passed all 112 items: every mode and
+corner within a picosecond of sign-off at both levels, and every model arc
+within 0.5% of the netlist. Run 39's views had failed 24 items, from the
+cell Liberty of the reference arrivals and the output load in the models
+(record of the hand-off views).

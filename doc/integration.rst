@@ -11,11 +11,13 @@ set, with the element's for a hierarchical timing of the top. ``make handoff``
 writes them from the final databases into build/handoff, with a manifest that
 names the run and commit of each view and its SHA-256 checksum, and ``make
 handoff-check`` reads them back as integration would. The current set comes
-from runs table run 28 (commit 663b82a), whose top is not signed off: setup
-misses by 0.140 ns on two sample port paths at the slow corner, and the static
-drop of the top level is 2.91% against 1.5%. Sign-off times the elements by
-their timing models, so its figures for the top are estimates, and flat timing
-of both netlists gave -0.251 ns setup and -0.016 ns hold in the same run.
+from runs table run 40 (commit 35f4011), whose ``make signoff`` gives SIGNOFF
+PASS at both levels and reads every view back within a picosecond of
+sign-off. Sign-off times the elements by their timing models, so its figures
+for the top are estimates. Flat timing of both netlists in the same run gave
+-0.198 ns setup at the slow corner (u_result.res_data[14], from res_ready),
+against sign-off's +0.075 ns, and +0.039 ns hold at the fast corner. The
+project does not count that run as signed off (README, status).
 
 .. table:: Table 1. Hand-off views of each level
 
@@ -112,23 +114,23 @@ hclk enters with the AHB port in the south-east corner.
 The timing models give the insertion delay at each clock pin as its clock tree
 path, for a sharp edge at the pin and without OCV derates. Table 4 gives these
 together with the mean arrival at the registers from the clock report of run
-28, which counts the top's own registers and is taken with the SDC's
-sg13g2_buf_2 driving the pin and with 5% OCV. The models come from the top's
-timing with the elements timed by their models, and are estimates in that way.
-The chip's clock driver adds its own delay and slew in front of the pin, whose
-load the models give (clk 0.069 pF and hclk 0.219 pF at the slow corner).
+40, which counts the top's own registers and is taken with 5% OCV. The models
+come from the top's timing with the elements timed by their models, and are
+estimates in that way. The chip's clock driver adds its own delay and slew in
+front of the pin, whose load the models give (clk 0.067 pF and hclk 0.202 pF
+at the slow corner).
 
-.. table:: Table 4. Clock insertion delay, run 28
+.. table:: Table 4. Clock insertion delay, run 40
 
    =====  ======  ======================  ===========================
    Clock  Corner  Model, min to max (ns)  Mean at the registers (ns)
    =====  ======  ======================  ===========================
-   clk    slow    3.10 to 4.17            3.708
-   clk    typ     1.96 to 2.74            2.321
-   clk    fast    1.33 to 1.89            1.553
-   hclk   slow    0.87 to 1.07            1.621
-   hclk   typ     0.59 to 0.72            1.004
-   hclk   fast    0.43 to 0.52            0.657
+   clk    slow    2.79 to 3.82            3.470
+   clk    typ     1.76 to 2.53            2.166
+   clk    fast    1.19 to 1.76            1.443
+   hclk   slow    0.85 to 1.08            1.571
+   hclk   typ     0.58 to 0.73            0.973
+   hclk   fast    0.42 to 0.52            0.637
    =====  ======  ======================  ===========================
 
 4.2 Resets
@@ -190,9 +192,11 @@ with the capacitance scaled by the kit's RC spread at the slow and fast corners.
    fast    1.32 V, -40 C    fast_1p32V_m40C         fast_1p32V_m55C          x 0.88
    ======  ===============  ======================  =======================  ====================
 
-The standard cells are timed by the kit's own Liberty, revision 0.1.4, which
-gives each cell input a capacitance range. Chip timing should use the same
-revision with these views.
+The views are made with the standard-cell Liberty that sign-off reads, the
+flow platform's revision 0.1.3, which gives each cell input one capacitance.
+The flow places and repairs with the kit's revision 0.1.4, which gives a
+range. Chip timing should use revision 0.1.3 with these views to reproduce
+sign-off's figures.
 
 In func mode scan_en and test_mode are held at 0. In shift mode both are 1 and
 both clocks run at 25 MHz (40 ns), and every port takes a quarter of the shift
@@ -208,19 +212,20 @@ sign-off's worst setup and hold of each mode and corner to the picosecond.
 
 Four points must be known about the timing models:
 
+- They are written without port drivers and output loads. Their output
+  arcs are indexed by the load outside the block, and on run 40 every port's
+  slack through a model lies within 5 ps of its netlist's (``make
+  handoff-check``).
 - Their arcs carry no OCV derate. With the specification's 5% early and late
   derates applied to the model as to any cell, the setup and hold arcs of the
-  inputs keep their nominal values, and the top's model then gives port slacks up to
-  0.342 ns above its netlist's at the slow corner (smp_valid setup), 0.215 ns
-  at typical and 0.147 ns at fast (run 28, ``make handoff-check``). Chip
-  timing with the model must keep that much margin at the block's ports.
+  inputs keep their nominal values, and the top's model then gives port
+  slacks up to 0.351 ns above its netlist's at the slow corner (res_ready
+  setup), 0.215 ns at typical and 0.140 ns at fast (run 40). Chip timing with
+  the model must keep that much margin at the block's ports.
 - They assume a sharp edge at the clock pin (section 4.1).
 - rst_n and hresetn have no arc. Both are asynchronous and synchronized inside,
-  and the SDC bounds them by one core period.
-- The element's models carry VDD and VSS as inputs without arcs. The element's
-  slow and fast models were written on the typical parasitics, and lie up to
-  0.132 ns (4.2%) from its netlist at those corners, so the top's figures that
-  rest on them, sign-off's included, are estimates.
+  and the SDC bounds them by one core period. The element's models carry VDD
+  and VSS as inputs without arcs.
 
 7 Test
 ======
@@ -228,7 +233,7 @@ Four points must be known about the timing models:
 The block has 11 scan chains. scan_in[7:0] and scan_out[7:0] run through the
 four elements (two chains each, element e on bits 2e and 2e + 1), scan_in[9:8]
 and scan_out[9:8] through the top's clk logic, and scan_in[10] and scan_out[10]
-through its hclk logic. The chains hold 15,474 flops in all (run 28). In shift
+through its hclk logic. The chains hold 15,474 flops in all (run 40). In shift
 mode scan_en and test_mode are 1, and test_mode bypasses both reset
 synchronizers, so the reset pins drive the flops directly. In functional use
 both must be held at 0. The SRAM BIST ports are tied inactive inside the block.

@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 39, commit f63e29a, after its ECO and pin
+*dfp_top routed (runs table run 40, commit 35f4011, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
@@ -25,39 +25,37 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.752 ns, top +0.991 ns at sign-off; flat +0.654 ns | 39, f63e29a |
-| Hold at fast | slack >= 0 | element +0.072 ns, top +0.026 ns at sign-off; flat +0.038 ns | 39, f63e29a |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 39, f63e29a |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.678, +0.324, +0.612 ns | 39, f63e29a |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.509, +0.515, +0.729 ns | 39, f63e29a |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.560 ns, top +0.075 ns at sign-off; flat -0.198 ns (missed) | 40, 35f4011 |
+| Hold at fast | slack >= 0 | element +0.067 ns, top +0.104 ns at sign-off; flat +0.039 ns | 40, 35f4011 |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 40, 35f4011 |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.390 (missed), +0.212, +0.402 ns | 40, 35f4011 |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.615, +0.500, -0.107 ns (missed) | 40, 35f4011 |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
-| RC correlation, per layer | within 5% | top: R within 0.7%, C within 2.4% on Metal2 to Metal5 (TopMetal1, 9 nets, not judged); element: C +5.1% on Metal2 and +6.6% on Metal4 (missed), the rest within 5% | 39, f63e29a |
+| RC correlation, per layer | within 5% | top: R within 0.5%, C within 2.9% on Metal2 to TopMetal1; element: R within 0.5%, C within 3.8% on Metal2 to Metal5 | 40, 35f4011 |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 39, f63e29a |
-| Idle power against full load | <= 15% | element 7.7%; top 12.4%, from RTL activity | 39, f63e29a |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 39, f63e29a |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 39, f63e29a |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 39's sign-off and in CI | 39, f63e29a |
+| Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 40, 35f4011 |
+| Idle power against full load | <= 15% | element 7.7%; top 12.5%, from RTL activity | 40, 35f4011 |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 40, 35f4011 |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 40, 35f4011 |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 40's sign-off and in CI | 40, 35f4011 |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
 
 ## Status
 
-**Both levels are signed off** by `make signoff` of commit f63e29a (run 39
-of [runs/README.rst](runs/README.rst), record of the closing runs):
-SIGNOFF PASS for dfp_element (29 checks) and for dfp_top (30 checks). The
-run's own scripts passed scan shift (11 chains, 15,474 flops), the
-four-state simulation, flat timing in both modes at slow and fast, idle
-power and both levels' stage guards. The element's RC correlation misses
-on Metal2 and Metal4 and stands on signoff/pending. The run was built on
-this machine at 8 threads from a clean checkout with an empty build
-folder. Its `make signoff` loop was stopped by mistake during detailed
-routing; the top's own make ran on to the end, and the remaining steps
-were run by the same make targets (record of the closing runs, section
-3.2). The element was built from commit b3b60ee, whose element inputs
-equal f63e29a's, and came out byte for byte as in run 37.
+**The newest run is not signed off as a whole.** `make signoff` of commit
+35f4011 (run 40 of [runs/README.rst](runs/README.rst), record of the
+hand-off views), from a clean checkout with an empty build folder at 8
+threads, gives SIGNOFF PASS for dfp_element (29 checks) and for dfp_top (30
+checks), and its hand-off views read back within a picosecond of sign-off.
+Three of its own checks miss, each on signoff/pending: flat setup at the
+slow corner (-0.198 ns at u_result.res_data[14]), the top's routed stage
+guard (-0.107 ns on the same path) and the element's placement guard
+(+0.390 ns against 0.4 ns). Run 39 (commit f63e29a), which release 1.0
+hands over, passed every own check but the element's RC correlation, and
+its hand-off views failed 24 read-back items.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -68,36 +66,36 @@ Closed:
   held its 0.4 ns guard then (+0.771 ns, run 18). The element core at 52.06% and
   the 3:2 outline derived from it are in the specification, section 10. From
   freeze on, CI runs coverage too.
-- `dfp_element` and `dfp_top` are routed and signed off (run 39, commit
-  f63e29a). The top ends with an ECO on the routed database, a clean stage
-  for the router violations it leaves and a pin stage that buffers every
-  SRAM pin still over 80% of its slew limit (`make top-eco`, the last step
-  of `make top-final`).
-- The flow takes the standard cells' Liberty from the kit (revision 0.1.4)
-  and runs the top on its own layer RC, which closed the top's stage guards
-  (record of the closing runs).
+- `dfp_element` and `dfp_top` route and pass sign-off in runs 39 and 40. The
+  top ends with an ECO on the routed database, a clean stage for the router
+  violations it leaves and a pin stage that buffers every SRAM pin still
+  over 80% of its slew limit (`make top-eco`, the last step of `make
+  top-final`).
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
-- `make handoff` writes every view per corner from make variables, with a
-  manifest, and `make handoff-check` reads them back (110 items on run 28's
-  views, two open on signoff/pending).
+- RC correlation within 5% on every judged layer at both levels (run 40),
+  after the element's density factors were derived from run 39.
+- The hand-off: `make handoff` writes every view, and `make handoff-check`
+  passes its self-test and all 112 read-back items on run 40. The views and
+  the standalone SDC's reference arrivals are made with sign-off's cell
+  Liberty, and the timing models without port drivers and output loads
+  (record of the hand-off views).
 
 Open (signoff/pending gives each with its figure):
-- The element's RC correlation on Metal2 (C +5.1%) and Metal4 (C +6.6%),
-  against 5%: its density factors come from the element's first runs, and
-  the element synthesized with the kit's cell Liberty routes differently.
-- The hand-off read-back of run 39 (`make handoff-check`): its self-test
-  fails (the bad-view case fails more items than it lists), and the
-  read-back, run by hand, passed 86 items and failed 24: typical and fast
-  timing 19 to 28 ps off sign-off, timing-model arcs up to 5.4% against 3%,
-  and the side of clk. Causes not traced; each item is on signoff/pending.
-- The clock trees of the clock plan (record of the clock trees) stay out
-  of the mainline; on commit bdcd53d (run 36) global routing did not
-  converge within 77 extra iterations, cause not traced.
-- Release 1.0 (tag, release notes) is not made yet.
+- Flat setup and the top's routed guard on run 40: the ECO's hold repair put
+  a 0.765 ns delay cell on the res_ready input that sign-off does not need.
+  The ECO reads its constraints before the parasitics, so its port budgets
+  count from another reference register. The fix is not made yet.
+- The element's placement guard on run 40 (+0.390 ns), cause not traced.
+- The clock trees of the clock plan stay out of the mainline. Tried again on
+  commit 35f4011 beside run 40, the tree left one reference register 38.8 ns
+  late and global routing did not converge, so it was stopped.
 
 ## Release 1.0
+
+Run 40 is not released, because three of its own checks miss. Release 1.0
+stays as tagged.
 
 Release 1.0 (git tag v1.0, flow library 1.0.0) hands over run 39 of commit
 f63e29a. Later commits change only documents, run records and
