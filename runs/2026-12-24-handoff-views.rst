@@ -108,7 +108,7 @@ read better at sign-off than it was. Flat timing, which reads both
 netlists, did not rest on the models and passed with +0.038 ns.
 
 5 Left out of the fix
-====================
+=====================
 
 The models still carry no OCV derate on their setup and hold arcs, since
 write_timing_model takes the derates out while it writes them. The
@@ -132,20 +132,20 @@ Table 3 compares it with run 39.
 
 .. table:: Table 3. Runs 39 and 40
 
-   ==================================  ===================  ===================
-   Figure                              Run 39               Run 40
-   ==================================  ===================  ===================
-   Setup, sign-off, element and top    +0.752, +0.991 ns    +0.560, +0.075 ns
-   Hold, sign-off, element and top     +0.072, +0.026 ns    +0.067, +0.104 ns
-   Flat timing, setup and hold         +0.654, +0.038 ns    -0.198, +0.039 ns
-   Stage guards, element               +0.678, +0.324,      +0.390, +0.212,
-                                       +0.612 ns            +0.402 ns
-   Stage guards, top                   +0.509, +0.515,      +0.615, +0.500,
-                                       +0.729 ns            -0.107 ns
-   RC correlation, element C           +5.1% Metal2,        within 3.8%
+   ==================================  =====================  ====================
+   Figure                              Run 39                 Run 40
+   ==================================  =====================  ====================
+   Setup, sign-off, element and top    +0.752, +0.991 ns      +0.560, +0.075 ns
+   Hold, sign-off, element and top     +0.072, +0.026 ns      +0.067, +0.104 ns
+   Flat timing, setup and hold         +0.654, +0.038 ns      -0.198, +0.039 ns
+   Stage guards, element               +0.678, +0.324,        +0.390, +0.212,
+                                       +0.612 ns              +0.402 ns
+   Stage guards, top                   +0.509, +0.515,        +0.615, +0.500,
+                                       +0.729 ns              -0.107 ns
+   RC correlation, element C           +5.1% Metal2,          within 3.8%
                                        +6.6% Metal4
-   Hand-off read-back                  86 passed, 24 failed 112 passed
-   ==================================  ===================  ===================
+   Hand-off read-back                  86 passed, 24 failed   112 passed
+   ==================================  =====================  ====================
 
 The top's setup fell at u_result.res_data[14], from the res_ready input. The
 ECO's hold repair found 132 endpoints under its margin at fast (hold -0.138 ns,
