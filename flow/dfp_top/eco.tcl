@@ -24,10 +24,6 @@ foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_TYP_LIBS)  { read_liberty -corner typ $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_IN)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(ECO_LAYER_RC)
-set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
 # Clock leaf buffers one size down
@@ -94,6 +90,17 @@ proc report_corners {label} {
 
 bar_cells $::env(DONT_USE_CELLS)
 extract_corners $::env(ECO_IN) $::env(ECO_WORK)/before
+
+# The constraints are read after the parasitics, as sign-off reads them,
+# because the SDC picks each clock's reference register for the port
+# budgets from the clock arrivals at that moment. Read first, on pin loads
+# alone, it picked another register in run 40, and the hold repair put a
+# 0.765 ns delay cell on res_ready that sign-off's timing did not need
+# (setup -0.107 ns at res_data[14] after the stage).
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_LAYER_RC)
+set_propagated_clock [all_clocks]
 report_corners "Before the repair"
 
 # ---------------------------------------------------------------------------

@@ -21,10 +21,6 @@ foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_TYP_LIBS)  { read_liberty -corner typ $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(PINS_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(ECO_LAYER_RC)
-set_propagated_clock [all_clocks]
 
 source $::env(TECH_DIR)/platform/ihp-sg13g2/fastroute.tcl
 source $::env(TECH_DIR)/global_route.tcl
@@ -97,6 +93,12 @@ proc marker_count {report} {
 
 set odb $::env(PINS_ODB)
 extract_and_read $odb $work/round0
+
+# Constraints after the parasitics, for the reference registers (eco.tcl)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(ECO_LAYER_RC)
+set_propagated_clock [all_clocks]
 set misses [slew_misses $work/round0]
 report_state "As cleaned" $misses
 
