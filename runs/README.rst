@@ -56,6 +56,7 @@ the cause and fix of each.
    38   b3b60ee  both         Tree stage (19)      +0.179     n/a         not run      n/a       n/a    n/a            2026-12-24-closing-runs
    39   f63e29a  both         Sign-off, PASS (21)  +0.991     0           +0.026       0         0      n/a            2026-12-24-closing-runs
    40   35f4011  both         Sign-off, PASS (22)  +0.075     0           +0.104       0         0      n/a            2026-12-24-handoff-views
+   41   b52b0f0  dfp_top      ECO trial (23)       +0.753     0           +0.100       n/a       0      n/a            2026-12-24-eco-constraint-order
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -155,8 +156,14 @@ read back within a picosecond of sign-off. The own checks missed flat setup
 guard (+0.390 ns), all on signoff/pending. Element +0.560 ns setup and
 +0.067 ns hold.
 
+(23) The ECO of commit b52b0f0 on a copy of run 40's routed top and
+element views, at 4 threads, with sign-off's parasitics, slack, electrical
+and clocks checks only (all pass). Flat setup +0.402 ns, flat hold
++0.039 ns. The DRC column gives the router violations left after the
+ECO's clean stage; sign-off's drc and routing checks were not run.
+
 Runs 33 to 40 were built on a new machine, each in a build folder of its
-own, at 8 threads, and the trials at 6.
+own, at 8 threads, and the trials at 6. Run 41 ran at 4 threads.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.
