@@ -59,18 +59,51 @@ foreach net $nets {
 }
 global_route -end_incremental -allow_congestion
 
+# Should the router find a net in pieces (DRT-0206), every input port net
+# loses its wires and the route is run again. Run 42's clean stage stopped
+# so on hclk at a clock buffer's input, as its ECO had done before. The
+# router names the net on its standard output only, out of reach here, and
+# the ECO's answer, the input port nets routed again, served there.
+proc input_port_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
+    }
+    return [lsort -unique $nets]
+}
+
+proc route_in_detail {report} {
+    set log [file rootname $report].log
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set route [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -file $log $route} message]} {
+            return [marker_count $report]
+        }
+        set file [open $log r]
+        set text [read $file]
+        close $file
+        if {![string match "*DRT-0206*" $text]} { error $message }
+        set nets [input_port_nets]
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        utl::warn FLW 962 "DRT-0206 in the clean stage, input port nets routed again: [llength $nets]"
+    }
+    utl::error FLW 963 "Detailed route of the clean stage stopped [expr {$attempt - 1}] times."
+}
+
 file mkdir $::env(CLEAN_WORK)
 set report $::env(CLEAN_WORK)/clean_drc.rpt
-detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-set left [marker_count $report]
+set left [route_in_detail $report]
 utl::info FLW 959 "Router violations left after cleaning: $left"
 
 # The new wires can break an antenna rule again
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas -allow_congestion -ratio_margin 20
-    set report $::env(CLEAN_WORK)/clean_drc_antenna$round.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-    set left [marker_count $report]
+    set left [route_in_detail $::env(CLEAN_WORK)/clean_drc_antenna$round.rpt]
 }
 check_antennas -report_file $::env(CLEAN_WORK)/antenna.rpt
 
