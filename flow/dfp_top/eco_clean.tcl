@@ -59,15 +59,14 @@ foreach net $nets {
 }
 global_route -end_incremental -allow_congestion
 
-# Should the router find a net in pieces (DRT-0206), every input port net
-# loses its wires and the route is run again. Run 42's clean stage stopped
-# so on hclk at a clock buffer's input, as its ECO had done before. The
-# router names the net on its standard output only, out of reach here, and
-# the ECO's answer, the input port nets routed again, served there.
-proc input_port_nets {} {
+# Should the router find a net in pieces (DRT-0206), every port net loses
+# its wires and the route is run again. Run 42's clean stage stopped so on
+# hclk at a clock buffer's input, as its ECO had done before, and with the
+# input port nets routed again, on hrdata[3]. The router names the net on
+# its standard output only, out of reach here.
+proc port_nets {} {
     set nets {}
     foreach bterm [[ord::get_db_block] getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
         set net [$bterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets $net }
     }
@@ -85,12 +84,12 @@ proc route_in_detail {report} {
         set text [read $file]
         close $file
         if {![string match "*DRT-0206*" $text]} { error $message }
-        set nets [input_port_nets]
+        set nets [port_nets]
         foreach net $nets {
             set wire [$net getWire]
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
         }
-        utl::warn FLW 962 "DRT-0206 in the clean stage, input port nets routed again: [llength $nets]"
+        utl::warn FLW 962 "DRT-0206 in the clean stage, port nets routed again: [llength $nets]"
     }
     utl::error FLW 963 "Detailed route of the clean stage stopped [expr {$attempt - 1}] times."
 }
