@@ -88,9 +88,51 @@ found the +0.390 ns path and the second measured +0.689 ns::
    [INFO FLW-0961] Placement repair round 1: setup 0.390 ns against the guard of 0.400 ns
    [INFO FLW-0961] Placement repair round 2: setup 0.689 ns against the guard of 0.400 ns
 
-4 Not checked
+4 Run 42
+========
+
+Run 42 is ``make signoff`` of commit b52b0f0 from a clean checkout with an
+empty build folder, at 8 threads. The element signed off (SIGNOFF PASS, 29
+checks, setup +0.707 ns, hold +0.062 ns), and its placement guard read
++0.689 ns, its tree guard +0.511 ns. Its RC correlation missed on Metal4
+(capacitance -5.3% over 157 nets, run 40 -3.8%), so the factor that run 39
+gave that layer does not hold from one run to the next. It stands on
+signoff/pending.
+
+The top's placement guard read +0.531 ns and its tree guard +0.423 ns.
+Its ECO now started from hold +0.042 ns, with no endpoint under 0 ns, and
+ended at setup +0.510 ns and hold +0.065 ns on its own extraction. The
+clean stage after it then stopped, because the router found hclk in pieces
+at a clock buffer's input::
+
+   Error: hclk 1 pin not visited #guides = 83
+   Error: checkConnectivity break, net hclk
+   [ERROR DRT-0206] checkConnectivity error.
+
+The ECO stage meets the same error by routing the input port nets again,
+and the clean stage had no such step. Commit 5b1d1ca gave it one. With the
+input port nets routed again, the router stopped next on hrdata[3], so
+commit d0c8572 routes every port net again (315 nets). The rest of run 42
+was run with that commit's scripts on the same database, from the clean
+stage on: ``make top-eco-clean``, ``make top-eco-pins``, the final report
+and GDS, then the remaining steps of ``make signoff``. The run is therefore
+cut, and not a clean ``make signoff`` of one commit.
+
+The clean stage's second route ended with 29 violations (20 shorts and 9
+spacing, on Metal1 and Metal2 between x 1,787 and 1,886 um at y 386 to
+398 um, among tie cell, clock and signal nets), where run 40's clean stage
+had left none::
+
+   [WARNING FLW-0962] DRT-0206 in the clean stage, port nets routed again: 315
+   [INFO FLW-0959] Router violations left after cleaning: 29
+
+The pin stage followed. Its result and the top's sign-off were not yet
+known when this record was written.
+
+5 Not checked
 =============
 
 The rest of run 41's sign-off and own checks were not run, and its ECO
 was made at 4 threads, not at the release's 8. Its figures show the
-cause and the fix and are not a sign-off. Run 42 is the test of both fixes.
+cause and the fix and are not a sign-off. The cause of the broken hclk and
+hrdata[3] wires after the ECO's route was not traced.

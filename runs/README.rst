@@ -57,6 +57,7 @@ the cause and fix of each.
    39   f63e29a  both         Sign-off, PASS (21)  +0.991     0           +0.026       0         0      n/a            2026-12-24-closing-runs
    40   35f4011  both         Sign-off, PASS (22)  +0.075     0           +0.104       0         0      n/a            2026-12-24-handoff-views
    41   b52b0f0  dfp_top      ECO trial (23)       +0.753     0           +0.100       n/a       0      n/a            2026-12-24-eco-constraint-order
+   42   b52b0f0  both         Top ECO clean (25)   +0.510     0           +0.065       0         29     n/a            2026-12-24-eco-constraint-order
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -162,8 +163,13 @@ and clocks checks only (all pass). Flat setup +0.402 ns, flat hold
 +0.039 ns. The DRC column gives the router violations left after the
 ECO's clean stage; sign-off's drc and routing checks were not run.
 
+(25) make signoff of b52b0f0, 8 threads. The element signed off (setup
++0.707 ns, hold +0.062 ns). The top's clean stage stopped on DRT-0206 and
+was run again with the scripts of commit d0c8572 on the same database,
+leaving 29 router violations. WNS and hold are the ECO's own extraction.
+
 Runs 33 to 40 were built on a new machine, each in a build folder of its
-own, at 8 threads, and the trials at 6. Run 41 ran at 4 threads.
+own, at 8 threads, and the trials at 6. Run 41 ran at 4 threads, run 42 at 8.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.

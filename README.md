@@ -28,16 +28,16 @@ named with its run and the commit whose files made it.
 | Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.560 ns, top +0.075 ns at sign-off; flat -0.198 ns (missed) | 40, 35f4011 |
 | Hold at fast | slack >= 0 | element +0.067 ns, top +0.104 ns at sign-off; flat +0.039 ns | 40, 35f4011 |
 | Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 40, 35f4011 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.390 (missed), +0.212, +0.402 ns | 40, 35f4011 |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.390 (missed), +0.212, +0.402 ns; run 42: +0.689, +0.511 ns, routed not yet measured | 40, 35f4011; 42, b52b0f0 |
 | Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.615, +0.500, -0.107 ns (missed) | 40, 35f4011 |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
-| RC correlation, per layer | within 5% | top: R within 0.5%, C within 2.9% on Metal2 to TopMetal1; element: R within 0.5%, C within 3.8% on Metal2 to Metal5 | 40, 35f4011 |
+| RC correlation, per layer | within 5% | top: R within 0.5%, C within 2.9% on Metal2 to TopMetal1; element: R within 0.5%, C within 3.8% on Metal2 to Metal5; run 42 element: C -5.3% on Metal4 (missed) | 40, 35f4011; 42, b52b0f0 |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
 | Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 40, 35f4011 |
 | Idle power against full load | <= 15% | element 7.7%; top 12.5%, from RTL activity | 40, 35f4011 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 40, 35f4011 |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 42 too: setup +0.707 ns, hold +0.062 ns) | 40, 35f4011; 42, b52b0f0 |
 | Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 40, 35f4011 |
 | Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 40's sign-off and in CI | 40, 35f4011 |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
@@ -45,17 +45,28 @@ named with its run and the commit whose files made it.
 
 ## Status
 
-**The newest run is not signed off as a whole.** `make signoff` of commit
-35f4011 (run 40 of [runs/README.rst](runs/README.rst), record of the
-hand-off views), from a clean checkout with an empty build folder at 8
-threads, gives SIGNOFF PASS for dfp_element (29 checks) and for dfp_top (30
-checks), and its hand-off views read back within a picosecond of sign-off.
-Three of its own checks miss, each on signoff/pending: flat setup at the
-slow corner (-0.198 ns at u_result.res_data[14]), the top's routed stage
-guard (-0.107 ns on the same path) and the element's placement guard
-(+0.390 ns against 0.4 ns). Run 39 (commit f63e29a), which release 1.0
-hands over, passed every own check but the element's RC correlation, and
-its hand-off views failed 24 read-back items.
+**The newest full run is not signed off.** Run 40 (commit 35f4011) gave
+SIGNOFF PASS at both levels but missed three own checks: flat setup
+(-0.198 ns) and the top's routed guard (-0.107 ns) at
+u_result.res_data[14], and the element's placement guard (+0.390 ns).
+Commit b52b0f0 fixes their causes (record of the constraint order in the
+top ECO). The ECO now reads its constraints after the extracted parasitics,
+as sign-off does, so its hold repair no longer puts a 0.765 ns delay cell
+on res_ready. The element's placement repair is measured after
+legalization, in rounds. Run 41, that ECO on run 40's routed top, gave
+sign-off setup +0.753 ns and hold +0.100 ns (parasitics, slack, electrical
+and clocks checks only) and flat setup +0.402 ns.
+
+Run 42, `make signoff` of b52b0f0 from an empty build folder, signed off
+the element (SIGNOFF PASS, setup +0.707 ns, placement guard +0.689 ns) and
+met both of the top's early stage guards (+0.531 ns placed, +0.423 ns after
+the tree). Its RC correlation missed the element's Metal4 capacitance
+(-5.3%, on signoff/pending). The top's ECO clean stage stopped on a broken
+hclk wire (DRT-0206). Commits 5b1d1ca and d0c8572 route every port net
+again in that case, and the rest of the run went on with them on the same
+database, so it is a cut run. Its clean stage left 29 router violations,
+and the pin stage, the top's sign-off and the hand-off had not finished
+when this status was written.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -74,28 +85,24 @@ Closed:
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
-- RC correlation within 5% on every judged layer at both levels (run 40),
-  after the element's density factors were derived from run 39.
 - The hand-off: `make handoff` writes every view, and `make handoff-check`
-  passes its self-test and all 112 read-back items on run 40. The views and
-  the standalone SDC's reference arrivals are made with sign-off's cell
-  Liberty, and the timing models without port drivers and output loads
-  (record of the hand-off views).
+  passes its self-test and all 112 read-back items on run 40 (record of the
+  hand-off views).
 
-Open (signoff/pending gives each with its figure):
-- Flat setup and the top's routed guard on run 40: the ECO's hold repair put
-  a 0.765 ns delay cell on the res_ready input that sign-off does not need.
-  The ECO reads its constraints before the parasitics, so its port budgets
-  count from another reference register. The fix is not made yet.
-- The element's placement guard on run 40 (+0.390 ns), cause not traced.
+Open:
+- A whole `make signoff` of one commit that passes at both levels and in
+  every own check. Run 42 is cut and its top unfinished at this writing.
+- The element's Metal4 capacitance factor (run 42 -5.3%, run 40 -3.8%),
+  to be derived from the nets of several runs.
+- The clean stage's 29 router violations in run 42 after all port nets were
+  routed again, and the cause of the broken hclk and hrdata[3] wires.
 - The clock trees of the clock plan stay out of the mainline. Tried again on
   commit 35f4011 beside run 40, the tree left one reference register 38.8 ns
   late and global routing did not converge, so it was stopped.
 
 ## Release 1.0
 
-Run 40 is not released, because three of its own checks miss. Release 1.0
-stays as tagged.
+Runs 40 to 42 are not released. Release 1.0 stays as tagged.
 
 Release 1.0 (git tag v1.0, flow library 1.0.0) hands over run 39 of commit
 f63e29a. Later commits change only documents, run records and
