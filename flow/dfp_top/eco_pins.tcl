@@ -87,6 +87,42 @@ proc marker_count {report} {
     return $count
 }
 
+# Should the router find a net in pieces (DRT-0206), the port nets that
+# carry a non-default rule lose it and their wires, and the route is run
+# again; after a second stop every port net does. In run 42 each detailed
+# route of the ECO's stages broke hclk, the clock's root from its port in
+# the south-east corner to a buffer 1.1 mm west, which the tree builder
+# gives double spacing. The router names the net on its standard output
+# only, out of reach here.
+proc reroute_port_nets {ruled_only} {
+    set count 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$ruled_only && [$net getNonDefaultRule] eq "NULL"} continue
+        $net setNonDefaultRule NULL
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr count
+    }
+    return $count
+}
+
+proc route_in_detail {report} {
+    set log [file rootname $report].log
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set route [list detailed_route -output_drc $report -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -file $log $route} message]} return
+        set file [open $log r]
+        set text [read $file]
+        close $file
+        if {![string match "*DRT-0206*" $text]} { error $message }
+        set count [reroute_port_nets [expr {$attempt == 1}]]
+        utl::warn FLW 964 "DRT-0206 in the pin stage, port nets routed again without a non-default rule: $count"
+    }
+    utl::error FLW 965 "Detailed route of the pin stage stopped [expr {$attempt - 1}] times."
+}
+
 # ---------------------------------------------------------------------------
 # Rounds
 # ---------------------------------------------------------------------------
@@ -158,11 +194,11 @@ for {set round 1} {$round <= 3 && [dict size $misses] > 0} {incr round} {
     global_route -end_incremental -allow_congestion
 
     set report $work/round${round}_drc.rpt
-    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+    route_in_detail $report
     for {set antenna 1} {$antenna <= 3 && [check_antennas]} {incr antenna} {
         repair_antennas -allow_congestion -ratio_margin 20
         set report $work/round${round}_drc_antenna$antenna.rpt
-        detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+        route_in_detail $report
     }
     utl::info FLW 948 "Round $round: router violations left [marker_count $report]"
     check_antennas -report_file $work/round${round}_antenna.rpt
