@@ -104,14 +104,17 @@ top-eco: $(TOP_RESULTS)/5_route.odb top-eco-libs
 	grep -q FLW-0983 $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco.log
 	$(MAKE) --no-print-directory top-eco-clean
 	$(MAKE) --no-print-directory top-eco-pins
+	$(MAKE) --no-print-directory top-eco-clean
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) do-6_report do-gds
 
-# Router violations that the ECO's last route left (its newest report) are
-# routed again on the ECO's database, in place.
+# Router violations that the last route left (the newest report of the ECO,
+# this stage or the pin stage) are routed again on the ECO's database, in place. The
+# stage runs after the ECO and again after the pin stage, whose route left
+# 3 violations in run 42 once hclk had been routed again.
 top-eco-clean:
 	cp flow/dfp_top/eco_clean.tcl $(TOP_ECO_WORK)/eco_clean.tcl
-	CLEAN_ODB=$(TOP_RESULTS)/6_1_fill.odb CLEAN_REPORT=$$(ls -t $(TOP_ECO_WORK)/eco_drc*.rpt | head -1) \
+	CLEAN_ODB=$(TOP_RESULTS)/6_1_fill.odb CLEAN_REPORT=$$(ls -t $(TOP_ECO_WORK)/eco_drc*.rpt $(TOP_ECO_WORK)/clean/clean_drc*.rpt $(TOP_ECO_WORK)/pins/round*_drc*.rpt 2>/dev/null | head -1) \
 	CLEAN_WORK=$(TOP_ECO_WORK)/clean \
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ECO_WORK)/eco_clean.tcl RUN_LOG_NAME_STEM=6_0_eco_clean
 	grep -q "FLW-0956\|FLW-0960" $(BUILD)/orfs/dfp_top/logs/ihp-sg13g2/dfp_top/$(FLOW_VARIANT)/6_0_eco_clean.log
