@@ -73,8 +73,8 @@ threads of every tool session and ``FLOW_VARIANT`` the ORFS variant.
    top-route, top-final
    make top-eco                      The repair on the routed top, the last step of top-final:
                                      eco.tcl, then top-eco-clean (router violations routed
-                                     again) and top-eco-pins (a buffer beside each pin still
-                                     over a slew limit)
+                                     again), top-eco-pins (a buffer beside each pin still
+                                     over a slew limit) and top-eco-clean once more
    make own-checks                   Flat timing, idle power, RC correlation, stage guards, clock
                                      trees
    make handoff                      The hand-off views of both levels and their manifest

@@ -126,13 +126,41 @@ had left none::
    [WARNING FLW-0962] DRT-0206 in the clean stage, port nets routed again: 315
    [INFO FLW-0959] Router violations left after cleaning: 29
 
-The pin stage followed. Its result and the top's sign-off were not yet
-known when this record was written.
+The pin stage then stopped on hclk too, after its route had reached 0
+violations. hclk runs from its port pin in the south-east corner (Metal3)
+to a single sg13g2_buf_16 1.1 mm to the west and 550 um to the north, and
+the tree builder gave it a non-default rule of double spacing. Commit
+187e69d lets the pin stage, after DRT-0206, take that rule off the port
+nets that carry one and route them again. In run 42 that was hclk alone,
+and the route ended clean::
+
+   [WARNING FLW-0964] DRT-0206 in the pin stage, port nets routed again without a non-default rule: 1
+   [INFO FLW-0948] Round 1: router violations left 0
+   [INFO FLW-0953] After round 1: setup 0.510 ns at slow, hold 0.065 ns at fast, 0 pins over a slew limit, 0 capacitance misses
+
+Commit 7f80de2 runs the clean stage once more after the pin stage, on the
+newest router report, which found nothing to clean here (FLW-0956). The
+final report, the GDS and the remaining steps of ``make signoff`` were run
+with that commit's files.
+
+The top's sign-off on that database passed slack (setup and hold in both
+modes at both corners), electrical, clocks, power, ir, equiv, rtl,
+gatesim, bench, coverage and mutants, and failed parasitics, routing and
+lvs on two nets. Each names the same opens, next to hclk's port pin::
+
+   fail opens: 2 of 59614 signal nets open: haddr[12] (port haddr[12] on Metal3 at 3293.260 23.100 um does not reach port_diode_haddr_12_/A), haddr[10] (port haddr[10] on Metal3 at 3293.260 22.680 um does not reach port_diode_haddr_10_/A)
+
+The pin stage's route reported no violation and no broken net, so the
+router left those two short port wires open while it routed hclk again
+beside them. That was not traced further, and no fix is made yet.
 
 5 Not checked
 =============
 
 The rest of run 41's sign-off and own checks were not run, and its ECO
 was made at 4 threads, not at the release's 8. Its figures show the
-cause and the fix and are not a sign-off. The cause of the broken hclk and
-hrdata[3] wires after the ECO's route was not traced.
+cause and the fix and are not a sign-off. Why the router breaks hclk with its
+rule on, and why hrdata[3] broke once the input port nets had been routed
+again, was not traced. The clean stage still routes every port net again
+after DRT-0206 (commit d0c8572), which left 29 violations in run 42; the
+pin stage's narrower answer is not yet used there.

@@ -61,12 +61,14 @@ Run 42, `make signoff` of b52b0f0 from an empty build folder, signed off
 the element (SIGNOFF PASS, setup +0.707 ns, placement guard +0.689 ns) and
 met both of the top's early stage guards (+0.531 ns placed, +0.423 ns after
 the tree). Its RC correlation missed the element's Metal4 capacitance
-(-5.3%, on signoff/pending). The top's ECO clean stage stopped on a broken
-hclk wire (DRT-0206). Commits 5b1d1ca and d0c8572 route every port net
-again in that case, and the rest of the run went on with them on the same
-database, so it is a cut run. Its clean stage left 29 router violations,
-and the pin stage, the top's sign-off and the hand-off had not finished
-when this status was written.
+(-5.3%). The top's ECO clean and pin stages stopped on a broken hclk wire
+(DRT-0206). Commits 5b1d1ca, d0c8572, 187e69d and 7f80de2 route the port
+nets again in that case, and the rest of the run went on with them on the
+same database, so it is a cut run. The top then passed sign-off's slack,
+electrical, clocks, power and ir checks, and failed parasitics, routing and
+lvs on two port nets left open beside hclk's pin (haddr[10] and haddr[12]).
+So the top of run 42 is not signed off; each miss stands on
+signoff/pending (record of the constraint order in the top ECO).
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -91,11 +93,13 @@ Closed:
 
 Open:
 - A whole `make signoff` of one commit that passes at both levels and in
-  every own check. Run 42 is cut and its top unfinished at this writing.
+  every own check. Run 42 is cut, and its top misses on the opens of
+  haddr[10] and haddr[12].
 - The element's Metal4 capacitance factor (run 42 -5.3%, run 40 -3.8%),
   to be derived from the nets of several runs.
-- The clean stage's 29 router violations in run 42 after all port nets were
-  routed again, and the cause of the broken hclk and hrdata[3] wires.
+- The cause of the broken hclk and hrdata[3] wires and of the two opens,
+  and a clean stage that routes fewer nets again after DRT-0206 (it left 29
+  violations in run 42, which the pin stage's route then cleared).
 - The clock trees of the clock plan stay out of the mainline. Tried again on
   commit 35f4011 beside run 40, the tree left one reference register 38.8 ns
   late and global routing did not converge, so it was stopped.
