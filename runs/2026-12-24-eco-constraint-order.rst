@@ -143,10 +143,9 @@ newest router report, which found nothing to clean here (FLW-0956). The
 final report, the GDS and the remaining steps of ``make signoff`` were run
 with that commit's files.
 
-The top's sign-off on that database passed slack (setup and hold in both
-modes at both corners), electrical, clocks, power, ir, equiv, rtl,
-gatesim, bench, coverage and mutants, and failed parasitics, routing and
-lvs on two nets. Each names the same opens, next to hclk's port pin::
+The top's sign-off on that database passed 27 checks, among them slack
+(setup +0.705 ns, hold +0.094 ns), electrical, clocks, power (47.85 mW),
+ir and drc, and failed parasitics, routing and lvs on two nets. Each names the same opens, next to hclk's port pin::
 
    fail opens: 2 of 59614 signal nets open: haddr[12] (port haddr[12] on Metal3 at 3293.260 23.100 um does not reach port_diode_haddr_12_/A), haddr[10] (port haddr[10] on Metal3 at 3293.260 22.680 um does not reach port_diode_haddr_10_/A)
 

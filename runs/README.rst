@@ -57,7 +57,7 @@ the cause and fix of each.
    39   f63e29a  both         Sign-off, PASS (21)  +0.991     0           +0.026       0         0      n/a            2026-12-24-closing-runs
    40   35f4011  both         Sign-off, PASS (22)  +0.075     0           +0.104       0         0      n/a            2026-12-24-handoff-views
    41   b52b0f0  dfp_top      ECO trial (23)       +0.753     0           +0.100       n/a       0      n/a            2026-12-24-eco-constraint-order
-   42   b52b0f0  both         Sign-off, FAIL (25)  +0.510     0           +0.065       0         0      n/a            2026-12-24-eco-constraint-order
+   42   b52b0f0  both         Sign-off, FAIL (25)  +0.705     0           +0.094       0         0      n/a            2026-12-24-eco-constraint-order
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -168,8 +168,8 @@ ECO's clean stage; sign-off's drc and routing checks were not run.
 was run again with the scripts of commit d0c8572 on the same database,
 leaving 29 router violations, which the pin stage (commit 187e69d) cleared.
 The rest ran with commit 7f80de2. The top failed sign-off's parasitics,
-routing and lvs checks on two open port nets. WNS and hold are the pin
-stage's own extraction; DRC is the router's count.
+routing and lvs checks on two open port nets (27 checks passed, drc
+among them). WNS and hold are the top's sign-off figures.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Run 41 ran at 4 threads, run 42 at 8.

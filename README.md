@@ -64,9 +64,10 @@ the tree). Its RC correlation missed the element's Metal4 capacitance
 (-5.3%). The top's ECO clean and pin stages stopped on a broken hclk wire
 (DRT-0206). Commits 5b1d1ca, d0c8572, 187e69d and 7f80de2 route the port
 nets again in that case, and the rest of the run went on with them on the
-same database, so it is a cut run. The top then passed sign-off's slack,
-electrical, clocks, power and ir checks, and failed parasitics, routing and
-lvs on two port nets left open beside hclk's pin (haddr[10] and haddr[12]).
+same database, so it is a cut run. The top then passed 27 of sign-off's
+checks, drc among them, with setup +0.705 ns and hold +0.094 ns, and
+failed parasitics, routing and lvs on two port nets left open beside
+hclk's pin (haddr[10] and haddr[12]).
 So the top of run 42 is not signed off; each miss stands on
 signoff/pending (record of the constraint order in the top ECO).
 
