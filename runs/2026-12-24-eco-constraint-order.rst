@@ -153,6 +153,25 @@ The pin stage's route reported no violation and no broken net, so the
 router left those two short port wires open while it routed hclk again
 beside them. That was not traced further, and no fix is made yet.
 
+Table 2 gives run 42's own checks, run after sign-off on the same
+databases. scan-check and xstate-check passed, and make handoff-check
+passed its self-test and all 112 read-back items.
+
+.. table:: Table 2. Own checks of run 42
+
+   ==============================  ==============================================
+   Check                           Result
+   ==============================  ==============================================
+   Stage guards, element           +0.689, +0.511, +0.549 ns (met)
+   Stage guards, top               +0.531, +0.423, +0.510 ns (met)
+   Flat timing, func               setup +0.469 ns at slow, hold +0.034 ns at
+                                   fast; 2 drivers without parasitics (missed)
+   Idle power                      element 7.7%, top 12.3% (limit 15%)
+   RC correlation                  within 5% on every layer but the element's
+                                   Metal4 capacitance, -5.3% (missed)
+   Clock report, top clk slow      mean 3.494 ns, skew 1.010 ns
+   ==============================  ==============================================
+
 5 Not checked
 =============
 

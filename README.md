@@ -25,20 +25,20 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.560 ns, top +0.075 ns at sign-off; flat -0.198 ns (missed) | 40, 35f4011 |
-| Hold at fast | slack >= 0 | element +0.067 ns, top +0.104 ns at sign-off; flat +0.039 ns | 40, 35f4011 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.560 ns, top +0.075 ns at sign-off; flat -0.198 ns (missed). Run 42: element +0.707 ns, top +0.705 ns, flat +0.469 ns | 40, 35f4011; 42, b52b0f0 |
+| Hold at fast | slack >= 0 | element +0.067 ns, top +0.104 ns at sign-off; flat +0.039 ns. Run 42: +0.062, +0.094 and +0.034 ns | 40, 35f4011; 42, b52b0f0 |
 | Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 40, 35f4011 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.390 (missed), +0.212, +0.402 ns; run 42: +0.689, +0.511 ns, routed not yet measured | 40, 35f4011; 42, b52b0f0 |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.615, +0.500, -0.107 ns (missed) | 40, 35f4011 |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.390 (missed), +0.212, +0.402 ns. Run 42: +0.689, +0.511, +0.549 ns | 40, 35f4011; 42, b52b0f0 |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.615, +0.500, -0.107 ns (missed). Run 42: +0.531, +0.423, +0.510 ns | 40, 35f4011; 42, b52b0f0 |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
 | RC correlation, per layer | within 5% | top: R within 0.5%, C within 2.9% on Metal2 to TopMetal1; element: R within 0.5%, C within 3.8% on Metal2 to Metal5; run 42 element: C -5.3% on Metal4 (missed) | 40, 35f4011; 42, b52b0f0 |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
 | Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 40, 35f4011 |
-| Idle power against full load | <= 15% | element 7.7%; top 12.5%, from RTL activity | 40, 35f4011 |
+| Idle power against full load | <= 15% | element 7.7%; top 12.5%, from RTL activity. Run 42: 7.7% and 12.3% | 40, 35f4011; 42, b52b0f0 |
 | Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 42 too: setup +0.707 ns, hold +0.062 ns) | 40, 35f4011; 42, b52b0f0 |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 40, 35f4011 |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks. Run 42: 27 pass, parasitics, routing and lvs fail on two open port nets | 40, 35f4011; 42, b52b0f0 |
 | Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 40's sign-off and in CI | 40, 35f4011 |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
@@ -69,7 +69,12 @@ checks, drc among them, with setup +0.705 ns and hold +0.094 ns, and
 failed parasitics, routing and lvs on two port nets left open beside
 hclk's pin (haddr[10] and haddr[12]).
 So the top of run 42 is not signed off; each miss stands on
-signoff/pending (record of the constraint order in the top ECO).
+signoff/pending (record of the constraint order in the top ECO). Its own
+checks met every stage guard at both levels, flat setup (+0.469 ns) and
+hold (+0.034 ns) apart from the two open nets, and idle power (7.7% and
+12.3%); scan-check, xstate-check and all 112 hand-off read-back items
+passed. runs/signoff.csv still holds run 40, the last run whose top
+sign-off ran whole and passed.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
