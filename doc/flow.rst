@@ -169,7 +169,9 @@ Table 4 gives run 40's own checks.
 The top's factors come from run 28 and hold on run 40. The element's factors
 come from run 39, each its factor times extracted over estimated capacitance
 on that run's element, where the factors of its first two runs had missed
-Metal2 (+5.1%) and Metal4 (+6.6%).
+Metal2 (+5.1%) and Metal4 (+6.6%). Run 39's Metal4 factor read -3.8% and
+-5.3% on runs 40 and 42, so that layer's factor (0.884) comes from the 475
+Metal4 nets of runs 39, 40 and 42 together.
 
 4.2 Stage guards
 ----------------

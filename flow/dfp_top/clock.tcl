@@ -7,6 +7,8 @@ source $::env(DFP_TOP_DIR)/setup.tcl
 source $::env(FLOW_LIBRARY)/clock.tcl
 source $::env(TECH_DIR)/cells.tcl
 
+clear_clock_port_rules
+
 reload_constraints $::env(TOP_SDC)
 repair_after_clock_tree $::tech_hold_cells [get_lib_cells */sg13g2_buf_*]
 global_connect

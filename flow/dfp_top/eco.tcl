@@ -14,6 +14,8 @@
 # DFP_TOP_DIR.
 
 source $::env(FLOW_LIBRARY)/setup.tcl
+source $::env(FLOW_LIBRARY)/clock.tcl
+source $::env(FLOW_LIBRARY)/eco.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 # The typical corner is loaded for its limits only. The SRAMs' pins allow
@@ -24,6 +26,10 @@ foreach lib $::env(ECO_SLOW_LIBS) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_TYP_LIBS)  { read_liberty -corner typ $lib }
 foreach lib $::env(ECO_FAST_LIBS) { read_liberty -corner fast $lib }
 read_db $::env(ECO_IN)
+
+# A database routed before clock.tcl cleared the rule keeps its wires at
+# the wider spacing, and the router then treats the net like any other.
+clear_clock_port_rules
 
 # ---------------------------------------------------------------------------
 # Clock leaf buffers one size down
@@ -524,6 +530,7 @@ for {set round 1} {$round <= 5 && [check_antennas]} {incr round} {
     route_in_detail $::env(ECO_WORK)/eco_drc_antenna$round.rpt
 }
 check_antennas -report_file $::env(ECO_WORK)/antenna.rpt
+route_port_wires_again route_in_detail $::env(ECO_WORK)/eco_drc_ports.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

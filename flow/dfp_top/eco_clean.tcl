@@ -7,6 +7,7 @@
 # FLOW_LIBRARY.
 
 source $::env(FLOW_LIBRARY)/setup.tcl
+source $::env(FLOW_LIBRARY)/eco.tcl
 
 read_db $::env(CLEAN_ODB)
 set block [ord::get_db_block]
@@ -105,6 +106,9 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     set left [route_in_detail $::env(CLEAN_WORK)/clean_drc_antenna$round.rpt]
 }
 check_antennas -report_file $::env(CLEAN_WORK)/antenna.rpt
+if {[route_port_wires_again route_in_detail $::env(CLEAN_WORK)/clean_drc_ports.rpt]} {
+    set left [marker_count $::env(CLEAN_WORK)/clean_drc_ports.rpt]
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

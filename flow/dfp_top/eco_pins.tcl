@@ -8,6 +8,7 @@
 # FLOW_LIBRARY, DFP_TOP_DIR.
 
 source $::env(FLOW_LIBRARY)/setup.tcl
+source $::env(FLOW_LIBRARY)/eco.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 # Run 30's ECO ended with no slew miss on its own extraction, yet sign-off
@@ -199,6 +200,9 @@ for {set round 1} {$round <= 3 && [dict size $misses] > 0} {incr round} {
         repair_antennas -allow_congestion -ratio_margin 20
         set report $work/round${round}_drc_antenna$antenna.rpt
         route_in_detail $report
+    }
+    if {[route_port_wires_again route_in_detail $work/round${round}_drc_ports.rpt]} {
+        set report $work/round${round}_drc_ports.rpt
     }
     utl::info FLW 948 "Round $round: router violations left [marker_count $report]"
     check_antennas -report_file $work/round${round}_antenna.rpt

@@ -28,3 +28,25 @@ proc repair_after_clock_tree {hold_cells {barred {}}} {
     report_worst_slack -max
     report_worst_slack -min
 }
+
+# Clock port nets without a non-default rule
+# The tree builder gives each root net double spacing, and a root that
+# starts at a port pin starts at the minimum pitch of its pin cluster. On the
+# top's hclk (port pin among the AHB pins in the south-east corner, 1.7 mm of
+# wire to its first buffer) the route repair found spacing markers at the
+# pin (run 19), and the detailed routes of the ECO stages left the net in
+# pieces (DRT-0206, runs 30 and 42). The rule is therefore taken off every
+# net that a clock port drives.
+proc clear_clock_port_rules {} {
+    set cleared {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        if {[$net getNonDefaultRule] eq "NULL"} continue
+        $net setNonDefaultRule NULL
+        lappend cleared [$net getName]
+    }
+    utl::info FLW 940 "Clock port nets without a non-default rule now: [llength $cleared] ($cleared)"
+    return $cleared
+}
