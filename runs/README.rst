@@ -58,6 +58,7 @@ the cause and fix of each.
    40   35f4011  both         Sign-off, PASS (22)  +0.075     0           +0.104       0         0      n/a            2026-12-24-handoff-views
    41   b52b0f0  dfp_top      ECO trial (23)       +0.753     0           +0.100       n/a       0      n/a            2026-12-24-eco-constraint-order
    42   b52b0f0  both         Sign-off, FAIL (25)  +0.705     0           +0.094       0         0      n/a            2026-12-24-eco-constraint-order
+   44   c84e8ff  dfp_top      ECO trial (27)       +0.511     n/a         +0.044       n/a       0      n/a            2026-12-24-port-wires
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -171,8 +172,14 @@ The rest ran with commit 7f80de2. The top failed sign-off's parasitics,
 routing and lvs checks on two open port nets (27 checks passed, drc
 among them). WNS and hold are the top's sign-off figures.
 
+(27) The ECO of commit c84e8ff on a copy of run 42's routed top, at 4
+threads. WNS and hold are the ECO's figures on its own extraction; the DRC
+column gives the router violations left. Sign-off's parasitics and routing
+checks passed; lvs passed 13 of 14 items, the element's own sign-off being
+absent from the trial's folder. The rest of sign-off was not run.
+
 Runs 33 to 40 were built on a new machine, each in a build folder of its
-own, at 8 threads, and the trials at 6. Run 41 ran at 4 threads, run 42 at 8.
+own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, run 42 at 8.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.
