@@ -6,7 +6,7 @@ Trancoso-DFP Flow Library
 ========
 
 The flow library holds the Tcl that both levels share, on top of
-OpenROAD-flow-scripts (ORFS). Its version is 1.0.0, kept in flow/lib/VERSION,
+OpenROAD-flow-scripts (ORFS). Its version is 2.0.0, kept in flow/lib/VERSION,
 and every hand-off manifest names the version that wrote it. The major number
 changes when the same inputs give different databases, the minor number when a
 file or make target is added, and the patch number for a fix that leaves the
@@ -152,43 +152,44 @@ them on the routed nets that run at least 90% of their length on one layer,
 at the nominal corner. A layer with fewer than 20 such nets is reported and
 not judged.
 
-Table 4 gives run 40's own checks.
+Table 4 gives run 43's own checks.
 
-.. table:: Table 4. RC correlation, error of the estimate (run 40, commit 35f4011)
+.. table:: Table 4. RC correlation, error of the estimate (run 43, commit c84e8ff)
 
    =========  ==========================  ==========================
    Layer      dfp_element R, C            dfp_top R, C
    =========  ==========================  ==========================
-   Metal2     -0.2%, +2.1%                -0.3%, +0.5%
-   Metal3     -0.3%, +2.7%                -0.2%, -0.6%
-   Metal4     +0.5%, -3.8%                +0.5%, -1.1%
-   Metal5     -0.1%, +0.9%                -0.1%, -2.9%
-   TopMetal1  no nets                     -0.2%, -2.3% (14 nets)
+   Metal2     -0.2%, -1.5%                -0.3%, -1.1%
+   Metal3     -0.2%, -0.8%                -0.2%, +1.2%
+   Metal4     +0.3%, +4.2%                +0.4%, +0.2%
+   Metal5     -0.1%, -2.5%                -0.1%, -3.4%
+   TopMetal1  no nets                     -0.2%, +1.9% (16 nets)
    =========  ==========================  ==========================
 
-The top's factors come from run 28 and hold on run 40. The element's factors
+The top's factors come from run 28 and hold on run 43. The element's factors
 come from run 39, each its factor times extracted over estimated capacitance
 on that run's element, where the factors of its first two runs had missed
 Metal2 (+5.1%) and Metal4 (+6.6%). Run 39's Metal4 factor read -3.8% and
 -5.3% on runs 40 and 42, so that layer's factor (0.884) comes from the 475
-Metal4 nets of runs 39, 40 and 42 together.
+Metal4 nets of runs 39, 40 and 42 together, and reads +4.2% on run 43's
+160 nets.
 
 4.2 Stage guards
 ----------------
 
 The worst setup slack of func mode at the slow corner must hold 0.4 ns after
 placement and 0.2 ns after the clock tree, and be at least 0 once routed and
-extracted. Table 5 gives the figures of run 40's own checks. Two of them
-miss and stand on signoff/pending (README, status).
+extracted. Table 5 gives the figures of run 43's own checks, which meet
+every guard.
 
-.. table:: Table 5. Stage guards, worst setup slack (run 40, commit 35f4011)
+.. table:: Table 5. Stage guards, worst setup slack (run 43, commit c84e8ff)
 
    ===========  ===========  ===========  ===========
    Level        Placement    Clock tree   Routed
    ===========  ===========  ===========  ===========
    Guard        0.4 ns       0.2 ns       0 ns
-   dfp_element  +0.390 ns    +0.212 ns    +0.402 ns
-   dfp_top      +0.615 ns    +0.500 ns    -0.107 ns
+   dfp_element  +0.623 ns    +0.525 ns    +0.585 ns
+   dfp_top      +0.606 ns    +0.372 ns    +0.641 ns
    ===========  ===========  ===========  ===========
 
 5 Hand-off
@@ -230,9 +231,9 @@ stop it.
 
 The top's timing rests on the element's timing models, as sign-off's does, so
 its figures are estimates in the same way. Each corner's model is written on
-that corner's SPEF in an openroad session of its own. On run 40 the
+that corner's SPEF in an openroad session of its own. On runs 40 and 43 the
 self-test passed and the read-back passed all 112 items: every mode and
 corner within a picosecond of sign-off at both levels, and every model arc
-within 0.5% of the netlist. Run 39's views had failed 24 items, from the
+within 0.5% (run 40) and 0.9% (run 43) of the netlist. Run 39's views had failed 24 items, from the
 cell Liberty of the reference arrivals and the output load in the models
 (record of the hand-off views).

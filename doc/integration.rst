@@ -11,13 +11,12 @@ set, with the element's for a hierarchical timing of the top. ``make handoff``
 writes them from the final databases into build/handoff, with a manifest that
 names the run and commit of each view and its SHA-256 checksum, and ``make
 handoff-check`` reads them back as integration would. The current set comes
-from runs table run 40 (commit 35f4011), whose ``make signoff`` gives SIGNOFF
-PASS at both levels and reads every view back within a picosecond of
-sign-off. Sign-off times the elements by their timing models, so its figures
-for the top are estimates. Flat timing of both netlists in the same run gave
--0.198 ns setup at the slow corner (u_result.res_data[14], from res_ready),
-against sign-off's +0.075 ns, and +0.039 ns hold at the fast corner. The
-project does not count that run as signed off (README, status).
+from runs table run 43 (commit c84e8ff), whose ``make signoff`` gives SIGNOFF
+PASS at both levels, passes every own check and reads every view back within
+a picosecond of sign-off. Sign-off times the elements by their timing models,
+so its figures for the top are estimates. Flat timing of both netlists in the
+same run gave +0.545 ns setup at the slow corner and +0.038 ns hold at the
+fast corner, against sign-off's +0.780 ns and +0.079 ns.
 
 .. table:: Table 1. Hand-off views of each level
 
@@ -114,23 +113,23 @@ hclk enters with the AHB port in the south-east corner.
 The timing models give the insertion delay at each clock pin as its clock tree
 path, for a sharp edge at the pin and without OCV derates. Table 4 gives these
 together with the mean arrival at the registers from the clock report of run
-40, which counts the top's own registers and is taken with 5% OCV. The models
+43, which counts the top's own registers and is taken with 5% OCV. The models
 come from the top's timing with the elements timed by their models, and are
 estimates in that way. The chip's clock driver adds its own delay and slew in
-front of the pin, whose load the models give (clk 0.067 pF and hclk 0.202 pF
+front of the pin, whose load the models give (clk 0.077 pF and hclk 0.308 pF
 at the slow corner).
 
-.. table:: Table 4. Clock insertion delay, run 40
+.. table:: Table 4. Clock insertion delay, run 43
 
    =====  ======  ======================  ===========================
    Clock  Corner  Model, min to max (ns)  Mean at the registers (ns)
    =====  ======  ======================  ===========================
-   clk    slow    2.79 to 3.82            3.470
-   clk    typ     1.76 to 2.53            2.166
-   clk    fast    1.19 to 1.76            1.443
-   hclk   slow    0.85 to 1.08            1.571
-   hclk   typ     0.58 to 0.73            0.973
-   hclk   fast    0.42 to 0.52            0.637
+   clk    slow    2.77 to 3.97            3.486
+   clk    typ     1.74 to 2.64            2.174
+   clk    fast    1.17 to 1.85            1.447
+   hclk   slow    0.91 to 1.10            1.852
+   hclk   typ     0.63 to 0.76            1.133
+   hclk   fast    0.46 to 0.54            0.723
    =====  ======  ======================  ===========================
 
 4.2 Resets
@@ -213,14 +212,14 @@ sign-off's worst setup and hold of each mode and corner to the picosecond.
 Four points must be known about the timing models:
 
 - They are written without port drivers and output loads. Their output
-  arcs are indexed by the load outside the block, and on run 40 every port's
-  slack through a model lies within 5 ps of its netlist's (``make
-  handoff-check``).
+  arcs are indexed by the load outside the block, and on run 43 every port's
+  slack through a model lies within 17 ps of its netlist's, the most at
+  res_data[6] hold at the fast corner (``make handoff-check``).
 - Their arcs carry no OCV derate. With the specification's 5% early and late
   derates applied to the model as to any cell, the setup and hold arcs of the
   inputs keep their nominal values, and the top's model then gives port
-  slacks up to 0.351 ns above its netlist's at the slow corner (res_ready
-  setup), 0.215 ns at typical and 0.140 ns at fast (run 40). Chip timing with
+  slacks up to 0.334 ns above its netlist's at the slow corner (hready
+  setup), 0.202 ns at typical and 0.132 ns at fast (run 43). Chip timing with
   the model must keep that much margin at the block's ports.
 - They assume a sharp edge at the clock pin (section 4.1).
 - rst_n and hresetn have no arc. Both are asynchronous and synchronized inside,
@@ -233,7 +232,7 @@ Four points must be known about the timing models:
 The block has 11 scan chains. scan_in[7:0] and scan_out[7:0] run through the
 four elements (two chains each, element e on bits 2e and 2e + 1), scan_in[9:8]
 and scan_out[9:8] through the top's clk logic, and scan_in[10] and scan_out[10]
-through its hclk logic. The chains hold 15,474 flops in all (run 40). In shift
+through its hclk logic. The chains hold 15,474 flops in all (run 43). In shift
 mode scan_en and test_mode are 1, and test_mode bypasses both reset
 synchronizers, so the reset pins drive the flops directly. In functional use
 both must be held at 0. The SRAM BIST ports are tied inactive inside the block.

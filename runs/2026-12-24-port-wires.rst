@@ -100,3 +100,58 @@ element. The netlist comparison items passed.
 
 The rest of sign-off and the own checks were not run on run 44. It is a
 trial of the fix, not a sign-off.
+
+4 Run 43: make signoff of commit c84e8ff
+=========================================
+
+Run 43 is ``make signoff`` of commit c84e8ff from a clean checkout with an
+empty build folder, at 8 threads, from 22:02 to 01:49 UTC, with no step run
+by hand. The tree stage took the rule off hclk, and no route of the ECO's
+stages stopped::
+
+   [INFO FLW-0940] Clock port nets without a non-default rule now: 1 (hclk)
+   [INFO FLW-0966] Every port net reaches its port pin.
+   [INFO FLW-0981] After the repair: setup 0.458 ns at slow, hold 0.069 ns at fast, 21 slew and 0 capacitance misses
+   [INFO FLW-0947] Pin buffers added: 24, pins over a slew limit left: 0
+
+The pin stage took two rounds, each ending with no router violation and
+every port net on its pin. make signoff ended with::
+
+   SIGNOFF PASS dfp_element: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dfp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Table 2 compares run 43 with run 42.
+
+.. table:: Table 2. Runs 42 and 43
+
+   ==============================  ========================  ========================
+   Item                            Run 42 (b52b0f0, cut)     Run 43 (c84e8ff)
+   ==============================  ========================  ========================
+   Element sign-off                PASS, +0.707 / +0.062 ns  PASS, +0.764 / +0.067 ns
+   Top sign-off                    FAIL, 27 of 30 checks     PASS, 30 checks
+   Top setup / hold at sign-off    +0.705 / +0.094 ns        +0.780 / +0.079 ns
+   Top power, workload             47.85 mW                  46.95 mW
+   ECO routes stopped (DRT-0206)   3                         0
+   Stage guards, element           +0.689, +0.511, +0.549    +0.623, +0.525, +0.585
+   Stage guards, top               +0.531, +0.423, +0.510    +0.606, +0.372, +0.641
+   Flat setup / hold               +0.469 / +0.034 ns (1)    +0.545 / +0.038 ns
+   Idle power, element and top     7.7%, 12.3%               7.6%, 12.3%
+   Element Metal4 capacitance      -5.3%                     +4.2%
+   Hand-off read-back              112 of 112                112 of 112
+   ==============================  ========================  ========================
+
+(1) With two drivers unannotated, the open port nets.
+
+Every other layer's R and C lay within 3.4% at both levels. The clock
+report gave the top's clk a mean latency of 3.486 ns and a skew of
+0.985 ns at the slow corner, and hclk 1.852 ns and 0.154 ns.
+
+5 Not checked
+=============
+
+Whether the router's retry in one session is what dropped the port ends in
+run 42 was not traced; the port wire check now stops a stage that leaves one
+after a second route. The element's Metal4 factor rests on three runs, and
+run 43 read +4.2% with it, within the limit but not far inside it. hclk's
+mean latency rose from 1.571 ns (run 40) to 1.852 ns at the slow corner,
+which was not traced either; the AHB port budgets still pass at sign-off.

@@ -58,6 +58,7 @@ the cause and fix of each.
    40   35f4011  both         Sign-off, PASS (22)  +0.075     0           +0.104       0         0      n/a            2026-12-24-handoff-views
    41   b52b0f0  dfp_top      ECO trial (23)       +0.753     0           +0.100       n/a       0      n/a            2026-12-24-eco-constraint-order
    42   b52b0f0  both         Sign-off, FAIL (25)  +0.705     0           +0.094       0         0      n/a            2026-12-24-eco-constraint-order
+   43   c84e8ff  both         Sign-off, PASS (26)  +0.780     0           +0.079       0         0      n/a            2026-12-24-port-wires
    44   c84e8ff  dfp_top      ECO trial (27)       +0.511     n/a         +0.044       n/a       0      n/a            2026-12-24-port-wires
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
@@ -172,6 +173,13 @@ The rest ran with commit 7f80de2. The top failed sign-off's parasitics,
 routing and lvs checks on two open port nets (27 checks passed, drc
 among them). WNS and hold are the top's sign-off figures.
 
+(26) make signoff of c84e8ff from an empty build folder, 8 threads, whole
+and uncut (3 h 47 min). Both levels signed off (element 29 checks, setup
++0.764 ns, hold +0.067 ns; top 30 checks), and every own check passed:
+stage guards, flat timing (+0.545 ns, +0.038 ns), idle power, RC
+correlation, clock report, scan-check, xstate-check and all 112 hand-off
+read-back items. WNS and hold are the top's sign-off figures.
+
 (27) The ECO of commit c84e8ff on a copy of run 42's routed top, at 4
 threads. WNS and hold are the ECO's figures on its own extraction; the DRC
 column gives the router violations left. Sign-off's parasitics and routing
@@ -179,7 +187,7 @@ checks passed; lvs passed 13 of 14 items, the element's own sign-off being
 absent from the trial's folder. The rest of sign-off was not run.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
-own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, run 42 at 8.
+own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
 
 (3) Run 4 used the first per-layer capacitance factors, which were replaced before
 they were committed, so it cannot be rebuilt. Run 6 superseded it.
@@ -198,7 +206,8 @@ The whole sign-off run of dfp_element on run 6 ended with::
 
    SIGNOFF PASS dfp_element: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-Table 2 gives its main figures, which runs/signoff.csv records.
+Table 2 gives its main figures, which runs/signoff.csv recorded then. The file
+now holds the figures of run 43, written by its sign-off runs (--record).
 
 .. table:: Table 2. dfp_element sign-off figures, run 6
 

@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 40, commit 35f4011, after its ECO and pin
+*dfp_top routed (runs table run 43, commit c84e8ff, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
@@ -25,56 +25,43 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.560 ns, top +0.075 ns at sign-off; flat -0.198 ns (missed). Run 42: element +0.707 ns, top +0.705 ns, flat +0.469 ns | 40, 35f4011; 42, b52b0f0 |
-| Hold at fast | slack >= 0 | element +0.067 ns, top +0.104 ns at sign-off; flat +0.039 ns. Run 42: +0.062, +0.094 and +0.034 ns | 40, 35f4011; 42, b52b0f0 |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 40, 35f4011 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.390 (missed), +0.212, +0.402 ns. Run 42: +0.689, +0.511, +0.549 ns | 40, 35f4011; 42, b52b0f0 |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.615, +0.500, -0.107 ns (missed). Run 42: +0.531, +0.423, +0.510 ns | 40, 35f4011; 42, b52b0f0 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.764 ns, top +0.780 ns at sign-off; flat +0.545 ns | 43, c84e8ff |
+| Hold at fast | slack >= 0 | element +0.067 ns, top +0.079 ns at sign-off; flat +0.038 ns | 43, c84e8ff |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 43, c84e8ff |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.623, +0.525, +0.585 ns | 43, c84e8ff |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.606, +0.372, +0.641 ns | 43, c84e8ff |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
-| RC correlation, per layer | within 5% | top: R within 0.5%, C within 2.9% on Metal2 to TopMetal1; element: R within 0.5%, C within 3.8% on Metal2 to Metal5; run 42 element: C -5.3% on Metal4 (missed) | 40, 35f4011; 42, b52b0f0 |
+| RC correlation, per layer | within 5% | element: R within 0.3%, C within 4.2% (Metal4) on Metal2 to Metal5; top: R within 0.4%, C within 3.4% on Metal2 to TopMetal1 | 43, c84e8ff |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 40, 35f4011 |
-| Idle power against full load | <= 15% | element 7.7%; top 12.5%, from RTL activity. Run 42: 7.7% and 12.3% | 40, 35f4011; 42, b52b0f0 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 42 too: setup +0.707 ns, hold +0.062 ns) | 40, 35f4011; 42, b52b0f0 |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks. Run 42: 27 pass, parasitics, routing and lvs fail on two open port nets | 40, 35f4011; 42, b52b0f0 |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 40's sign-off and in CI | 40, 35f4011 |
+| Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 43, c84e8ff |
+| Idle power against full load | <= 15% | element 7.6%, top 12.3%, from RTL activity | 43, c84e8ff |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 43, c84e8ff |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 46.95 mW) | 43, c84e8ff |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 43's sign-off and in CI | 43, c84e8ff |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
 
 ## Status
 
-**The newest full run is not signed off.** Run 40 (commit 35f4011) gave
-SIGNOFF PASS at both levels but missed three own checks: flat setup
-(-0.198 ns) and the top's routed guard (-0.107 ns) at
-u_result.res_data[14], and the element's placement guard (+0.390 ns).
-Commit b52b0f0 fixes their causes (record of the constraint order in the
-top ECO). The ECO now reads its constraints after the extracted parasitics,
-as sign-off does, so its hold repair no longer puts a 0.765 ns delay cell
-on res_ready. The element's placement repair is measured after
-legalization, in rounds. Run 41, that ECO on run 40's routed top, gave
-sign-off setup +0.753 ns and hold +0.100 ns (parasitics, slack, electrical
-and clocks checks only) and flat setup +0.402 ns.
+**Both levels are signed off.** Run 43, `make signoff` of commit c84e8ff
+from a clean checkout with an empty build folder at 8 threads, run whole
+without a step by hand, gave SIGNOFF PASS at dfp_element (29 checks) and at
+dfp_top (30 checks). The project's own checks passed in the same run: every
+stage guard at both levels, flat timing in both modes at slow and fast,
+idle power, the RC correlation on every routing layer, the clock report,
+scan shift through all 11 chains, the four-state simulation and all 112
+hand-off read-back items. signoff/pending is empty, and runs/signoff.csv
+holds run 43's figures (record of hclk's root and port wires).
 
-Run 42, `make signoff` of b52b0f0 from an empty build folder, signed off
-the element (SIGNOFF PASS, setup +0.707 ns, placement guard +0.689 ns) and
-met both of the top's early stage guards (+0.531 ns placed, +0.423 ns after
-the tree). Its RC correlation missed the element's Metal4 capacitance
-(-5.3%). The top's ECO clean and pin stages stopped on a broken hclk wire
-(DRT-0206). Commits 5b1d1ca, d0c8572, 187e69d and 7f80de2 route the port
-nets again in that case, and the rest of the run went on with them on the
-same database, so it is a cut run. The top then passed 27 of sign-off's
-checks, drc among them, with setup +0.705 ns and hold +0.094 ns, and
-failed parasitics, routing and lvs on two port nets left open beside
-hclk's pin (haddr[10] and haddr[12]).
-So the top of run 42 is not signed off; each miss stands on
-signoff/pending (record of the constraint order in the top ECO). Its own
-checks met every stage guard at both levels, flat setup (+0.469 ns) and
-hold (+0.034 ns) apart from the two open nets, and idle power (7.7% and
-12.3%); scan-check, xstate-check and all 112 hand-off read-back items
-passed. runs/signoff.csv still holds run 40, the last run whose top
-sign-off ran whole and passed.
+Run 42 had failed the top's parasitics, routing and lvs checks on two AHB
+input nets left open at their port pins. Commit c84e8ff takes the clock
+tree's non-default rule off hclk's port net, whose double spacing the
+router broke in every route of the top's ECO stages, checks after each of
+those routes that every port net reaches its pin, and derives the element's
+Metal4 capacitance factor from three runs. Run 44 tried the ECO fix on run
+42's routed top first.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -85,52 +72,50 @@ Closed:
   held its 0.4 ns guard then (+0.771 ns, run 18). The element core at 52.06% and
   the 3:2 outline derived from it are in the specification, section 10. From
   freeze on, CI runs coverage too.
-- `dfp_element` and `dfp_top` route and pass sign-off in runs 39 and 40. The
-  top ends with an ECO on the routed database, a clean stage for the router
-  violations it leaves and a pin stage that buffers every SRAM pin still
-  over 80% of its slew limit (`make top-eco`, the last step of `make
-  top-final`).
+- Sign-off of both levels and every own check in one whole `make signoff`
+  (run 43). The top ends with an ECO on the routed database, a clean stage
+  for the router violations it leaves and a pin stage that buffers every
+  SRAM pin still over 80% of its slew limit (`make top-eco`, the last step
+  of `make top-final`).
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
 - The hand-off: `make handoff` writes every view, and `make handoff-check`
-  passes its self-test and all 112 read-back items on run 40 (record of the
-  hand-off views).
+  passes its self-test and all 112 read-back items on run 43.
 
 Open:
-- A whole `make signoff` of one commit that passes at both levels and in
-  every own check. Run 42 is cut, and its top misses on the opens of
-  haddr[10] and haddr[12].
-- The element's Metal4 capacitance factor (run 42 -5.3%, run 40 -3.8%),
-  to be derived from the nets of several runs.
-- The cause of the broken hclk and hrdata[3] wires and of the two opens,
-  and a clean stage that routes fewer nets again after DRT-0206 (it left 29
-  violations in run 42, which the pin stage's route then cleared).
+- Why the router's second route in one session dropped the port ends of
+  haddr[10] and haddr[12] in run 42 was not traced; the ECO stages now
+  check every port wire and stop if a second route leaves one off its pin.
+- The element's Metal4 capacitance reads +4.2% on run 43 with a factor from
+  three runs, inside the 5% limit but with little room.
 - The clock trees of the clock plan stay out of the mainline. Tried again on
   commit 35f4011 beside run 40, the tree left one reference register 38.8 ns
   late and global routing did not converge, so it was stopped.
 
-## Release 1.0
+## Release 1.1
 
-Runs 40 to 42 are not released. Release 1.0 stays as tagged.
-
-Release 1.0 (git tag v1.0, flow library 1.0.0) hands over run 39 of commit
-f63e29a. Later commits change only documents, run records and
-signoff/pending; the flow, RTL, constraints and scripts are those of
-f63e29a, on which CI passed.
+Release 1.1 (git tag v1.1, flow library 2.0.0) hands over run 43 of commit
+c84e8ff. The tagged commit adds only documents, run records, the layout
+picture, runs/signoff.csv and the flow library's version number to c84e8ff;
+the flow, RTL, constraints and scripts are those of c84e8ff, on which CI
+passed.
 
 - Signed off: dfp_element (SIGNOFF PASS, 29 checks) and dfp_top (SIGNOFF
-  PASS, 30 checks), both from that run's `make signoff`, with scan shift,
-  the four-state simulation, flat timing, idle power and every stage guard
-  passing in the same run.
-- Open on signoff/pending: the element's RC correlation on Metal2 and
-  Metal4, and 24 items of the hand-off read-back (typical and fast timing of
-  the hand-off views against sign-off, timing-model arcs, the side of clk),
-  whose causes were not traced.
-- Not run: `make signoff` from a checkout of the tagged commit itself; the
-  hand-off read-back's self-test fails and the read-back was run by hand
-  after it; the run's make loop was stopped by mistake and its last steps
-  run by the same targets (record of the closing runs, section 3.2).
+  PASS, 30 checks), both from run 43's `make signoff`, with scan shift, the
+  four-state simulation, flat timing, idle power, RC correlation and every
+  stage guard passing in the same run.
+- On signoff/pending: nothing.
+- Not run: `make signoff` from a checkout of the tagged commit itself. The
+  hand-off views of run 43 were written before the version number was
+  raised, so their manifest names flow library 1.0.0; the library's files
+  are those of 2.0.0. The major number changed because commit c84e8ff gives
+  different databases from the same inputs (hclk's rule, the element's
+  Metal4 factor).
+
+Release 1.0 (git tag v1.0, flow library 1.0.0) handed over run 39 of
+commit f63e29a, with the element's RC correlation on Metal2 and Metal4 and
+24 hand-off read-back items open on signoff/pending.
 
 ## Tools
 
@@ -140,7 +125,7 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and
 docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
-The flow library in flow/lib is at version 1.0.0 ([doc/flow.rst](doc/flow.rst)).
+The flow library in flow/lib is at version 2.0.0 ([doc/flow.rst](doc/flow.rst)).
 
 ## Build and test
 
