@@ -5,7 +5,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function ci-element ci-top ci-checks
+.PHONY: ci ci-model ci-docs ci-function ci-element ci-top ci-checks views-check-bad
 
 ci: ci-model ci-docs ci-function ci-element ci-top ci-checks
 	@echo "CI: every step passed"
@@ -59,4 +59,9 @@ ci-top: top-synth
 # The project's own checks
 # ---------------------------------------------------------------------------
 
-ci-checks: xstate-check scan-selftest floorplan-check-bad
+ci-checks: xstate-check scan-selftest floorplan-check-bad views-check-bad
+
+views-check-bad:
+	mkdir -p $(CI_OUT)
+	! python3 scripts/check_views.py tests/cases/views_bad --routed $(ELEMENT_ROUTED) \
+	    --sdc constraints/dfp_element.func.sdc > $(CI_OUT)/views_bad.log 2>&1

@@ -26,7 +26,8 @@ WORK = BUILD / "ownchecks"
 TECH = BUILD / "tech"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 RCX_RULES = TECH / "platform" / "ihp-sg13g2" / "rcx_patterns.rules"
-VIEWS = BUILD / "views" / "dfp_element"
+# The element views that the top reads, its flow's by default
+VIEWS = Path(os.environ.get("ELEMENT_VIEWS", BUILD / "views" / "dfp_element"))
 
 TOP = "dfp_top"
 ELEMENT = "dfp_element"

@@ -96,8 +96,14 @@ export PLACE_SETUP_GUARD             = 0.4
 # Clock tree
 # ---------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# clock_root.tcl buffers the clock pin, moves the gates beside that buffer
+# and derives the tree builder's arguments (the specification, section 7.1).
+# At 470 and 500 um between buffers the builder hung 16 loads on one buffer
+# in trials on run 17's placement; at 400 um every buffer kept 8 or fewer.
+export PRE_CTS_TCL            = $(ELEMENT_FLOW)/clock_root.tcl
+export CTS_BUF_DISTANCE       = 400
+export CTS_CLUSTER_DIAMETER   = 50
+export CTS_LEAF_DELAY         = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ELEMENT_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05

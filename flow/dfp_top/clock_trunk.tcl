@@ -1,17 +1,20 @@
 # ---------------------------------------------------------------------------
 # clock_trunk.tcl
-# dfp_top clk trunk from the north edge to the hub
+# dfp_top clk trunk, gates at the hub and tree settings
 # ---------------------------------------------------------------------------
 
 source $::env(DFP_TOP_DIR)/setup.tcl
+source $::env(FLOW_LIBRARY)/clock_root.tcl
 
 # clk enters the north edge on the spine's centre line. The pw0 and pw1
 # rows sit on that line, so the trunk has one buffer in the middle of band F
 # and one at the hub's centre, and its wires cross the macros above Metal4.
-# The tree builder then starts from the hub buffer, which drives the four
-# element clock pins, the clock gates and the top's own registers.
+# The hub buffer drives the four clock gates, one buffer for the element
+# clock pins and one for every other load, all beside it.
 set block        [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set buffers      $::env(CTS_BUF_LIST)
+set root_cell    [strongest_buffer $buffers]
+set trunk_master [[ord::get_db] findMaster $root_cell]
 set clock_net    [[$block findBTerm clk] getNet]
 
 lassign [lsearch -index 0 -inline $::floorplan(rows) u_pw_ram0] - - - pw0_y
@@ -43,6 +46,22 @@ foreach iterm $loads {
     $iterm connect $input_net
 }
 puts "Clock trunk: [llength $stages] buffers, [llength $loads] loads moved to [$input_net getName]"
+
+# Hub stage
+set hub [$block findInst clk_trunk_hub]
+set gates [gates_beside_root $input_net $hub $root_cell]
+set element_pins [lmap iterm [net_loads $input_net] {
+    expr {[[[$iterm getInst] getMaster] getName] eq "dfp_element" ? $iterm : [continue]}
+}]
+lassign [inst_centre $hub] x y
+set elements [insert_clock_buffer $input_net $root_cell clk_elements \
+    [expr {$x + 20 * $::floorplan(site)}] [expr {$y - $::floorplan(row)}] $element_pins]
+buffer_other_loads $input_net $hub $root_cell clk_ungated [list $elements]
+puts "Clock hub: $gates gates, [llength $element_pins] element pins and the other loads beside clk_trunk_hub"
+
+# The hub net is built here, so the tree builder starts below it
+set ::env(CTS_ARGS) [clock_tree_arguments $buffers $::env(CTS_BUF_DISTANCE) $::env(CTS_CLUSTER_DIAMETER) \
+    $::env(CTS_LEAF_DELAY) [list [$input_net getName]]]
 
 global_connect
 detailed_placement

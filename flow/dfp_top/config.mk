@@ -119,10 +119,13 @@ export TNS_END_PERCENT        = 100
 # ---------------------------------------------------------------------------
 
 # The tree builder reads the elements' insertion delay from their Liberty
-# views and balances the top's registers against it.
+# views and balances the top's registers against it. clock_trunk.tcl builds
+# the trunk and the hub stage and derives the builder's arguments as the
+# element's clock_root.tcl does, with the same spacing.
 export PRE_CTS_TCL            = $(DFP_TOP_DIR)/clock_trunk.tcl
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 400
+export CTS_CLUSTER_DIAMETER   = 50
+export CTS_LEAF_DELAY         = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DFP_TOP_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05

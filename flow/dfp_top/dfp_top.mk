@@ -43,13 +43,20 @@ top-floorplan: tech $(TOP_VIEWS)
 top-place: tech $(TOP_VIEWS)
 	$(TOP_ORFS) place
 
+# The tree is balanced to the element's clock latency in its views, so
+# they must come from the routed element.
+ELEMENT_VIEW_CHECK = python3 scripts/check_views.py $(ELEMENT_VIEWS) --routed $(ELEMENT_ROUTED) \
+    --sdc constraints/dfp_element.func.sdc
+
 top-cts: tech $(TOP_VIEWS)
+	$(ELEMENT_VIEW_CHECK)
 	$(TOP_ORFS) cts
 
 # The repair on the global route (global_route_repair_session.tcl) runs
 # between ORFS's global and detailed route steps, from a copy of the
 # unrepaired database, so that it can run again on its own.
 top-route: tech $(TOP_VIEWS)
+	$(ELEMENT_VIEW_CHECK)
 	$(TOP_ORFS) cts do-5_1_grt
 	$(MAKE) --no-print-directory top-route-repaired
 

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_root.tcl]
 
 # Port budgets follow the tree, so the SDC is read again once the tree is
 # built. ORFS unsets SDC_FILE by then, so the level names its own.

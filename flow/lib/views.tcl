@@ -29,6 +29,12 @@ proc write_block_views {odb corner libs sdc layer_rc out_dir write_lef {spef {}}
     if {$write_lef} {
         write_abstract_lef -bloat_occupied_layers $out_dir/$name.lef
     }
+
+    # Source of the view, for the top's tree stage
+    set source [open $out_dir/${name}_$corner.source w]
+    puts $source "odb [file normalize $odb]"
+    puts $source "spef [expr {$spef eq "" ? "none" : [file normalize $spef]}]"
+    close $source
 }
 
 # Ring segments of the supply nets, one a line: net, layer and box in um
