@@ -22,10 +22,18 @@ def fail(message):
 def read_source(path):
     if not path.is_file():
         fail(f"{path} missing: the view was written by an older flow or not at all")
-    fields = dict(line.split(None, 1) for line in path.read_text().splitlines() if line.strip())
+    fields, latencies = {}, {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] in ("odb", "spef"):
+            fields[words[0]] = words[1]
+        elif len(words) == 3 and words[0] == "latency":
+            latencies[words[1]] = float(words[2])
+        elif words:
+            fail(f"{path}: unparsed line: {line}")
     if set(fields) != {"odb", "spef"}:
-        fail(f"{path}: unparsed, expected odb and spef lines")
-    return fields["odb"].strip(), fields["spef"].strip()
+        fail(f"{path}: expected odb and spef lines")
+    return fields["odb"], fields["spef"], latencies
 
 
 def clock_paths(path, pin):
@@ -62,7 +70,9 @@ def main():
     # insert hundreds of delay buffers.
     errors = []
     for corner in CORNERS:
-        odb, spef = read_source(args.views / f"{args.name}_{corner}.source")
+        odb, spef, latencies = read_source(args.views / f"{args.name}_{corner}.source")
+        if args.clock not in latencies:
+            errors.append(f"{corner}: no mean register latency of {args.clock}")
         if Path(odb).resolve() != args.routed.resolve():
             errors.append(f"{corner}: written from {odb}, not from the routed {args.routed}")
         if spef == "none":

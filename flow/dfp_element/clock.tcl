@@ -7,6 +7,16 @@ source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_LIBRARY)/clock.tcl
 source $::env(TECH_DIR)/cells.tcl
 
+# Tree as planned
+return_macro_clock_pins
+remove_delay_buffers
+level_short_sinks $::clock_branch_roots $::clock_leaf_cell
 split_clock_fanout $::tech_clock_cells [fanout_limit]
+detailed_placement
+
+reload_constraints $::env(ELEMENT_SDC)
+balance_branches $::clock_branch_roots slow {} $::tech_clock_cells 0.03
+detailed_placement
+
 reload_constraints $::env(ELEMENT_SDC)
 repair_after_clock_tree $::tech_hold_cells [get_lib_cells */sg13g2_buf_*]

@@ -24,6 +24,8 @@ set root_net [[$root findITerm X] getNet]
 set gates [gates_beside_root $root_net $root $root_cell]
 buffer_other_loads $root_net $root $root_cell clk_ungated
 puts "Clock root: $gates gates beside clk_root"
+set ::clock_branch_roots [concat [lmap inst [instances_named *_clock_gate_root] { $inst getName }] clk_ungated]
+hold_macro_clock_pins RM_IHPSG13_*
 
 set ::env(CTS_ARGS) [clock_tree_arguments $buffers $::env(CTS_BUF_DISTANCE) $::env(CTS_CLUSTER_DIAMETER) \
     $::env(CTS_LEAF_DELAY) [list [$root_net getName]]]

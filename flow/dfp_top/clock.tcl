@@ -8,7 +8,21 @@ source $::env(FLOW_LIBRARY)/clock.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 clear_clock_port_rules
+# Tree as planned
+return_macro_clock_pins
+remove_delay_buffers
+level_short_sinks $::clock_branch_roots $::clock_leaf_cell
 split_clock_fanout $::tech_clock_cells [fanout_limit]
+detailed_placement
+
+# The element pins' branch counts with the element's own mean latency
+set view_source [open [file rootname $::env(ELEMENT_LIB_SLOW)].source]
+regexp -line {^latency clk ([\d.]+)$} [read $view_source] -> element_latency
+close $view_source
+reload_constraints $::env(TOP_SDC)
+balance_branches [concat $::clock_branch_roots clk_elements] slow [dict create dfp_element $element_latency] \
+    $::tech_clock_cells 0.03
+detailed_placement
 
 reload_constraints $::env(TOP_SDC)
 repair_after_clock_tree $::tech_hold_cells [get_lib_cells */sg13g2_buf_*]

@@ -58,6 +58,8 @@ set elements [insert_clock_buffer $input_net $root_cell clk_elements \
     [expr {$x + 20 * $::floorplan(site)}] [expr {$y - $::floorplan(row)}] $element_pins]
 buffer_other_loads $input_net $hub $root_cell clk_ungated [list $elements]
 puts "Clock hub: $gates gates, [llength $element_pins] element pins and the other loads beside clk_trunk_hub"
+set ::clock_branch_roots [concat [lmap inst [instances_named *_clock_gate_root] { $inst getName }] clk_ungated]
+hold_macro_clock_pins RM_IHPSG13_*
 
 # The hub net is built here, so the tree builder starts below it
 set ::env(CTS_ARGS) [clock_tree_arguments $buffers $::env(CTS_BUF_DISTANCE) $::env(CTS_CLUSTER_DIAMETER) \

@@ -175,6 +175,7 @@ proc clock_tree_arguments {masters distance diameter leaf_limit skip} {
     set fanout [fanout_limit]
     set root [strongest_buffer $masters]
     set leaf [leaf_buffer $masters $fanout $diameter $leaf_limit]
+    set ::clock_leaf_cell $leaf
     if {[llength $skip]} { set_cts_config -skip_nets $skip }
     puts [format "Clock tree: fanout %d, root %s, leaves %s, buffers every %.0f um (%s reaches %.0f um in %.2f ns)" \
         $fanout $root $leaf $distance $root [buffer_reach $root $leaf_limit] $leaf_limit]
@@ -217,4 +218,208 @@ proc split_clock_fanout {masters limit} {
     }
     puts "Clock tree: $split buffers over $limit loads split"
     return $split
+}
+
+# ---------------------------------------------------------------------------
+# SRAM clock pins
+# ---------------------------------------------------------------------------
+
+# The builder gives SRAM clock pins a tree of their own and balances it with
+# chains of delay buffers. Their read data is registered beside the macro,
+# and the read path binds while the address has ns to spare, so the pins are
+# taken off before the tree and put back on the root of their branch after
+# it, where the clock arrives a few buffer levels before their registers.
+proc hold_macro_clock_pins {pattern} {
+    set ::clock_macro_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || ![string match $pattern [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL"} { utl::error FLW 931 "[$inst getName] clock pin has no driver" }
+            lappend ::clock_macro_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$driver getInst] getName]]
+            $iterm disconnect
+        }
+    }
+    utl::info FLW 932 "SRAM clock pins held off the tree: [llength $::clock_macro_pins]"
+}
+
+proc return_macro_clock_pins {} {
+    set block [ord::get_db_block]
+    foreach entry $::clock_macro_pins {
+        lassign $entry name pin driver
+        set net [[[$block findInst $driver] findITerm X] getNet]
+        [[$block findInst $name] findITerm $pin] connect $net
+    }
+    utl::info FLW 933 "SRAM clock pins back on their branch roots: [llength $::clock_macro_pins]"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# ---------------------------------------------------------------------------
+# Branch depth
+# ---------------------------------------------------------------------------
+
+# Tree cells between a register's clock pin and the root stage, and the
+# root-stage cell that heads its branch
+proc sink_branch {iterm roots} {
+    set depth 0
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return [list {} $depth] }
+        set inst [$driver getInst]
+        if {[$inst getName] in $roots} { return [list [$inst getName] $depth] }
+        incr depth
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} { set net [$input getNet] }
+        }
+    }
+    return [list {} $depth]
+}
+
+# The builder hangs a few clusters one level above the rest of their branch
+# (14 engine and 9 ungated registers of the element, 0.12 ns early). Each
+# such group gets a leaf buffer of its own, so that the registers of a
+# branch sit at its usual depth.
+proc level_short_sinks {roots leaf_master} {
+    set padded 0
+    for {set round 0} {$round < 4} {incr round} {
+        set branches {}
+        foreach pin [sta::all_registers -clock_pins] {
+            set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+            if {$master eq "NULL" || [$master isBlock]} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [sink_branch $iterm $roots] branch depth
+            if {$branch eq ""} continue
+            dict lappend branches $branch [list $iterm $depth]
+        }
+        set groups {}
+        dict for {branch sinks} $branches {
+            set counts {}
+            foreach sink $sinks { dict incr counts [lindex $sink 1] }
+            set usual [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+            foreach sink $sinks {
+                lassign $sink iterm depth
+                if {$depth < $usual} { dict lappend groups [[$iterm getNet] getName] $iterm }
+            }
+        }
+        if {![dict size $groups]} break
+        set block [ord::get_db_block]
+        dict for {name iterms} $groups {
+            set xs [lmap iterm $iterms { lindex [pin_centre $iterm] 0 }]
+            set ys [lmap iterm $iterms { lindex [pin_centre $iterm] 1 }]
+            insert_clock_buffer [$block findNet $name] $leaf_master ${name}_level_$round \
+                [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $iterms
+            incr padded [llength $iterms]
+        }
+    }
+    utl::info FLW 934 "Registers moved one level down to the depth of their branch: $padded"
+    return $padded
+}
+
+# ---------------------------------------------------------------------------
+# Branch balance
+# ---------------------------------------------------------------------------
+
+# The builder's own balance buffers (delaybuf_*) delay some clusters of a
+# branch against the rest and the gated branches against the ungated one.
+# They are taken out, and the branches are balanced at their roots instead.
+proc remove_delay_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [instances_named delaybuf_*] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+    }
+    utl::info FLW 935 "Balance buffers of the tree builder removed: $removed"
+}
+
+# Mean latency (ns) of each branch's sinks at the named corner. A hardened
+# block's clock pin counts with the mean register latency inside it.
+proc branch_latencies {roots corner inner} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set sums {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set master [get_property [$pin instance] ref_name]
+        if {[[[ord::get_db] findMaster $master] isBlock] && ![dict exists $inner $master]} continue
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict size $arrival]} continue
+        set time [expr {1e9 * [dict get [lindex [dict values $arrival] 0] $corner]}]
+        if {[dict exists $inner $master]} { set time [expr {$time + [dict get $inner $master]}] }
+        set branch [lindex [sink_branch [sta::sta_to_db_pin $pin] $roots] 0]
+        if {$branch eq ""} continue
+        dict lappend sums $branch $time
+    }
+    return [dict map {branch times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+# The pin ahead of which a branch is delayed: a gate's clock pin, so that
+# its enable gains the delay too, or the root buffer's input
+proc branch_entry {root} {
+    set input [[[ord::get_db_block] findInst $root] findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm CLK]
+    }
+    return $input
+}
+
+# Early branches get buffers ahead of their entry until their mean lies
+# within tolerance of the latest one. Each step keeps the cell of the
+# list that leaves the smallest gap, and stops when none narrows it.
+proc balance_branches {roots corner inner cells tolerance} {
+    set block [ord::get_db_block]
+    set latencies [branch_latencies $roots $corner $inner]
+    set target [tcl::mathfunc::max {*}[dict values $latencies]]
+    set inserted 0
+    dict for {root latency} $latencies {
+        set gap [expr {$target - $latency}]
+        set step 0
+        while {$gap > $tolerance && $step < 12} {
+            set best {}
+            foreach cell $cells {
+                set entry [branch_entry $root]
+                lassign [pin_centre $entry] x y
+                set name ${root}_balance_$step
+                set buffer [insert_clock_buffer [$entry getNet] $cell $name $x $y [list $entry]]
+                set trial [expr {$target - [dict get [branch_latencies $roots $corner $inner] $root]}]
+                if {abs($trial) < abs($gap) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
+                    set best [list $cell $trial]
+                }
+                set output [[$buffer findITerm X] getNet]
+                $entry disconnect
+                $entry connect [[$buffer findITerm A] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $output
+            }
+            if {$best eq ""} break
+            set entry [branch_entry $root]
+            lassign [pin_centre $entry] x y
+            insert_clock_buffer [$entry getNet] [lindex $best 0] ${root}_balance_$step $x $y [list $entry]
+            set gap [lindex $best 1]
+            incr step
+            incr inserted
+        }
+        utl::info FLW 936 [format "Branch %s: %.3f ns, %d balance buffers, %.3f ns from the latest" \
+            $root $latency $step $gap]
+    }
+    return $inserted
 }

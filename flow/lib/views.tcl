@@ -34,6 +34,12 @@ proc write_block_views {odb corner libs sdc layer_rc out_dir write_lef {spef {}}
     set source [open $out_dir/${name}_$corner.source w]
     puts $source "odb [file normalize $odb]"
     puts $source "spef [expr {$spef eq "" ? "none" : [file normalize $spef]}]"
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach clock [all_clocks] {
+            if {[$clock is_virtual]} continue
+            puts $source [format "latency %s %.4f" [sta::get_name $clock] [mean_clock_arrival [sta::get_name $clock]]]
+        }
+    }
     close $source
 }
 
