@@ -8,7 +8,7 @@ source $::env(FLOW_LIBRARY)/clock.tcl
 source $::env(TECH_DIR)/cells.tcl
 
 # Tree as planned
-return_macro_clock_pins
+return_macro_clock_pins $::env(CTS_BUF_DISTANCE)
 remove_delay_buffers
 level_short_sinks $::clock_branch_roots $::clock_leaf_cell
 split_clock_fanout $::tech_clock_cells [fanout_limit]

@@ -9,7 +9,7 @@ source $::env(TECH_DIR)/cells.tcl
 
 clear_clock_port_rules
 # Tree as planned
-return_macro_clock_pins
+return_macro_clock_pins $::env(CTS_BUF_DISTANCE)
 remove_delay_buffers
 level_short_sinks $::clock_branch_roots $::clock_leaf_cell
 split_clock_fanout $::tech_clock_cells [fanout_limit]

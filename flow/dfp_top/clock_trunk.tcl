@@ -53,8 +53,11 @@ set gates [gates_beside_root $input_net $hub $root_cell]
 set element_pins [lmap iterm [net_loads $input_net] {
     expr {[[[$iterm getInst] getMaster] getName] eq "dfp_element" ? $iterm : [continue]}
 }]
+# The element pins tap the trunk ahead of the hub buffer, because the
+# element registers sit one element insertion delay behind them.
 lassign [inst_centre $hub] x y
-set elements [insert_clock_buffer $input_net $root_cell clk_elements \
+set trunk_net [[$hub findITerm A] getNet]
+set elements [insert_clock_buffer $trunk_net $root_cell clk_elements \
     [expr {$x + 20 * $::floorplan(site)}] [expr {$y - $::floorplan(row)}] $element_pins]
 buffer_other_loads $input_net $hub $root_cell clk_ungated [list $elements]
 puts "Clock hub: $gates gates, [llength $element_pins] element pins and the other loads beside clk_trunk_hub"
@@ -63,7 +66,7 @@ hold_macro_clock_pins RM_IHPSG13_*
 
 # The hub net is built here, so the tree builder starts below it
 set ::env(CTS_ARGS) [clock_tree_arguments $buffers $::env(CTS_BUF_DISTANCE) $::env(CTS_CLUSTER_DIAMETER) \
-    $::env(CTS_LEAF_DELAY) [list [$input_net getName]]]
+    $::env(CTS_LEAF_DELAY) [list [$input_net getName] [$trunk_net getName]]]
 
 global_connect
 detailed_placement

@@ -246,14 +246,29 @@ proc hold_macro_clock_pins {pattern} {
     utl::info FLW 932 "SRAM clock pins held off the tree: [llength $::clock_macro_pins]"
 }
 
-proc return_macro_clock_pins {} {
+# A macro farther than spacing (um) from its branch root gets repeaters of
+# the root's kind along the way.
+proc return_macro_clock_pins {spacing} {
     set block [ord::get_db_block]
+    set repeaters 0
     foreach entry $::clock_macro_pins {
         lassign $entry name pin driver
-        set net [[[$block findInst $driver] findITerm X] getNet]
-        [[$block findInst $name] findITerm $pin] connect $net
+        set head [$block findInst $driver]
+        set net [[$head findITerm X] getNet]
+        set iterm [[$block findInst $name] findITerm $pin]
+        $iterm connect $net
+        lassign [inst_centre $head] x0 y0
+        lassign [pin_centre $iterm] x1 y1
+        set stages [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)) - 1}]
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set share [expr {double($stage) / ($stages + 1)}]
+            set repeater [insert_clock_buffer [$iterm getNet] [[$head getMaster] getName] \
+                [string map {. _} $name]_clock_repeater_$stage \
+                [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] [list $iterm]]
+            incr repeaters
+        }
     }
-    utl::info FLW 933 "SRAM clock pins back on their branch roots: [llength $::clock_macro_pins]"
+    utl::info FLW 933 "SRAM clock pins back on their branch roots: [llength $::clock_macro_pins], with $repeaters repeaters"
 }
 
 proc net_driver {net} {
