@@ -114,9 +114,14 @@ $(HANDOFF)/dfp_top/dfp_top_%.lib: $(HANDOFF_RESULTS_dfp_top)/6_final.odb $(HANDO
 	openroad -no_init -threads $(NUM_CORES) -exit flow/dfp_top/views.tcl > $(HANDOFF_WORK)/dfp_top/views_$*.log
 	cp $(HANDOFF_WORK)/dfp_top/dfp_top_$*.lib $@
 
-# The typical session writes the abstract and the ring, and the abstract's
-# supply pins become the ring's segments.
-$(HANDOFF)/dfp_top/dfp_top.lef: $(HANDOFF)/dfp_top/dfp_top_typ.lib $(HANDOFF)/dfp_top/dfp_top.gds flow/lib/abstract.py
+# The typical session writes the abstract and the ring. The signal pins get
+# their gate and diffusion areas, and the supply pins become the ring's
+# segments.
+$(HANDOFF)/dfp_top/dfp_top.lef: $(HANDOFF)/dfp_top/dfp_top_typ.lib $(HANDOFF)/dfp_top/dfp_top.gds \
+        flow/lib/pin_antennas.py flow/lib/abstract.py
+	openroad -python -no_init -no_splash -threads 1 -exit flow/lib/pin_antennas.py \
+	    --odb $(HANDOFF_RESULTS_dfp_top)/6_final.odb --lef-in $(HANDOFF_WORK)/dfp_top/dfp_top_abstract.lef \
+	    --lef-out $(HANDOFF_WORK)/dfp_top/dfp_top.lef > $(HANDOFF_WORK)/dfp_top/antennas.log
 	klayout -zz -r flow/lib/abstract.py -rd lef_in=$(HANDOFF_WORK)/dfp_top/dfp_top.lef -rd lef_out=$@ \
 	    -rd gds=$(HANDOFF)/dfp_top/dfp_top.gds -rd rings=$(HANDOFF_WORK)/dfp_top/rings.txt \
 	    -rd layer_map=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.map

@@ -107,7 +107,12 @@ element-report-%:
 
 element-views: $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_LIB_FAST)
 
-$(ELEMENT_LEF): $(ELEMENT_LIB_TYP)
+# The typical session writes the abstract, and each signal pin then gets the
+# gate and diffusion area that its net reaches inside the element. Without
+# them the top's antenna check cannot judge its wires to the element's inputs.
+$(ELEMENT_LEF): $(ELEMENT_LIB_TYP) flow/lib/pin_antennas.py
+	openroad -python -no_init -no_splash -threads 1 -exit flow/lib/pin_antennas.py --odb $(ELEMENT_VIEW_ODB) \
+	    --lef-in $(ELEMENT_VIEWS)/dfp_element_abstract.lef --lef-out $@ > $(ELEMENT_VIEWS)/dfp_element_antennas.log
 
 # Each corner's view is timed on that corner's parasitics. Until run 28 all
 # three were timed on the typical SPEF, which made the slow view fast and

@@ -26,8 +26,10 @@ proc write_block_views {odb corner libs sdc layer_rc out_dir write_lef {spef {}}
     file mkdir $out_dir
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -scene $corner -library_name ${name}_$corner $out_dir/${name}_$corner.lib
+    # write_abstract_lef gives the pins no antenna values. flow/lib/pin_antennas.py
+    # adds them and writes $name.lef.
     if {$write_lef} {
-        write_abstract_lef -bloat_occupied_layers $out_dir/$name.lef
+        write_abstract_lef -bloat_occupied_layers $out_dir/${name}_abstract.lef
     }
 }
 
