@@ -217,6 +217,41 @@ def shapes_of(text):
     return shapes
 
 
+# A signal pin's gate and diffusion area, each with an optional layer
+ANTENNA_STATEMENT = re.compile(r"^\s*(ANTENNAGATEAREA|ANTENNADIFFAREA)\b(.*)$", re.M)
+ANTENNA_VALUE = re.compile(r"^ (\d+(?:\.\d+)?)(?: LAYER \S+)? ;$")
+
+
+def check_antennas(handoff, level, verdict):
+    path = view(handoff, level, ".lef")
+    text = path.read_text()
+    signal = 0
+    lacking = []
+    without_gate = []
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.M | re.S):
+        name, body = pin.group(1), pin.group(2)
+        use = re.search(r"^\s*USE (\w+) ;", body, re.M)
+        if use and use.group(1) in ("POWER", "GROUND"):
+            continue
+        signal += 1
+        areas = {}
+        for keyword, rest in ANTENNA_STATEMENT.findall(body):
+            value = ANTENNA_VALUE.match(rest)
+            if not value:
+                raise CannotRun(f"unparsed antenna statement of pin {name} in {path}: {keyword}{rest}")
+            areas.setdefault(keyword, []).append(float(value.group(1)))
+        if set(areas) != {"ANTENNAGATEAREA", "ANTENNADIFFAREA"}:
+            lacking.append(name)
+        elif re.search(r"^\s*DIRECTION INPUT ;", body, re.M) and max(areas["ANTENNAGATEAREA"]) == 0:
+            without_gate.append(name)
+    if signal == 0:
+        raise CannotRun(f"no signal pin in {path}")
+    verdict.item(f"antenna_{level}", not lacking,
+                 f"{signal - len(lacking)} of {signal} signal pins state their gate and diffusion areas"
+                 + (f", not {', '.join(lacking[:3])}" if lacking else "")
+                 + (f", {len(without_gate)} inputs reach no gate ({', '.join(without_gate[:3])})" if without_gate else ""))
+
+
 def check_interface(handoff, level, verdict):
     name, ports, _ = netlist_ports(view(handoff, level, ".v"))
     if name != level:
@@ -725,6 +760,7 @@ def model_level(handoff, level, args, verdict, work):
 # ==============================================================================
 
 BAD_PIN = "phase_done"
+BAD_ANTENNA_PIN = "overflow"
 BAD_PERIOD = "10.000000"
 
 
@@ -761,18 +797,22 @@ def selftest(args):
         failed = sorted(set(re.findall(r"^FAIL (\S+):", result.stdout, re.M)))
         return result.returncode, failed, result.stdout
 
-    # A pin removed from the abstract and a wrong period in one SDC
+    # A pin removed from the abstract, another without antenna areas, and a
+    # wrong period in one SDC
     bad = case_folder("bad_views")
     lef = (source / "dfp_element" / "dfp_element.lef").read_text()
     removed = re.sub(rf"^  PIN {BAD_PIN}\n.*?^  END {BAD_PIN}\n", "", lef, flags=re.M | re.S)
+    stripped = re.sub(rf"^  PIN {BAD_ANTENNA_PIN}\n.*?^  END {BAD_ANTENNA_PIN}\n",
+                      lambda pin: re.sub(r"^\s*ANTENNA\w+ .*\n", "", pin.group(0), flags=re.M),
+                      removed, flags=re.M | re.S)
     sdc = (source / "dfp_element" / "dfp_element_func_slow.sdc").read_text()
     wrong = re.sub(r"(create_clock -name clk -period )[\d.]+", rf"\g<1>{BAD_PERIOD}", sdc)
-    if removed == lef or wrong == sdc:
+    if removed == lef or stripped == removed or wrong == sdc:
         verdict.error("the bad views could not be made from the hand-off")
-    replace(bad, "dfp_element.lef", removed)
+    replace(bad, "dfp_element.lef", stripped)
     replace(bad, "dfp_element_func_slow.sdc", wrong)
     code, failed, _ = run(bad)
-    expected = ["abstract_dfp_element_labels", "interface_dfp_element_lef",
+    expected = ["abstract_dfp_element_labels", "antenna_dfp_element", "interface_dfp_element_lef",
                 "timing_dfp_element_setup", "timing_dfp_element_setup_func_slow"]
     print(f"-- case bad_views: failed {' '.join(failed) or 'none'}")
     verdict.item("case_bad_views", code != 0 and failed == expected,
@@ -823,6 +863,7 @@ def main():
         for level in args.levels:
             check_interface(args.handoff, level, verdict)
             size, pins, spine = check_abstract(args.handoff, level, verdict)
+            check_antennas(args.handoff, level, verdict)
             check_sides(level, size, pins, spine, verdict)
             standalone_items(args.handoff, level, verdict)
         for level in args.levels:
