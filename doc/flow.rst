@@ -6,7 +6,7 @@ Trancoso-DFP Flow Library
 ========
 
 The flow library holds the Tcl that both levels share, on top of
-OpenROAD-flow-scripts (ORFS). Its version is 2.0.0, kept in flow/lib/VERSION,
+OpenROAD-flow-scripts (ORFS). Its version is 3.0.0, kept in flow/lib/VERSION,
 and every hand-off manifest names the version that wrote it. The major number
 changes when the same inputs give different databases, the minor number when a
 file or make target is added, and the patch number for a fix that leaves the
@@ -49,6 +49,8 @@ the library files and the level files that use them.
    handoff_extract.tcl     Timing netlist and SPEF of every corner             make handoff
    handoff_sdc.tcl         Constraints as the timer holds them                 make handoff, with scripts/handoff_sdc.py
    tighten_liberty.py      Liberty copies with scaled slew limits              make top-eco, for the SRAM views
+   pin_antennas.py         Gate and diffusion areas on an abstract's signal    make element-views, and make handoff for the
+                           pins                                                top
    abstract.py             Abstract with the ring as its supply pins           make handoff, for the top
    write_def.tcl,          DEF of a database and its picture                   the picture targets
    picture.py
@@ -205,10 +207,10 @@ with, and never written again by this target.
 
 ``make handoff-check`` reads the views back without the build folder's other
 files and without the sign-off installation. Table 6 gives what it compares.
-It first runs on bad copies of the element's views (an abstract with a pin
-removed and an SDC with a wrong period, made in the build folder), which must
-fail on exactly those items, and without a view or without sta, which must
-stop it.
+It first runs on bad copies of the element's views (an abstract with one pin
+removed and another without its antenna areas, and an SDC with a wrong period,
+made in the build folder), which must fail on exactly those items, and without
+a view or without sta, which must stop it.
 
 .. table:: Table 6. Read-back of the hand-off views
 
@@ -219,6 +221,8 @@ stop it.
    interface               Netlist ports, abstract pins, model pins          equal
    abstract                Outline and pins against the GDS; nothing drawn   equal
                            outside the pins and obstructions
+   antenna                 ANTENNAGATEAREA and ANTENNADIFFAREA on every      both stated
+                           signal pin of the abstract
    sides                   Pin sides against the specification, section 10   equal
    sdc                     No helper, variable or reference pin left         none
    timing                  Worst setup and hold of each mode and corner,     1 ps, or the recorded figure's
@@ -236,4 +240,6 @@ self-test passed and the read-back passed all 112 items: every mode and
 corner within a picosecond of sign-off at both levels, and every model arc
 within 0.5% (run 40) and 0.9% (run 43) of the netlist. Run 39's views had failed 24 items, from the
 cell Liberty of the reference arrivals and the output load in the models
-(record of the hand-off views).
+(record of the hand-off views). Run 43's abstracts were written before the
+antenna item, which fails on both levels. The same views with the abstracts
+of flow library 3.0.0 pass all 114 items (record of the antenna areas).

@@ -68,6 +68,14 @@ Pins of one column alternate between their two layers. The sample and result
 ports are registered next to their pins, so the chip's paths to them start and
 end at registers beside the block's edge.
 
+Every signal pin of the abstract states the gate area (ANTENNAGATEAREA) and
+the diffusion area (ANTENNADIFFAREA) that its net reaches inside the block,
+summed over the cell pins on the net and given without a layer. Every input
+that reaches a gate also has a diode (sg13g2_antennanp) beside its first gate,
+and every output the diffusion of its driver. htrans[0] reaches no gate and
+states 0 for both. Abstracts of flow library 3.0.0 and later carry these
+statements, so run 43's set does not.
+
 3 Supply
 ========
 

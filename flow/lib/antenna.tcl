@@ -5,10 +5,11 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# The top sees a partition through an abstract with no antenna values, so
-# its wires to an input pin can break the rule on gates inside. One diode is
-# placed beside the first gate of every input port, and detailed placement
-# then legalizes it.
+# The level above sees a partition only through its abstract, and its wires
+# to an input pin can break the rule on gates inside. One diode is placed
+# beside the first gate of every input port, and detailed placement then
+# legalizes it. The abstract states the diode as the pin's diffusion area
+# (pin_antennas.py).
 proc protect_input_ports {diode_master} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $diode_master]
