@@ -397,44 +397,80 @@ proc branch_entry {root} {
     return $input
 }
 
-# Early branches get buffers ahead of their entry until their mean lies
-# within tolerance of the latest one. Each step keeps the cell of the
-# list that leaves the smallest gap, and stops when none narrows it.
+# A buffer chain of the given cells ahead of the branch's entry
+proc insert_balance_chain {root cells} {
+    set step 0
+    foreach cell $cells {
+        set entry [branch_entry $root]
+        lassign [pin_centre $entry] x y
+        insert_clock_buffer [$entry getNet] $cell ${root}_balance_$step $x $y [list $entry]
+        incr step
+    }
+}
+
+proc remove_balance_chain {root} {
+    foreach inst [instances_named ${root}_balance_*] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+}
+
+# The cells of the list, at most six, whose stage delays add up closest
+# to the gap
+proc closest_chain {delays gap} {
+    set best [list {} $gap]
+    set chains [list {}]
+    for {set length 1} {$length <= 6} {incr length} {
+        set longer {}
+        foreach chain $chains {
+            set start [expr {[llength $chain] ? [lsearch [dict keys $delays] [lindex $chain end]] : 0}]
+            foreach cell [lrange [dict keys $delays] $start end] {
+                set candidate [concat $chain $cell]
+                set sum [tcl::mathop::+ {*}[lmap name $candidate { dict get $delays $name }]]
+                if {abs($gap - $sum) < abs([lindex $best 1])} { set best [list $candidate [expr {$gap - $sum}]] }
+                lappend longer $candidate
+            }
+        }
+        set chains $longer
+    }
+    return $best
+}
+
+# Early branches get a chain of buffers ahead of their entry, so that their
+# mean comes within reach of the latest branch. Each cell's stage delay is
+# measured once ahead of the earliest branch's entry, and the chains are
+# then put in together.
 proc balance_branches {roots corner inner cells tolerance} {
-    set block [ord::get_db_block]
     set latencies [branch_latencies $roots $corner $inner]
     set target [tcl::mathfunc::max {*}[dict values $latencies]]
-    set inserted 0
+    set earliest [lindex [lsort -real -stride 2 -index 1 $latencies] 0]
+    set delays {}
+    foreach cell $cells {
+        insert_balance_chain $earliest [list $cell]
+        dict set delays $cell [expr {[dict get [branch_latencies $roots $corner $inner] $earliest] - \
+            [dict get $latencies $earliest]}]
+        remove_balance_chain $earliest
+    }
+    utl::info FLW 937 "Balance stage delays at $corner: [dict map {cell delay} $delays { format %.3f $delay }]"
+
     dict for {root latency} $latencies {
         set gap [expr {$target - $latency}]
-        set step 0
-        while {$gap > $tolerance && $step < 12} {
-            set best {}
-            foreach cell $cells {
-                set entry [branch_entry $root]
-                lassign [pin_centre $entry] x y
-                set name ${root}_balance_$step
-                set buffer [insert_clock_buffer [$entry getNet] $cell $name $x $y [list $entry]]
-                set trial [expr {$target - [dict get [branch_latencies $roots $corner $inner] $root]}]
-                if {abs($trial) < abs($gap) && ($best eq "" || abs($trial) < abs([lindex $best 1]))} {
-                    set best [list $cell $trial]
-                }
-                set output [[$buffer findITerm X] getNet]
-                $entry disconnect
-                $entry connect [[$buffer findITerm A] getNet]
-                odb::dbInst_destroy $buffer
-                odb::dbNet_destroy $output
-            }
-            if {$best eq ""} break
-            set entry [branch_entry $root]
-            lassign [pin_centre $entry] x y
-            insert_clock_buffer [$entry getNet] [lindex $best 0] ${root}_balance_$step $x $y [list $entry]
-            set gap [lindex $best 1]
-            incr step
-            incr inserted
-        }
-        utl::info FLW 936 [format "Branch %s: %.3f ns, %d balance buffers, %.3f ns from the latest" \
-            $root $latency $step $gap]
+        if {$gap <= $tolerance} continue
+        lassign [closest_chain $delays $gap] chain left
+        insert_balance_chain $root $chain
     }
-    return $inserted
+    set balanced [branch_latencies $roots $corner $inner]
+    set target [tcl::mathfunc::max {*}[dict values $balanced]]
+    dict for {root latency} $balanced {
+        utl::info FLW 936 [format "Branch %s: %.3f ns, %d balance buffers, then %.3f ns, %.3f ns from the latest" \
+            $root [dict get $latencies $root] [llength [instances_named ${root}_balance_*]] $latency \
+            [expr {$target - $latency}]]
+    }
 }
