@@ -96,10 +96,9 @@ export PLACE_SETUP_GUARD             = 0.4
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# clock_root.tcl buffers the clock pin, moves the gates beside that buffer
-# and derives the tree builder's arguments (the specification, section 7.1).
-# At 470 and 500 um between buffers the builder hung 16 loads on one buffer
-# in trials on run 17's placement; at 400 um every buffer kept 8 or fewer.
+# The builder's buffers could stand 600 um apart, but at 470 and 500 um it
+# hung 16 loads on one buffer in trials on run 17's placement, and at 400 um
+# every buffer kept 8 or fewer.
 export PRE_CTS_TCL            = $(ELEMENT_FLOW)/clock_root.tcl
 export CTS_BUF_DISTANCE       = 400
 export CTS_CLUSTER_DIAMETER   = 50

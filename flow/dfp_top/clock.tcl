@@ -11,7 +11,7 @@ clear_clock_port_rules
 # Tree as planned
 return_macro_clock_pins $::env(CTS_BUF_DISTANCE)
 remove_delay_buffers
-level_short_sinks $::clock_branch_roots $::clock_leaf_cell
+level_short_sinks [concat $::clock_branch_roots $::clock_hclk_roots] $::clock_leaf_cell
 split_clock_fanout $::tech_clock_cells [fanout_limit]
 detailed_placement
 
@@ -22,6 +22,7 @@ close $view_source
 reload_constraints $::env(TOP_SDC)
 balance_branches [concat $::clock_branch_roots clk_elements] slow [dict create dfp_element $element_latency] \
     $::tech_clock_cells 0.03
+balance_branches $::clock_hclk_roots slow {} $::tech_clock_cells 0.03
 detailed_placement
 
 reload_constraints $::env(TOP_SDC)

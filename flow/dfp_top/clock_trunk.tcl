@@ -62,11 +62,25 @@ set elements [insert_clock_buffer $trunk_net $root_cell clk_elements \
 buffer_other_loads $input_net $hub $root_cell clk_ungated [list $elements]
 puts "Clock hub: $gates gates, [llength $element_pins] element pins and the other loads beside clk_trunk_hub"
 set ::clock_branch_roots [concat [lmap inst [instances_named *_clock_gate_root] { $inst getName }] clk_ungated]
+
+# hclk root stage, at the row nearest its port
+set hclk_net  [[$block findBTerm hclk] getNet]
+set hclk_pins [lmap iterm [net_loads $hclk_net] {
+    expr {[string match *antenna* [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+}]
+lassign [port_centre hclk] x y
+set hclk_root     [insert_clock_buffer $hclk_net $root_cell hclk_root $x $y $hclk_pins]
+set hclk_root_net [[$hclk_root findITerm X] getNet]
+set hclk_gates    [gates_beside_root $hclk_root_net $hclk_root $root_cell]
+buffer_other_loads $hclk_root_net $hclk_root $root_cell hclk_ungated
+set ::clock_hclk_roots [concat [lmap inst [instances_named u_ahb_slave_*_gate_root] { $inst getName }] hclk_ungated]
+puts "Clock hclk: $hclk_gates gates beside hclk_root"
+
 hold_macro_clock_pins RM_IHPSG13_*
 
 # The hub net is built here, so the tree builder starts below it
 set ::env(CTS_ARGS) [clock_tree_arguments $buffers $::env(CTS_BUF_DISTANCE) $::env(CTS_CLUSTER_DIAMETER) \
-    $::env(CTS_LEAF_DELAY) [list [$input_net getName] [$trunk_net getName]]]
+    $::env(CTS_LEAF_DELAY) [list [$input_net getName] [$trunk_net getName] [$hclk_root_net getName]]]
 
 global_connect
 detailed_placement

@@ -118,10 +118,9 @@ export TNS_END_PERCENT        = 100
 # Clock tree
 # ---------------------------------------------------------------------------
 
-# The tree builder reads the elements' insertion delay from their Liberty
-# views and balances the top's registers against it. clock_trunk.tcl builds
-# the trunk and the hub stage and derives the builder's arguments as the
-# element's clock_root.tcl does, with the same spacing.
+# The element pins' branch is balanced with the mean register latency that
+# the element's view session records, not with the builder's reading of the
+# Liberty's clock tree path.
 export PRE_CTS_TCL            = $(DFP_TOP_DIR)/clock_trunk.tcl
 export CTS_BUF_DISTANCE       = 400
 export CTS_CLUSTER_DIAMETER   = 50

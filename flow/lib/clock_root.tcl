@@ -386,15 +386,11 @@ proc branch_latencies {roots corner inner} {
     return [dict map {branch times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
 }
 
-# The pin ahead of which a branch is delayed: a gate's clock pin, so that
-# its enable gains the delay too, or the root buffer's input
+# A branch is delayed ahead of its root buffer, behind the gate of a gated
+# branch, so that the chain stops with its branch in idle. The gate's clock
+# then comes earlier than its registers', which its enable can afford.
 proc branch_entry {root} {
-    set input [[[ord::get_db_block] findInst $root] findITerm A]
-    set driver [net_driver [$input getNet]]
-    if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
-        return [[$driver getInst] findITerm CLK]
-    }
-    return $input
+    return [[[ord::get_db_block] findInst $root] findITerm A]
 }
 
 # A buffer chain of the given cells ahead of the branch's entry
