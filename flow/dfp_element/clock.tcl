@@ -15,7 +15,7 @@ split_clock_fanout $::tech_clock_cells [fanout_limit]
 detailed_placement
 
 reload_constraints $::env(ELEMENT_SDC)
-balance_branches $::clock_branch_roots slow {} $::tech_clock_cells 0.03
+balance_branches $::clock_branch_roots slow {} {sg13g2_buf_2 sg13g2_buf_4} 0.03
 detailed_placement
 
 reload_constraints $::env(ELEMENT_SDC)

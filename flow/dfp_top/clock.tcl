@@ -21,8 +21,8 @@ regexp -line {^latency clk ([\d.]+)$} [read $view_source] -> element_latency
 close $view_source
 reload_constraints $::env(TOP_SDC)
 balance_branches [concat $::clock_branch_roots clk_elements] slow [dict create dfp_element $element_latency] \
-    $::tech_clock_cells 0.03
-balance_branches $::clock_hclk_roots slow {} $::tech_clock_cells 0.03
+    {sg13g2_buf_2 sg13g2_buf_4} 0.03
+balance_branches $::clock_hclk_roots slow {} {sg13g2_buf_2 sg13g2_buf_4} 0.03
 detailed_placement
 
 reload_constraints $::env(TOP_SDC)

@@ -386,11 +386,17 @@ proc branch_latencies {roots corner inner} {
     return [dict map {branch times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
 }
 
-# A branch is delayed ahead of its root buffer, behind the gate of a gated
-# branch, so that the chain stops with its branch in idle. The gate's clock
-# then comes earlier than its registers', which its enable can afford.
+# The pin ahead of which a branch is delayed: a gate's clock pin, so that
+# its enable gains the delay too, or the root buffer's input. Behind a gate
+# the chain would stop in idle, but each buffer there also unloads the gate,
+# and its delay then differed from branch to branch by a factor of two.
 proc branch_entry {root} {
-    return [[[ord::get_db_block] findInst $root] findITerm A]
+    set input [[[ord::get_db_block] findInst $root] findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] findITerm CLK]
+    }
+    return $input
 }
 
 # A buffer chain of the given cells ahead of the branch's entry
@@ -418,12 +424,12 @@ proc remove_balance_chain {root} {
     }
 }
 
-# The cells of the list, at most six, whose stage delays add up closest
+# The cells of the list, at most eight, whose stage delays add up closest
 # to the gap
 proc closest_chain {delays gap} {
     set best [list {} $gap]
     set chains [list {}]
-    for {set length 1} {$length <= 6} {incr length} {
+    for {set length 1} {$length <= 8} {incr length} {
         set longer {}
         foreach chain $chains {
             set start [expr {[llength $chain] ? [lsearch [dict keys $delays] [lindex $chain end]] : 0}]
