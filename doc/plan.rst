@@ -428,6 +428,282 @@ The core's ready level rises 16 clk cycles after the core reset ends. That is mo
 than two hclk periods, so the fabric side always sees a core reset, and it sends
 the registers again when it sees the level rise.
 
+7.1 Clock trees
+---------------
+
+Each clock has a root stage that the flow places by query, and trees that the
+tree builder makes below it. The sinks, places and times of this section are
+from run 43 (release 1.1), read from its routed databases and timed at the slow
+corner with its extracted parasitics and 5% OCV. A latency is the mean of the
+early and late arrival at a pin.
+
+7.1.1 Sinks
+~~~~~~~~~~~
+
+A domain is the set of sinks that one root or one gate drives. Table 12 lists
+the domains of run 43. Places are in um from the level's origin, and density is
+registers per 10,000 um2 of the box around the domain's registers. The SRAM
+domains hold the macro's read registers in one row along its pin edge, so their
+density is that of a row. Levels is ceil(log8 N) over the domain's registers
+and SRAM clock pins.
+
+.. table:: Table 12. Clock domains
+
+   =======  ================  =========  ====  =======  =====  ===========  ===========  =====  =====  =======  ======
+   Level    Domain            Registers  SRAM  Element  Gates  Box x        Box y        Mean   Mean   Density  Levels
+                                               pins                                      x      y
+   =======  ================  =========  ====  =======  =====  ===========  ===========  =====  =====  =======  ======
+   Element  clk, ungated      292        1              2      36-884       206-769      360    597    6.1      3
+   Element  engine            1,695                            141-920      180-898      597    451    30.3     4
+   Element  bank              64         2                     40-873       176-187      448    178    67.8     3
+   Top      clk, spine        707               4       11     1,083-2,284  293-1,302    1,912  855    5.8      4
+   Top      clk, west strip   148                              68-121       898-1,287    88     1,097  72.0     3
+   Top      broadcast         301                              1,082-2,284  754-1,306    1,701  1,019  4.5      3
+   Top      cross-spectrum    2,327                            1,082-2,278  251-1,242    1,609  777    19.6     4
+   Top      fit               2,468                            1,082-2,284  1,215-2,130  1,674  1,736  22.4     4
+   Top      result            651                              1,804-2,284  1,023-1,310  2,078  1,174  47.2     4
+   Top      cal0              48         1                     1,394-1,970  410-418      1,682  416    110      2
+   Top      cal1              48         1                     1,396-1,970  376-380      1,683  378    221      2
+   Top      pw0               64         1                     1,302-2,046  1,998-2,005  1,684  2,002  114      3
+   Top      pw1               64         1                     1,312-2,064  1,574-1,582  1,683  1,576  113      3
+   Top      pw2               64         1                     1,302-2,064  104-112      1,684  110    111      3
+   Top      replica           32         1                     1,485-1,885  682-690      1,684  685    106      2
+   Top      twiddle           32         1                     1,491-1,879  1,302-1,310  1,688  1,307  109      2
+   Top      hclk, ungated     248                       6      1,976-2,279  96-909       2,149  598    10.1     3
+   Top      hclk, six gates   68                               2,094-2,273  644-747      2,167  700    37.3     3
+   =======  ================  =========  ====  =======  =====  ===========  ===========  =====  =====  =======  ======
+
+The element's clock pin is on its east edge at (938.5, 171.8). The top's clk
+port is on the north edge at x = 1,682.9 um, and hclk is on the east edge at
+y = 23.9 um. The element clock pins face the spine at x = 1,070.5 and 2,295.2 um
+and y = 905.5 and 1,289.0 um, 700 to 910 um from the hub buffer at
+x = 1,686.5 um, y = 999.8 um. The engine's registers lie up to 1,170 um from the element's
+clock pin, the fit's up to 1,730 um from the hub buffer, and the west strip's
+1,600 to 1,900 um from it.
+
+7.1.2 Topology
+~~~~~~~~~~~~~~
+
+In the element, a root buffer stands at the clock pin. Beside it stand the
+engine gate and the bank gate, each followed by a buffer, and one buffer for
+the ungated loads (the capture write path, the command registers and the
+capture SRAM). In the top, clk enters on the north edge at the spine's centre
+line, and a trunk of two buffers, one in band F and one at the hub's centre,
+brings it to the hub (section 10). Beside the hub buffer stand the top's eleven
+clk gates (broadcast, cross-spectrum, fit, result, cal0, cal1, pw0, pw1, pw2,
+replica and twiddle), each followed by a buffer, one buffer for the four
+element clock pins, and one for the ungated loads. The sample port's registers
+in the west strip take one branch of the ungated tree through the west channel.
+hclk has one tree with the six register-file gates of the AHB slave inside it.
+
+The tree builder starts below these buffers, so an idle level stops its clock
+one gate below the root, and each gate drives only the short wire to its own
+buffer. Branch latencies are then equalized at the branch roots, in front of
+each branch's first buffer. The top balances its registers against the element
+registers, which lie one element insertion delay (from the element's timing
+view) behind the element clock pins.
+
+The top has no rows within 1.0 mm of the hclk port, because the port lies in
+the die's south-east corner, in the margin beside the south-eastern element.
+The hclk root buffer is therefore placed in the nearest row, at the south-east
+corner of band S (x = 2,292 um, y = 60 um), at the end of about 1.0 mm of port
+wire.
+
+The flow finds the clock pins, the hub buffer and the gates by query and takes
+the cluster size and the root and leaf cells from the Liberty and the buffer
+list, so a new floorplan needs no new values.
+
+7.1.3 Cells, spacing and clusters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 43 routes 83% of the element's clock wire (46.7 mm) and 89% of the top's
+(199.7 mm) on Metal2 and Metal3. Its extraction gives 0.149 fF/um on the
+element's clock nets and 0.166 fF/um on the top's at the typical corner, which
+lie between the horizontal and vertical values of the clock wire RC of the
+technology set-up (0.141 to 0.155 fF/um in the element, 0.149 to 0.186 fF/um in
+the top). The slow corner scales the capacitance by 1.12, to 0.167 and
+0.186 fF/um. Metal2 to Metal5 have 0.44 ohm/um and each via 20 ohm.
+
+Table 13 gives the two buffers of the trees at the slow corner. The drive
+resistance is the slope of delay and of transition over loads of 0.1 to 0.4 pF
+at an input slew of 0.15 ns. Each pair of lengths is element and top.
+
+.. table:: Table 13. Clock buffers, slow corner
+
+   =============  =====  =======  =======  ==================  ==================
+   Cell           Input  Delay    Slew     Wire to a 150 ps    Wire to a 0.05 ns
+                  (fF)   (kohm)   (kohm)   slew (um)           share (um)
+   =============  =====  =======  =======  ==================  ==================
+   sg13g2_buf_16  15.92  0.289    0.363    1,080 and 1,020     690 and 630
+   sg13g2_buf_8   8.00   0.554    0.759    800 and 730         440 and 400
+   =============  =====  =======  =======  ==================  ==================
+
+A wire of length L from a buffer to the next sg13g2_buf_16 is taken with its
+capacitance lumped at the driver and its Elmore delay added at the far end:
+
+::
+
+   far-end slew  = sqrt(s_near(c L + 15.9 fF)^2 + (2.2 r L (c L / 2 + 15.9 fF))^2)  <=  150 ps
+   wire share    = stage delay(L) - stage delay(0)                                <=  0.05 ns
+
+The 150 ps is sign-off's clock slew limit. Sign-off checks it at the typical
+corner, so holding it at the slow corner leaves room. The 0.05 ns share is a
+quarter of the element's skew target, so a sink at the end of a full segment
+arrives at most that much after one beside the buffer. Buffers therefore stand
+at most 600 um apart (the top's 630 um rounded down), where the far-end slew is
+80 to 85 ps. In an earlier trial the builder hung 16 loads on one buffer at 470
+and 500 um (run record, clock trees from the root), so a buffer that it leaves
+over the fanout limit is split after the tree.
+
+The kit's Liberty allows 8 loads on every output, so registers are clustered in
+eights. A cluster of 8 registers at density d covers 80,000 / d um2, so its side
+is 51 um in the engine, 60 um in the fit, 64 um in the cross-spectrum, 41 um in
+the result unit, 33 um in the west strip, 89 um in hclk, and 117 and 133 um in
+the top's ungated spine and the broadcast. The leaf buffer is the weakest one
+whose delay rises by at most 0.05 ns from no load to a full cluster (8 clock
+pins of 2.75 fF and twice the cluster's side of wire), so that clusters of one
+to eight registers differ by less than that. sg13g2_buf_4 rises by 50 ps at
+50 um and fails. sg13g2_buf_8 rises by 23 ps at 50 um and by 41 ps at 135 um,
+so the leaves are sg13g2_buf_8. Every other tree buffer is sg13g2_buf_16, as are
+the roots, the trunk and the buffers after the gates.
+
+Dummy loads are not used. Run 43's trees carry 213 in each element (33
+sg13g2_buf_16, 38 sg13g2_buf_8 and 142 inverters) and 584 in the top. They draw
+about 1.0 mW of each element's 14.0 mW of busy clock power, and taking them out
+in the earlier trial moved the element's skew by 0.01 ns.
+
+7.1.4 Insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Each stage is estimated from the slow Liberty and the wire model above. A level
+below a gate spans half the side of its subtree, and the rest of the way from
+the root to the farthest register is covered by repeaters 600 um apart. The
+gate (sg13g2_slgcp_1) takes 0.25 ns into the buffer beside it.
+
+::
+
+   element   port driver 0.13 + root buffer 0.14              = 0.28 ns at the gates
+             engine: 0.28 + gate 0.25 + 5 stages 0.90          = 1.43 ns
+             bank 1.20 ns and ungated 1.17 ns, balanced to the engine
+
+   top       trunk to the hub buffer 0.58 + hub buffer 0.19    = 0.77 ns at the gates
+             fit: 0.77 + gate 0.25 + 6 stages 1.10             = 2.12 ns
+             element pins: 0.77 + 0.22 (2 x 610 um) + 0.19     = 1.18 ns
+             element registers: 1.18 + 1.43                    = 2.61 ns
+             own registers balanced up to                        2.45 to 2.50 ns
+
+   hclk      port wire 0.53 + 4 stages 0.74, gates + 0.25     = 1.3 to 1.5 ns
+
+Run 43's trunk reaches the hub buffer at 0.65 ns, with two more buffers
+(clkbuf_route) beside its own two. The top's mean follows the element's
+insertion delay. With the element clock pins at 1.18 ns, the element registers
+stay within 0.20 ns of a top mean of 2.50 ns only while the element's insertion
+delay is at most 1.52 ns.
+
+7.1.5 Gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate's enable is checked at the gate's own clock pin, so moving the gate to
+the root stage makes its clock earlier and costs the enable path that
+difference. Table 14 gives run 43's enable paths, and the setup slack with the
+gate clock at 0.6 ns in the top and 0.3 ns in the element and the launch
+register where it is. The top's 0.6 ns is earlier than the estimate of
+section 7.1.4 (0.77 ns), which makes its figures pessimistic, and the
+element's 0.3 ns is close to its estimate (0.28 ns). Hold is at the fast corner
+with the gate clock moved by the same share (0.42 of the slow figure) and the
+launch register moved to the target mean insertion delay, the worse case for
+hold.
+
+.. table:: Table 14. Gate enables
+
+   ==============  ===========================  ======  ======  ======  =======  ======  ======
+   Gate            Launch register              Launch  Gate    Setup   Setup    Hold    Hold
+                                                (ns)    (ns)    (ns)    moved    (ns)    moved
+   ==============  ===========================  ======  ======  ======  =======  ======  ======
+   engine          clock_on                     1.909   0.758   +5.726  +5.268   +0.719  +0.724
+   bank            clock_on                     1.909   0.973   +5.929  +5.256   +0.616  +0.716
+   broadcast       broadcast_clock_enable       3.692   2.211   +5.784  +4.173   +0.709  +0.824
+   cross-spectrum  cross_spectrum_clock_enable  3.478   1.279   +5.061  +4.382   +1.076  +0.870
+   fit             fit_clock_enable             3.463   1.287   +5.023  +4.337   +1.084  +0.890
+   result          result_clock_enable          3.480   2.446   +6.303  +4.457   +0.531  +0.804
+   cal0, cal1      host_active                  3.669   2.215   +3.334  +1.719   +0.844  +1.050
+   pw0             host_active                  3.669   1.415   +1.727  +0.912   +1.185  +1.045
+   pw1             host_active                  3.669   1.902   +2.186  +0.884   +0.954  +1.032
+   pw2             host_active                  3.669   2.048   +2.300  +0.851   +0.962  +1.063
+   replica         host_active                  3.669   2.382   +2.534  +0.752   +0.774  +0.956
+   twiddle         host_active                  3.669   2.467   +2.601  +0.734   +0.726  +0.958
+   ==============  ===========================  ======  ======  ======  =======  ======  ======
+
+The enable registers of the top's unit gates are the sequencer's, and
+host_active is the top's own. All of them are on the ungated tree. At the fast
+corner the SRAM gates' hold paths start at the sequencer's enable registers.
+The six hclk gates take their enables from the fabric reset synchronizer, with
++16.09 to +17.64 ns of setup slack and +0.244 to +0.627 ns of hold, far more
+than their move. The largest loss is 1.87 ns (twiddle) in the top and 0.67 ns
+(bank) in the element. The launch registers move to the target mean with the
+new trees, host_active by 1.17 ns and clock_on by 0.41 ns, which gives most of
+that loss back.
+
+7.1.6 Targets
+~~~~~~~~~~~~~
+
+Table 15 gives run 43's clock network power at the typical corner over the idle
+and busy windows of the workload run. Cells is the internal power of the clock
+buffers, gates apart, and of the dummy loads. Wires and pins is the switching
+power of the nets that they drive. The registers' own clock pin power is counted
+with the registers, and the trees do not change it.
+
+.. table:: Table 15. Clock network power, run 43 (mW)
+
+   ========================  ======  ======  ==============  =====  =====  ===========
+   Level                     Window  Cells   Wires and pins  Gates  Total  Idle / busy
+   ========================  ======  ======  ==============  =====  =====  ===========
+   dfp_element               busy    9.704   4.251           0.017  13.97
+   dfp_element               idle    1.580   0.724           0.004  2.31   16.5%
+   dfp_top, own trees        busy    10.380  6.424           0.090  16.90
+   dfp_top, own trees        idle    4.258   2.870           0.024  7.15   42.3%
+   dfp_top with 4 elements   busy                                   72.79
+   dfp_top with 4 elements   idle                                   16.39  22.5%
+   ========================  ======  ======  ==============  =====  =====  ===========
+
+The top's own trees include hclk (0.55 mW in both windows). A sg13g2_buf_16 of
+the tree draws about 25 uW at the full clock rate and a leaf sg13g2_buf_8 about
+15 uW with its cluster's wire and pins, so the planned trees come to about
+5 mW busy and 0.8 mW idle in the element and about 8 mW and 3.5 mW in the top's
+own trees.
+
+Table 16 gives the targets. The rebuilt trees must reach or beat them once
+routed, at the slow corner with 5% OCV for times and at the typical corner for
+power.
+
+.. table:: Table 16. Clock tree targets
+
+   =========================================  ===================  ==============  ================
+   Figure                                     Run 43               Estimate        Target
+   =========================================  ===================  ==============  ================
+   Element clk, mean insertion                2.074 ns             1.43 ns         <= 1.5 ns
+   Element clk, skew                          0.202 ns                             <= 0.20 ns
+   Top clk, mean insertion                    3.486 ns             2.50 ns         <= 2.5 ns
+   Top clk, skew over the top's registers     0.985 ns                             <= 0.40 ns
+   Element registers from the top's mean      +0.390 to +0.833 ns  +0.11 ns        within 0.20 ns
+   hclk, mean insertion                       1.852 ns             1.3 to 1.5 ns   <= 1.6 ns
+   hclk, skew                                 0.154 ns                             <= 0.20 ns
+   Port skew, clk, top and element            0.411 and 0.166 ns                   <= 0.25 ns
+   Gate enable loss, top and element                               1.87, 0.67 ns   <= 1.9, 0.7 ns
+   Gate enable setup slack, least             +1.727 ns            +0.734 ns       >= +0.5 ns
+   Element clock power, busy and idle         13.97, 2.31 mW       5, 0.8 mW       <= 9.78, 1.62 mW
+   Top's own clock power, busy and idle       16.90, 7.15 mW       8, 3.5 mW       <= 11.83, 5.01 mW
+   Top clock power with elements              72.79, 16.39 mW      28, 6.7 mW      <= 50.95, 11.47 mW
+   Standard-cell idle ratio, element and top  7.6% and 12.3%                       <= 15%
+   dfp_top sign-off power                     46.95 mW                             < 46.95 mW
+   =========================================  ===================  ==============  ================
+
+The power targets are 30% below run 43 in both windows. The port skew is
+sign-off's spread of the sample and result port registers around the mean clock
+arrival, which it limits to 0.5 ns. Run 43's 0.411 ns comes from the west
+strip's registers (3.77 to 3.90 ns against a mean of 3.49 ns), so the strip's
+branch is balanced to the tree's latency like every other branch.
+
 8 Test
 ======
 
