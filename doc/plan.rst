@@ -498,16 +498,26 @@ hclk has one tree with the six register-file gates of the AHB slave inside it.
 
 The tree builder starts below these buffers, so an idle level stops its clock
 one gate below the root, and each gate drives only the short wire to its own
-buffer. Branch latencies are then equalized at the branch roots, in front of
-each branch's first buffer. The top balances its registers against the element
-registers, which lie one element insertion delay (from the element's timing
-view) behind the element clock pins.
+buffer. The SRAM clock pins are taken off before the builder runs and put back
+on the buffer that heads their branch, so that each macro is clocked a few
+levels before its read registers. The read path from the macro binds, while
+its address and write data have several ns to spare.
 
-The top has no rows within 1.0 mm of the hclk port, because the port lies in
-the die's south-east corner, in the margin beside the south-eastern element.
-The hclk root buffer is therefore placed in the nearest row, at the south-east
-corner of band S (x = 2,292 um, y = 60 um), at the end of about 1.0 mm of port
-wire.
+Once the builder is done, its own balance buffers are removed, because they
+delay single clusters and whole branches by a full sg13g2_buf_16 stage. A
+cluster that the builder left one level above the rest of its branch gets a
+leaf buffer of its own, so that every register of a branch sits at the same
+depth. Each branch's mean latency is then measured at the slow corner and
+brought within 0.03 ns of the latest branch by buffers from the clock list,
+placed at the branch's entry. For a gated branch the entry is the gate's clock
+pin, so that the enable gains the delay as well. The top's element branch
+counts with the mean register latency inside the element, which the element's
+timing view session records, so the element registers land on the top's mean.
+
+hclk's tree starts at its port. The top has no rows within 1.0 mm of the port,
+which lies in the die's south-east corner beside the south-eastern element, so
+the port net runs about 1.0 mm to the first buffer. It carries no non-default
+rule (section 12).
 
 The flow finds the clock pins, the hub buffer and the gates by query and takes
 the cluster size and the root and leaf cells from the Liberty and the buffer
@@ -549,11 +559,12 @@ capacitance lumped at the driver and its Elmore delay added at the far end:
 The 150 ps is sign-off's clock slew limit. Sign-off checks it at the typical
 corner, so holding it at the slow corner leaves room. The 0.05 ns share is a
 quarter of the element's skew target, so a sink at the end of a full segment
-arrives at most that much after one beside the buffer. Buffers therefore stand
-at most 600 um apart (the top's 630 um rounded down), where the far-end slew is
-80 to 85 ps. In an earlier trial the builder hung 16 loads on one buffer at 470
-and 500 um (run record, clock trees from the root), so a buffer that it leaves
-over the fanout limit is split after the tree.
+arrives at most that much after one beside the buffer. Buffers can therefore stand
+up to 600 um apart (the top's 630 um rounded down), where the far-end slew is
+80 to 85 ps. The flow places them every 400 um, because at 470 and 500 um the
+builder hung 16 loads on one buffer in an earlier trial (run record, clock trees
+from the root). A buffer that it still leaves over the fanout limit is split
+after the tree.
 
 The kit's Liberty allows 8 loads on every output, so registers are clustered in
 eights. A cluster of 8 registers at density d covers 80,000 / d um2, so its side
