@@ -516,8 +516,9 @@ timing view session records, so the element registers land on the top's mean.
 
 hclk's tree starts at its port. The top has no rows within 1.0 mm of the port,
 which lies in the die's south-east corner beside the south-eastern element, so
-the port net runs about 1.0 mm to the first buffer. It carries no non-default
-rule (section 12).
+the port net runs about 1.0 mm to the first buffer. The tree's non-default rule
+is taken off every clock port net after the tree, because the detailed router
+left hclk's double-spaced port net in pieces at its pin.
 
 The flow finds the clock pins, the hub buffer and the gates by query and takes
 the cluster size and the root and leaf cells from the Liberty and the buffer
