@@ -27,7 +27,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-eco-clean top-eco-libs top-eco-pins top-final top-congestion top-report top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-eco-clean top-eco-libs top-eco-pins top-final top-congestion top-detours top-detours-bad top-report top-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -167,6 +167,26 @@ top-congestion: $(TOP_PLACED)
 	    > $(TOP_REPORTS)/congestion.log
 	grep -A14 'Final congestion report' $(TOP_REPORTS)/congestion.log
 	grep -E '^(setup|hold) ' $(TOP_REPORTS)/congestion.log
+
+# Nets routed far beyond their pins and the crossings of each channel, on
+# the unrepaired global route unless DETOURS_ODB names another database
+DETOURS_ODB      ?= $(firstword $(wildcard $(TOP_RESULTS)/5_1_grt_unrepaired.odb) $(TOP_RESULTS)/5_1_grt.odb)
+DETOURS_BAD_CASE := $(BUILD)/tests/detours_bad
+
+top-detours:
+	mkdir -p $(TOP_REPORTS)
+	DETOURS_ODB=$(DETOURS_ODB) DFP_TOP_DIR=$(PROJECT_ROOT)/flow/dfp_top \
+	openroad -no_init -exit flow/dfp_top/detours.tcl > $(TOP_REPORTS)/detours.txt
+	grep FLW-0886 $(TOP_REPORTS)/detours.txt
+
+# A database stripped of its guides must stop the count, not read as no detour.
+top-detours-bad:
+	mkdir -p $(DETOURS_BAD_CASE)
+	STRIP_IN=$(DETOURS_ODB) STRIP_OUT=$(DETOURS_BAD_CASE)/no_guides.odb \
+	openroad -no_init -exit tests/cases/detours_bad/strip_guides.tcl > $(DETOURS_BAD_CASE)/strip.log
+	! DETOURS_ODB=$(DETOURS_BAD_CASE)/no_guides.odb DFP_TOP_DIR=$(PROJECT_ROOT)/flow/dfp_top \
+	openroad -no_init -exit flow/dfp_top/detours.tcl > $(DETOURS_BAD_CASE)/detours.txt 2>&1
+	grep FLW-0881 $(DETOURS_BAD_CASE)/detours.txt
 
 top-picture: $(TOP_PICTURE) $(if $(wildcard $(TOP_RESULTS)/6_final.odb),$(TOP_ROUTED_PICTURE))
 
