@@ -135,3 +135,69 @@ from the requirements and the specification only. Table 3 records them.
          because it leaves out the                    rule.
          rounding to rows and sites.
    ====  =================================  ========  ======================================  ==================================
+
+4 Clock trees
+=============
+
+The clock trees of section 7.1 of the specification change the clock
+architecture of the signed-off design, so they were reviewed from the
+requirements and the specification alone before they went in. The cases worked
+were the element pins against the top's registers on the transpose and
+broadcast paths, the west strip's branch and the port budgets, the root gates'
+enables, scan shift on the same tree, hold at the fast corner with less
+insertion delay, and the SRAM clock pins on their branch heads. Table 4 gives
+the faults found, and Table 5 the cases that held.
+
+.. table:: Table 4. Faults in the clock-tree plan
+
+   ====  =================================  ========  ======================================  ==================================
+   Id    Failing case                       Severity  Fix                                     Covered by
+   ====  =================================  ========  ======================================  ==================================
+   T1    With the element pins on the hub   Serious   The element pins' buffer taps the       Tree stage of the trial (element
+         buffer (1.18 ns) and 1.43 ns                 trunk ahead of the hub buffer, and      registers 0.017 ns before the
+         inside the element, the element              every branch is balanced to the         top's mean); the clock report of
+         registers arrive at 2.51 to 2.71             element branch with the element's own   the release run.
+         ns, so balancing lifts the top               mean register latency.
+         past 2.5 ns or leaves them 0.21
+         ns late.
+   T2    The hub buffer drives 13 loads     Serious   Every clock buffer over the limit is    Fanout of the tree stage's
+         against the fanout limit of 8.               split after the tree and after the      database (no clock buffer over 8);
+                                                      SRAM pins are back.                     sign-off's fanout check.
+   T3    hclk's 1.0 mm port net behind the  Serious   hclk gets a root buffer in the row      Sign-off's slew check; the clock
+         inputs' sg13g2_buf_2 reaches 0.39            nearest its port, with its six gates    report's hclk row.
+         ns slew at typical against 0.150             beside it.
+         ns.
+   T4    One buffer drives the four         Serious   None needed. The builder makes the      Sign-off's slew check at the top.
+         element pins over 1,990 um (0.157            element pins' net a tree with a buffer
+         ns slew at typical).                         every 400 um.
+   T5    An SRAM clock pin on its branch    Minor     A macro farther than the buffer         The tree stage's log (FLW-0933);
+         head sees up to 1,300 um of                  spacing from its head gets repeaters    sign-off's slew check.
+         unrepeated wire (0.178 ns slew at            along the way.
+         slow).
+   T6    The broadcast word reaches the     Minor     None in the plan. The flow's hold       Hold at the fast corner at sign-
+         element input registers over a               repair adds delay cells, and these      off and in the flat timing; the
+         short wire, so hold misses by up             paths have about 6 ns of setup.         hold buffer count of the run.
+         to 0.09 ns at fast once the
+         element registers land late.
+   T7    A buffer at a branch entry adds    Minor     Chains of sg13g2_buf_2 and              The tree stage's balance report
+         0.12 to 0.14 ns, so a branch 0.03            sg13g2_buf_4 come within about 0.07     (FLW-0936), branches within 0.068
+         to 0.09 ns short cannot come                 ns, and the targets allow for it.       ns of the latest.
+         within 0.03 ns.
+   ====  =================================  ========  ======================================  ==================================
+
+.. table:: Table 5. Cases of the clock-tree plan that held
+
+   =========================================  ===================================================
+   Case                                       Result
+   =========================================  ===================================================
+   Transpose across the element boundary      Setup slack 6.2 to 6.6 ns at slow, hold +0.00 to
+                                              +0.15 ns at fast with the element at its limits.
+   Port skew of the sample and result ports   Strip within about 0.07 ns and result registers
+                                              within 0.20 ns of the mean, against 0.5 ns.
+   Gate enables with the gates at the root    Every enable positive (least +0.73 ns, twiddle),
+                                              hold at fast +0.59 ns or more.
+   Scan shift between branches                One delay cell at most on a hop between branches
+                                              0.40 ns apart, and no element-to-top hop.
+   SRAM paths with the early macro clock      Read setup 1.6 ns or more at slow, read hold at
+                                              fast +1.3 ns or more, address and data hold gain.
+   =========================================  ===================================================

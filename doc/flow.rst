@@ -42,6 +42,8 @@ the library files and the level files that use them.
    power_grid.tcl          Rails, SRAM straps, top straps as pins              the element's power_grid.tcl, the top's pdn.tcl
    scan.tcl                Scan flop swap, chains stitched by location         netlist.tcl, scan_stitch.tcl
    clock.tcl               Timing repair once the tree is built                clock.tcl
+   clock_root.tcl          Root stage, tree settings, SRAM clock pins, branch  clock_root.tcl of the element, clock_trunk.tcl
+                           depth and balance                                   and clock.tcl of both levels
    eco.tcl                 Safe edits for repair and ECO rounds                place_repair.tcl, the top's eco.tcl
    antenna.tcl             Diodes at a partition's input pins                  global_route.tcl
    report.tcl              Stage figures and worst paths                       report.tcl, the top's congestion.tcl

@@ -491,34 +491,45 @@ capture SRAM). In the top, clk enters on the north edge at the spine's centre
 line, and a trunk of two buffers, one in band F and one at the hub's centre,
 brings it to the hub (section 10). Beside the hub buffer stand the top's eleven
 clk gates (broadcast, cross-spectrum, fit, result, cal0, cal1, pw0, pw1, pw2,
-replica and twiddle), each followed by a buffer, one buffer for the four
-element clock pins, and one for the ungated loads. The sample port's registers
-in the west strip take one branch of the ungated tree through the west channel.
-hclk has one tree with the six register-file gates of the AHB slave inside it.
+replica and twiddle), each followed by a buffer, and one buffer for the ungated
+loads. The buffer for the four element clock pins stands beside the hub too, but
+it taps the trunk ahead of the hub buffer, because the element registers lie
+one element insertion delay behind their pins. The sample port's registers in
+the west strip take one branch of the ungated tree through the west channel.
+hclk has a root buffer in the row nearest its port, with the AHB slave's six
+register-file gates and the ungated buffer beside it in the same way.
 
 The tree builder starts below these buffers, so an idle level stops its clock
 one gate below the root, and each gate drives only the short wire to its own
-buffer. The SRAM clock pins are taken off before the builder runs and put back
+buffer. The hub buffer drives twelve loads, above the fanout limit of 8, so it
+is split after the tree like any clock buffer that the builder leaves over the
+limit. The SRAM clock pins are taken off before the builder runs and put back
 on the buffer that heads their branch, so that each macro is clocked a few
 levels before its read registers. The read path from the macro binds, while
-its address and write data have several ns to spare.
+its address and write data have several ns to spare. A macro farther than the
+buffer spacing from its branch's head gets repeaters along the way.
 
 Once the builder is done, its own balance buffers are removed, because they
 delay single clusters and whole branches by a full sg13g2_buf_16 stage. A
 cluster that the builder left one level above the rest of its branch gets a
 leaf buffer of its own, so that every register of a branch sits at the same
-depth. Each branch's mean latency is then measured at the slow corner and
-brought within 0.03 ns of the latest branch by buffers from the clock list,
-placed at the branch's entry. For a gated branch the entry is the gate's clock
-pin, so that the enable gains the delay as well. The top's element branch
-counts with the mean register latency inside the element, which the element's
-timing view session records, so the element registers land on the top's mean.
+depth. Each branch's mean latency is then measured at the slow corner, and
+a chain of sg13g2_buf_2 and sg13g2_buf_4 (about 0.10 and 0.12 ns a stage) is
+put ahead of each early branch's entry, the one whose stage delays come
+closest to the latest branch. For a gated branch the entry is the gate's
+clock pin, so that the enable gains the delay as well. A chain behind the gate
+would stop in idle, but each of its buffers also unloads the gate, and its
+delay then varied between branches by a factor of two. The top's element
+branch counts with the mean register latency inside the element, which the
+element's timing view session records, so the element registers land on the
+top's mean. The steps of 0.10 ns leave each branch within about 0.07 ns of the
+latest one.
 
-hclk's tree starts at its port. The top has no rows within 1.0 mm of the port,
-which lies in the die's south-east corner beside the south-eastern element, so
-the port net runs about 1.0 mm to the first buffer. The tree's non-default rule
-is taken off every clock port net after the tree, because the detailed router
-left hclk's double-spaced port net in pieces at its pin.
+hclk's port lies in the die's south-east corner beside the south-eastern
+element, so the port net runs to the nearest row before its root buffer. The
+tree's non-default rule is taken off every clock port net after the tree,
+because the detailed router left hclk's double-spaced port net in pieces at
+its pin.
 
 The flow finds the clock pins, the hub buffer and the gates by query and takes
 the cluster size and the root and leaf cells from the Liberty and the buffer
@@ -608,9 +619,32 @@ gate (sg13g2_slgcp_1) takes 0.25 ns into the buffer beside it.
 
 Run 43's trunk reaches the hub buffer at 0.65 ns, with two more buffers
 (clkbuf_route) beside its own two. The top's mean follows the element's
-insertion delay. With the element clock pins at 1.18 ns, the element registers
-stay within 0.20 ns of a top mean of 2.50 ns only while the element's insertion
-delay is at most 1.52 ns.
+insertion delay, because every other branch is balanced to the element
+branch. With the element pins on the trunk ahead of the hub buffer, the estimate
+puts them at about 0.99 ns, and the element registers at about 2.4 ns.
+
+Table 14a gives the tree stage of the trials that built these trees on run 43's
+placements (slow corner, estimated parasitics, after the stage's repair). The
+element column comes from the element's trial with the flow as it stands. The
+top's trial read the views of an earlier element trial, whose mean register
+latency from its pin is 1.208 ns at slow, and balanced its branches in one
+round. The element's mean is measured with the SDC's driver on its clock port,
+and the element registers seen from the top are the element pin's arrival plus
+the element's mean register latency.
+
+.. table:: Table 14a. Tree stage of the trials
+
+   =====================================  ============  ============  ===========
+   Figure                                 Element clk   Top clk       Top hclk
+   =====================================  ============  ============  ===========
+   Registers                              2,051         6,954         316
+   Mean latency (ns)                      1.296         2.192         1.552
+   Skew (ns)                              0.094         0.266         0.099
+   Element pins (ns)                                    0.967
+   Element registers from the top's mean                -0.017
+   SRAM clock pins (ns)                   0.86 to 1.19  1.86 to 1.99
+   Hold buffers of the stage              236           233
+   =====================================  ============  ============  ===========
 
 7.1.5 Gate enables
 ~~~~~~~~~~~~~~~~~~

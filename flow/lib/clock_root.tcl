@@ -468,6 +468,31 @@ proc balance_branches {roots corner inner cells tolerance} {
         lassign [closest_chain $delays $gap] chain left
         insert_balance_chain $root $chain
     }
+
+    # Inside a chain each buffer drives a small input, so the stages come
+    # out faster than measured alone. Two more rounds add stages at the
+    # delay each branch's chain showed.
+    for {set round 0} {$round < 2} {incr round} {
+        set balanced [branch_latencies $roots $corner $inner]
+        set target [tcl::mathfunc::max {*}[dict values $balanced]]
+        set added 0
+        dict for {root latency} $balanced {
+            set gap [expr {$target - $latency}]
+            set length [llength [instances_named ${root}_balance_*]]
+            if {$gap <= $tolerance || $length == 0} continue
+            set step [expr {([dict get $balanced $root] - [dict get $latencies $root]) / $length}]
+            set count [expr {$step > 0 ? int(round($gap / $step)) : 0}]
+            if {$count < 1} continue
+            set entry [branch_entry $root]
+            for {set stage 0} {$stage < $count} {incr stage} {
+                lassign [pin_centre $entry] x y
+                insert_clock_buffer [$entry getNet] [lindex $cells 0] ${root}_balance_[expr {$length + $stage}] \
+                    $x $y [list $entry]
+            }
+            incr added $count
+        }
+        if {!$added} break
+    }
     set balanced [branch_latencies $roots $corner $inner]
     set target [tcl::mathfunc::max {*}[dict values $balanced]]
     dict for {root latency} $balanced {
