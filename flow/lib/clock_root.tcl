@@ -410,17 +410,21 @@ proc insert_balance_chain {root cells} {
     }
 }
 
+proc remove_clock_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 proc remove_balance_chain {root} {
     foreach inst [instances_named ${root}_balance_*] {
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] eq $inst} continue
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        remove_clock_buffer $inst
     }
 }
 
@@ -470,33 +474,37 @@ proc balance_branches {roots corner inner cells tolerance} {
     }
 
     # Inside a chain each buffer drives a small input, so the stages come
-    # out faster than measured alone. Two more rounds add stages at the
-    # delay each branch's chain showed.
+    # out faster than measured alone. Two more rounds add or take out
+    # stages at the delay each branch's chain showed, toward the same target.
     for {set round 0} {$round < 2} {incr round} {
         set balanced [branch_latencies $roots $corner $inner]
-        set target [tcl::mathfunc::max {*}[dict values $balanced]]
-        set added 0
+        set changed 0
         dict for {root latency} $balanced {
             set gap [expr {$target - $latency}]
-            set length [llength [instances_named ${root}_balance_*]]
-            if {$gap <= $tolerance || $length == 0} continue
-            set step [expr {([dict get $balanced $root] - [dict get $latencies $root]) / $length}]
+            set chain [lsort -dictionary [lmap inst [instances_named ${root}_balance_*] { $inst getName }]]
+            if {abs($gap) <= $tolerance || ![llength $chain]} continue
+            set step [expr {($latency - [dict get $latencies $root]) / [llength $chain]}]
             set count [expr {$step > 0 ? int(round($gap / $step)) : 0}]
-            if {$count < 1} continue
-            set entry [branch_entry $root]
-            for {set stage 0} {$stage < $count} {incr stage} {
-                lassign [pin_centre $entry] x y
-                insert_clock_buffer [$entry getNet] [lindex $cells 0] ${root}_balance_[expr {$length + $stage}] \
-                    $x $y [list $entry]
+            if {$count > 0} {
+                set entry [branch_entry $root]
+                set next [expr {[tcl::mathfunc::max {*}[lmap name $chain { lindex [split $name _] end }]] + 1}]
+                for {set stage 0} {$stage < $count} {incr stage} {
+                    lassign [pin_centre $entry] x y
+                    insert_clock_buffer [$entry getNet] [lindex $cells 0] ${root}_balance_[expr {$next + $stage}] \
+                        $x $y [list $entry]
+                }
+            } elseif {$count < 0} {
+                foreach name [lrange $chain end-[expr {min(-$count, [llength $chain]) - 1}] end] {
+                    remove_clock_buffer [[ord::get_db_block] findInst $name]
+                }
             }
-            incr added $count
+            incr changed [expr {abs($count)}]
         }
-        if {!$added} break
+        if {!$changed} break
     }
     set balanced [branch_latencies $roots $corner $inner]
-    set target [tcl::mathfunc::max {*}[dict values $balanced]]
     dict for {root latency} $balanced {
-        utl::info FLW 936 [format "Branch %s: %.3f ns, %d balance buffers, then %.3f ns, %.3f ns from the latest" \
+        utl::info FLW 936 [format "Branch %s: %.3f ns, %d balance buffers, then %.3f ns, %.3f ns before the target" \
             $root [dict get $latencies $root] [llength [instances_named ${root}_balance_*]] $latency \
             [expr {$target - $latency}]]
     }

@@ -55,6 +55,17 @@ scan shift through all 11 chains, the four-state simulation and all 112
 hand-off read-back items. signoff/pending is empty, and runs/signoff.csv
 holds run 43's figures (record of hclk's root and port wires).
 
+**Release 1.2 is in progress.** Both clock trees are rebuilt to the clock plan
+of the specification (section 7.1): root stages with the gates beside them,
+SRAM clock pins on their branch heads, the builder's balance buffers replaced
+by balance chains at each branch's entry, an hclk root stage, and element
+views that record their mean register latency for the top's balance. On run
+43's placements the tree stage read a mean insertion of 1.296 ns (element,
+skew 0.094 ns) and 2.192 ns (top, skew 0.266 ns), against 2.03 and 3.50 ns of
+release 1.1 (plan, Table 14a). The figures in the table above stay those of
+run 43 until the release run of 1.2 is recorded. The element's abstract now
+carries the antenna areas of its pins, and the flow library is at 3.0.0.
+
 Run 42 had failed the top's parasitics, routing and lvs checks on two AHB
 input nets left open at their port pins. Commit c84e8ff takes the clock
 tree's non-default rule off hclk's port net, whose double spacing the
@@ -89,9 +100,11 @@ Open:
   check every port wire and stop if a second route leaves one off its pin.
 - The element's Metal4 capacitance reads +4.2% on run 43 with a factor from
   three runs, inside the 5% limit but with little room.
-- The clock trees of the clock plan stay out of the mainline. Tried again on
-  commit 35f4011 beside run 40, the tree left one reference register 38.8 ns
-  late and global routing did not converge, so it was stopped.
+- The clock trees of release 1.2 are built but not yet signed off. The trial
+  beside run 40 had read element views written from the element's placed
+  database, whose unbuffered clock net gave 35.5 ns of insertion delay, and
+  the builder balanced the top to it (record of the clock plan). The top's
+  tree stage now refuses such views.
 
 ## Release 1.1
 
