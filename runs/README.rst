@@ -60,6 +60,11 @@ the cause and fix of each.
    42   b52b0f0  both         Sign-off, FAIL (25)  +0.705     0           +0.094       0         0      n/a            2026-12-24-eco-constraint-order
    43   c84e8ff  both         Sign-off, PASS (26)  +0.780     0           +0.079       0         0      n/a            2026-12-24-port-wires
    44   c84e8ff  dfp_top      ECO trial (27)       +0.511     n/a         +0.044       n/a       0      n/a            2026-12-24-port-wires
+   45   (28)     dfp_element  Detailed route (29)  +0.56 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
+   46   (28)     dfp_top      Global route (30)    +0.40 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
+   47   (28)     dfp_top      Tree stage (30)      n/a        n/a         not run      n/a       n/a    n/a            2026-12-25-clock-plan
+   48   (28)     dfp_top      Global route (30)    +0.41 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
+   49   bb65959  both         Tree stage (30)      +0.41 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-clock-plan
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -185,6 +190,18 @@ threads. WNS and hold are the ECO's figures on its own extraction; the DRC
 column gives the router violations left. Sign-off's parasitics and routing
 checks passed; lvs passed 13 of 14 items, the element's own sign-off being
 absent from the trial's folder. The rest of sign-off was not run.
+
+(28) Made from the working tree of the branch that became commit bb65959,
+between its commits; the record names what each run held.
+
+(29) The element from synthesis to its routed database and views, at 4 to 6
+threads, with the first version of the branch balance. WNS and hold are the
+flow's figures at the tree stage. Not signed off.
+
+(30) The top's tree stage on run 43's placement with run 45's element views,
+at 4 to 6 threads. WNS and hold are the flow's figures at the end of the tree
+stage. Runs 46 and 48 went on to global route (no overflow). Run 47's balance
+left branches up to 0.40 ns short and was not routed.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
