@@ -35,7 +35,7 @@ named with its run and the commit whose files made it.
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level | 1.5% | pass at both levels in sign-off (ir) | 43, c84e8ff |
+| Static IR drop per level | 1.5% per rail | element VDD 0.091%, VSS 0.091%; top VDD 0.266%, VSS 0.235% (sign-off's ir check) | 43, c84e8ff |
 | Idle power against full load | <= 15% | element 7.6%, top 12.3%, from RTL activity | 43, c84e8ff |
 | Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 43, c84e8ff |
 | Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 46.95 mW) | 43, c84e8ff |
