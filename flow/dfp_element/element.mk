@@ -48,7 +48,7 @@ ELEMENT_LEFS        = $(TECH_DIR)/platform/ihp-sg13g2/lef/sg13g2_tech.lef \
                       $(foreach macro,$(ELEMENT_MACROS),$($(macro)_LEF))
 
 .PHONY: element-synth element-floorplan element-place element-cts element-route element-final
-.PHONY: element-report element-views element-picture element-early element-lock element-clean
+.PHONY: element-report element-views element-picture element-tree-picture element-early element-lock element-clean
 
 # ---------------------------------------------------------------------------
 # Flow stages
@@ -152,6 +152,22 @@ $(ELEMENT_PICTURE): $(ELEMENT_PLACED)
 
 $(ELEMENT_ROUTED_PICTURE): $(ELEMENT_ROUTED)
 	$(call draw_picture,$<,6_final)
+
+# draw_tree DATABASE LEVEL REPORTS: the level's clock nets and their picture
+define draw_tree
+	mkdir -p $(3)
+	TREE_ODB=$(1) TREE_DUMP=$(3)/clock_tree.txt \
+	openroad -no_init -no_splash -threads 1 -exit flow/lib/clock_tree_dump.tcl
+	klayout -zz -r flow/lib/tree_picture.py -rd dump=$(3)/clock_tree.txt \
+	    -rd title="$(2) clock tree, $(notdir $(1))" -rd png=$(BUILD)/$(2)_tree.png -rd width=720
+endef
+
+# The tree of the routed element, or of the built tree before routing,
+# unless TREE_ODB names another database
+ELEMENT_TREE_ODB = $(or $(TREE_ODB),$(firstword $(wildcard $(ELEMENT_ROUTED)) $(ELEMENT_RESULTS)/4_cts.odb))
+
+element-tree-picture:
+	$(call draw_tree,$(ELEMENT_TREE_ODB),dfp_element,$(ELEMENT_REPORTS))
 
 element-early: $(ELEMENT_PLACED)
 	signoff run signoff/dfp_element.toml --early $(ELEMENT_PLACED)

@@ -27,7 +27,7 @@ TOP_VIEWS     = $(ELEMENT_LEF) $(ELEMENT_LIB_SLOW) $(ELEMENT_LIB_TYP) $(ELEMENT_
 FLOORPLAN_CHECK     = python3 scripts/check_floorplan.py
 FLOORPLAN_BAD_CASE := $(BUILD)/tests/floorplan_bad
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-eco-clean top-eco-libs top-eco-pins top-final top-congestion top-detours top-detours-bad top-report top-picture top-early top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-route-repaired top-route-repair top-eco top-eco-clean top-eco-libs top-eco-pins top-final top-congestion top-detours top-detours-bad top-report top-picture top-tree-picture top-early top-clean
 .PHONY: floorplan-check floorplan-check-top floorplan-check-element floorplan-check-bad
 
 # ---------------------------------------------------------------------------
@@ -212,6 +212,11 @@ $(TOP_PICTURE): $(TOP_PLACED)
 	klayout -zz -r flow/lib/picture.py -rd def_file=$(TOP_REPORTS)/3_place.def \
 	    -rd lefs="$(TOP_LEFS)" -rd tech=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyt \
 	    -rd layers=$(TECH_DIR)/platform/ihp-sg13g2/sg13g2.lyp -rd png=$@ -rd width=640
+
+TOP_TREE_ODB = $(or $(TREE_ODB),$(firstword $(wildcard $(TOP_RESULTS)/6_final.odb) $(TOP_RESULTS)/4_cts.odb))
+
+top-tree-picture:
+	$(call draw_tree,$(TOP_TREE_ODB),dfp_top,$(TOP_REPORTS))
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets

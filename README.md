@@ -138,7 +138,7 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and
 docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
-The flow library in flow/lib is at version 3.0.0 ([doc/flow.rst](doc/flow.rst)).
+The flow library in flow/lib is at version 3.1.0 ([doc/flow.rst](doc/flow.rst)).
 
 ## Build and test
 
@@ -155,6 +155,7 @@ synthesis with its early sign-off, and the four-state and scan self-tests.
 | `make top-route-repair` | reroutes nets that detailed routing left with violations (the flow runs it after detailed routing) |
 | `make top-eco` | the repair on the routed top (ECO), the last stage of top-final |
 | `make top-picture`, `make element-picture` | layout pictures of the placed and routed levels |
+| `make top-tree-picture`, `make element-tree-picture` | a picture of the level's clock tree, each net drawn from its driver to its loads and coloured by branch |
 | `make scan-check`, `make xstate-check` | scan shift simulation of every chain, and the four-state simulation |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks, with a summary of what passed |
