@@ -6,7 +6,7 @@ Trancoso-DFP Flow Library
 ========
 
 The flow library holds the Tcl that both levels share, on top of
-OpenROAD-flow-scripts (ORFS). Its version is 3.1.0, kept in flow/lib/VERSION,
+OpenROAD-flow-scripts (ORFS). Its version is 3.0.0, kept in flow/lib/VERSION,
 and every hand-off manifest names the version that wrote it. The major number
 changes when the same inputs give different databases, the minor number when a
 file or make target is added, and the patch number for a fix that leaves the
@@ -56,8 +56,6 @@ the library files and the level files that use them.
    abstract.py             Abstract with the ring as its supply pins           make handoff, for the top
    write_def.tcl,          DEF of a database and its picture                   the picture targets
    picture.py
-   clock_tree_dump.tcl,    Clock nets by branch and their picture              the tree picture targets
-   tree_picture.py
    ======================  ==================================================  ==================================================
 
 2.2 Make targets
@@ -84,7 +82,8 @@ threads of every tool session and ``FLOW_VARIANT`` the ORFS variant.
    make own-checks                   Flat timing, idle power, RC correlation, stage guards, clock
                                      trees
    make element-tree-picture,        A picture of the level's clock tree in build, from the routed
-   top-tree-picture                  database or else the built tree (``TREE_ODB`` names another)
+   top-tree-picture                  database or else the built tree (``TREE_ODB`` names another),
+                                     drawn by scripts/clock_tree_dump.tcl and scripts/tree_picture.py
    make handoff                      The hand-off views of both levels and their manifest
    make handoff-check                The hand-off views read back as chip integration would
                                      (section 5), after a self-test on bad views

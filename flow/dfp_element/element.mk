@@ -157,8 +157,8 @@ $(ELEMENT_ROUTED_PICTURE): $(ELEMENT_ROUTED)
 define draw_tree
 	mkdir -p $(3)
 	TREE_ODB=$(1) TREE_DUMP=$(3)/clock_tree.txt \
-	openroad -no_init -no_splash -threads 1 -exit flow/lib/clock_tree_dump.tcl
-	klayout -zz -r flow/lib/tree_picture.py -rd dump=$(3)/clock_tree.txt \
+	openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree_dump.tcl
+	klayout -zz -r scripts/tree_picture.py -rd dump=$(3)/clock_tree.txt \
 	    -rd title="$(2) clock tree, $(notdir $(1))" -rd png=$(BUILD)/$(2)_tree.png -rd width=720
 endef
 

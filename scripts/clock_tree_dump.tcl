@@ -3,7 +3,7 @@
 # Clock nets, pins and branches of a database
 # ---------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LIBRARY)/setup.tcl
 
 if {![file exists $::env(TREE_ODB)]} {
     utl::error FLW 870 "no database $::env(TREE_ODB)"

@@ -138,7 +138,7 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and
 docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
-The flow library in flow/lib is at version 3.1.0 ([doc/flow.rst](doc/flow.rst)).
+The flow library in flow/lib is at version 3.0.0 ([doc/flow.rst](doc/flow.rst)).
 
 ## Build and test
 
