@@ -25,6 +25,8 @@ balance_branches [concat $::clock_branch_roots clk_elements] slow [dict create d
 balance_branches $::clock_hclk_roots slow {} {sg13g2_buf_2 sg13g2_buf_4} 0.03
 detailed_placement
 
+clear_macro_crossing_rules RM_IHPSG13_*
+
 reload_constraints $::env(TOP_SDC)
 repair_after_clock_tree $::tech_hold_cells [get_lib_cells */sg13g2_buf_*]
 global_connect

@@ -51,3 +51,45 @@ proc clear_clock_port_rules {} {
     utl::info FLW 940 "Clock port nets without a non-default rule now: [llength $cleared] ($cleared)"
     return $cleared
 }
+
+# Clock nets over SRAM rows without a non-default rule
+# At an SRAM's pin edge the global router finds one or two TopMetal1 tracks
+# a cell, so a double-spaced clock net over the row cannot fit there. In run
+# 32 and in the first release run of the planned trees the router then ran
+# 70 extra iterations before it dropped the rule itself (GRT-0273), and run
+# 32 ended with 61 nets routed more than 1 mm round their pins. The rule is
+# taken off every clock net whose pins span an SRAM.
+proc clear_macro_crossing_rules {pattern} {
+    set block [ord::get_db_block]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [[$inst getMaster] getName]]} {
+            lappend macros [$inst getBBox]
+        }
+    }
+    set cleared {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        if {[llength $xs] < 4} continue
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        foreach box $macros {
+            if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+                $net setNonDefaultRule NULL
+                lappend cleared [$net getName]
+                break
+            }
+        }
+    }
+    utl::info FLW 941 "Clock nets over an SRAM without a non-default rule now: [llength $cleared]"
+    return $cleared
+}
