@@ -6,14 +6,16 @@ Release 1.1 signed off with the tree builder's stock trees: 3.486 ns of mean
 insertion at the top and 2.074 ns in the element, with 0.985 ns of skew over
 the top's registers and the element registers 0.39 to 0.83 ns after the top's
 mean (run 43, routed, slow corner). Two earlier attempts at planned trees had
-failed, run 32 and the trial beside run 40. This record finds the cause of the
-second one, gives the trees of the specification's section 7.1 as they are now
+failed, run 32 and the trial beside run 40. This record finds the cause of
+both, gives the trees of the specification's section 7.1 as they are now
 built, and judges them on run 43's placements at the tree stage and at global
 route. Runs 45 to 49 are those trials, each in the worktree of the branch
 that became commit bb65959, with 3 to 6 threads. Run 45 built the element
 from synthesis to its views. Runs 46 to 49 rebuilt the top's tree stage on
 run 43's placement with run 45's element views, and runs 46 and 48 went on
 to global route. Run 49 is the tree stage of commit bb65959 at both levels.
+Run 50, the first release run of bb65959, stopped in the top's global route,
+and run 51 tried its fix on run 50's placement.
 
 1 Cause of the trial beside run 40
 ==================================
@@ -46,7 +48,58 @@ extracted parasitics or whose clock tree path lies outside one clock period.
 Its bad case (tests/cases/views_bad) is the placed view of 35.5 ns, and CI
 expects the check to fail on it.
 
-2 The trees as built
+2 Cause of run 32's detours
+===========================
+
+Commit 18de274 was built again in a worktree of its own at 6 threads, the
+element to its views and the top through global route. Its global route ran
+70 extra iterations, dropped a non-default rule (GRT-0273) and ran 72 more,
+and left 68 nets more than 1 mm beyond their pins' box (run 32: 61). The tie
+net of run 32's record took the same way round the north-western element.
+
+The root stage of that commit put all eleven clk gates in one column beside
+the hub, so each SRAM gate's output and the builder's chain of balance
+buffers behind it ran north or south across the middle of the SRAM rows.
+Those nets carry the tree's double-spaced rule. 17 such clock nets crossed
+an SRAM row, against 7 in run 43, and over the rows they need TopMetal1,
+where the router finds one or two tracks a cell at the SRAMs' pin edges::
+
+   capacity:1 usage:300 overflow:299 (1922.4, 424.8) - (1929.6, 432.0) net:delaynet_38_clk
+   capacity:2 usage:300 overflow:298 (1440.0, 1555.2) - (1447.2, 1562.4) net:u_pw1_clock_gate_root_net
+
+Table 2 gives the global route of that database and of three changes to it,
+each run alone at 2 threads. The rule taken off the 17 clock nets over an
+SRAM row routes clean with the row straps and the new scan chains kept. The
+row straps on run 43's tree route clean, and the mainline grid under the new
+trees does not.
+
+.. table:: Table 2. Global route of run 32's database
+
+   ==================================  ======  ======  =========  =======  ========
+   Database                            Extra   Detour  Wire (m)   Runtime  TopMetal1
+                                       iters   nets               (min)    demand
+   ==================================  ======  ======  =========  =======  ========
+   Run 43                              18      0       5.512      2.8      3,287
+   Commit 18de274                      142     68      5.978      32.0     785
+   Run 43's tree with the row straps   19      0       5.563      3.1      3,190
+   18de274 with the mainline grid      286     52      5.929      60.7     851
+   18de274, rule off the 17 nets       20      0       5.499      2.8      3,249
+   ==================================  ======  ======  =========  =======  ========
+
+The row straps, the scan chains and the legalizer's moves after the tree
+(4,501 um in all, against 21,164 um in run 43) are therefore not the cause.
+The first release run of the planned trees (run 50) met the same fault: its
+global route was still removing overflow after 70 extra iterations when it
+dropped the rule of u_cal0_clock_gate_root_net, and it was stopped. The SRAM
+clock pins now hang on their gates' nets, which run from the hub across the
+rows. The top's tree stage therefore takes the non-default rule off every
+clock net whose pins span an SRAM (flow/lib/clock.tcl,
+clear_macro_crossing_rules, commit 723462e). Run 51 rebuilt run 50's tree
+stage with it at 12 threads: 11 clock nets lost the rule, and the global
+route converged in 18 extra iterations with no overflow, no net more than
+1 mm beyond its pins and 5.404 m of wire.
+
+3 The trees as built
 ====================
 
 Commit 13400c0's root stage came back (gates beside the root buffer, each with
@@ -74,7 +127,7 @@ following were added, each after a trial showed its cause:
   element branch is balanced with the element's recorded mean latency.
 - hclk has a root stage at the row nearest its port, with its six gates.
 
-3 Trials
+4 Trials
 ========
 
 Table 1 gives the tree stage of each trial against run 43 (slow corner,
@@ -112,12 +165,12 @@ Run 45's element was routed (6_final.odb) and its views written. With its
 extracted parasitics at slow its registers read 1.307 to 1.394 ns, mean
 1.357 ns and skew 0.087 ns, against run 43's 2.074 ns and 0.202 ns.
 
-Table 2 gives the global route of the top's trials against run 43. Detours
+Table 3 gives the global route of the top's trials against run 43. Detours
 count the nets whose guides reach more than 1 mm beyond their pins' box, and
 the crossings are the nets across the middle of each channel, both from
 flow/dfp_top/detours.tcl.
 
-.. table:: Table 2. Global route of the top
+.. table:: Table 3. Global route of the top
 
    ======  =========  ==========  ==========  =======  ============  ============
    Run     Overflow   Extra       Wire (m)    Detours  West channel  East channel
@@ -135,11 +188,9 @@ guides in that area are as many as in run 43 (Metal2 343 against 352), and the
 signal guides on Metal3 and Metal4 rise by about 8%. The cause was not traced
 further. Run 49's trees were not routed globally before the release run.
 
-4 Not done
+5 Not done
 ==========
 
-- Run 32's 61 detoured nets are treated in a section of their own once the
-  reproduction of commit 18de274 is through global route.
 - No trial was routed in detail at the top, and neither level's trial was
   signed off. The release run of 1.2 (run 50) is the first to do both.
 - The 9 detours of run 48 were not traced to their cause.

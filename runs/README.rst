@@ -65,6 +65,8 @@ the cause and fix of each.
    47   (28)     dfp_top      Tree stage (30)      n/a        n/a         not run      n/a       n/a    n/a            2026-12-25-clock-plan
    48   (28)     dfp_top      Global route (30)    +0.41 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
    49   bb65959  both         Tree stage (30)      +0.41 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-clock-plan
+   50   bb65959  both         Global route, stop   +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-clock-plan
+   51   723462e  dfp_top      Global route (31)    +0.43 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -202,6 +204,12 @@ flow's figures at the tree stage. Not signed off.
 at 4 to 6 threads. WNS and hold are the flow's figures at the end of the tree
 stage. Runs 46 and 48 went on to global route (no overflow). Run 47's balance
 left branches up to 0.40 ns short and was not routed.
+
+(31) Run 50's placement and element views, the tree stage and global route
+of commit 723462e at 12 threads. Run 50 itself (make signoff of bb65959 at 8
+threads) signed nothing: the element passed its flow steps, and the top's
+global route was stopped after 70 extra iterations and a dropped rule
+(GRT-0273).
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
