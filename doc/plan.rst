@@ -529,7 +529,10 @@ hclk's port lies in the die's south-east corner beside the south-eastern
 element, so the port net runs to the nearest row before its root buffer. The
 tree's non-default rule is taken off every clock port net after the tree,
 because the detailed router left hclk's double-spaced port net in pieces at
-its pin.
+its pin. It is also taken off every clock net whose pins span an SRAM. Such a
+net crosses the SRAM row on TopMetal1, where the SRAMs' pin edges leave one
+or two tracks a routing cell, and a double-spaced net there kept the global
+router from converging (run record, clock trees to the plan).
 
 The flow finds the clock pins, the hub buffer and the gates by query and takes
 the cluster size and the root and leaf cells from the Liberty and the buffer
