@@ -93,6 +93,17 @@ Closed:
   30), against 26 to 37 in runs 27 and 28.
 - The hand-off: `make handoff` writes every view, and `make handoff-check`
   passes its self-test and all 112 read-back items on run 43.
+- The clock plan's earlier failures are found at their cause (record of the
+  clock trees to the plan). The trial beside run 40 read element views
+  written from the placed element (35.5 ns of insertion delay), which the
+  top's tree stage now refuses. Run 32's 61 detoured nets came from the
+  tree's double-spaced rule on clock nets across the SRAM rows, which the
+  top's tree stage now takes off (run 51: 18 extra iterations, no detour).
+- The clock-tree plan's review (review table, section 4): seven faults, each
+  with its fix or reason.
+- The element's abstract and both hand-off abstracts carry the antenna gate
+  and diffusion areas of their pins, and the hand-off check fails without
+  them (record of the antenna areas).
 
 Open:
 - Why the router's second route in one session dropped the port ends of
@@ -100,11 +111,13 @@ Open:
   check every port wire and stop if a second route leaves one off its pin.
 - The element's Metal4 capacitance reads +4.2% on run 43 with a factor from
   three runs, inside the 5% limit but with little room.
-- The clock trees of release 1.2 are built but not yet signed off. The trial
-  beside run 40 had read element views written from the element's placed
-  database, whose unbuffered clock net gave 35.5 ns of insertion delay, and
-  the builder balanced the top to it (record of the clock plan). The top's
-  tree stage now refuses such views.
+- The clock trees of release 1.2 are not yet signed off. Its release run
+  (run 52) is recorded in the runs table when it ends.
+- Trial run 48 left 9 nets of the spine's east edge routed about 1 mm round
+  their pins at global route, not traced; run 51's global route had none.
+- flow/lib/picture.py ends with status 0 when KLayout reads nothing, so the
+  layout picture targets do not stop on an empty picture. The tree picture
+  script stops.
 
 ## Release 1.1
 
