@@ -188,7 +188,53 @@ guides in that area are as many as in run 43 (Metal2 343 against 352), and the
 signal guides on Metal3 and Metal4 rise by about 8%. The cause was not traced
 further. Run 49's trees were not routed globally before the release run.
 
-5 Not done
+5 Release run
+=============
+
+Run 52 is ``make signoff`` of commit 723462e from a clean checkout and an
+empty build folder, at 12 threads, from 08:40 UTC. Its tree stage read, by
+the method of Table 1, a mean of 1.296 ns and a skew of 0.094 ns in the
+element (455 tree cells, 7 in balance chains, 236 hold buffers), and 2.172 ns
+and 0.266 ns at the top's clk (1,524 tree cells, 57 in balance chains, 225
+hold buffers), with hclk at 1.557 ns and 0.087 ns. The element pins arrived
+at 0.963 ns and the element's mean register latency from its pin is
+1.197 ns, so the element registers stood 0.012 ns before the top's mean. The
+top's tree stage took the rule off 11 clock nets over an SRAM, and its global
+route converged in 18 extra iterations.
+
+The element signed off::
+
+   SIGNOFF PASS dfp_element: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Table 4 gives its sign-off figures against run 43's.
+
+.. table:: Table 4. dfp_element at sign-off
+
+   ==========================  ==========  ==========
+   Figure                      Run 43      Run 52
+   ==========================  ==========  ==========
+   Setup at slow (ns)          +0.764      +0.946
+   Hold at fast (ns)           +0.067      +0.037
+   Mean clock latency (ns)     2.076       1.344
+   Clock skew (ns)             0.202       0.137
+   Port skew (ns)              0.166       0.078
+   Clock power (mW)            3.770       2.066
+   Power (mW)                  7.375       5.658
+   Worst static drop (%)       0.091       0.117
+   Placed cells                21,883      21,474
+   ==========================  ==========  ==========
+
+The pictures doc/images/dfp_element_tree.png and doc/images/dfp_top_tree.png
+show both routed trees of run 52, each clock net drawn from its driver to its
+loads and coloured by branch (make element-tree-picture and top-tree-picture).
+
+The top passed its flow steps (top-final, 8,487 s). Its ECO read setup
++0.426 ns at slow and hold -0.010 ns at fast on the extracted wires before
+its repair and +0.087 ns after it, left no router violation, and every port
+net reached its pin (FLW-0966). The top's sign-off and the own checks were
+still running when this section was written.
+
+6 Not done
 ==========
 
 - No trial was routed in detail at the top, and neither level's trial was

@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 43, commit c84e8ff, after its ECO and pin
+*dfp_top routed (runs table run 52, commit 723462e, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
@@ -58,13 +58,19 @@ holds run 43's figures (record of hclk's root and port wires).
 **Release 1.2 is in progress.** Both clock trees are rebuilt to the clock plan
 of the specification (section 7.1): root stages with the gates beside them,
 SRAM clock pins on their branch heads, the builder's balance buffers replaced
-by balance chains at each branch's entry, an hclk root stage, and element
-views that record their mean register latency for the top's balance. On run
-43's placements the tree stage read a mean insertion of 1.296 ns (element,
-skew 0.094 ns) and 2.192 ns (top, skew 0.266 ns), against 2.03 and 3.50 ns of
-release 1.1 (plan, Table 14a). The figures in the table above stay those of
-run 43 until the release run of 1.2 is recorded. The element's abstract now
-carries the antenna areas of its pins, and the flow library is at 3.0.0.
+by balance chains at each branch's entry, an hclk root stage, element views
+that record their mean register latency for the top's balance, and no
+double-spaced rule on clock nets over an SRAM. Its release run, run 52
+(`make signoff` of commit 723462e from a clean checkout and an empty build
+folder, 12 threads), gave SIGNOFF PASS at dfp_element: setup +0.946 ns, hold
++0.037 ns, mean clock latency 1.344 ns and skew 0.137 ns at sign-off (run 43:
+2.076 and 0.202 ns), clock power 2.07 mW against 3.77 mW and power 5.66 mW
+against 7.38 mW. The top was routed and passed its flow stages (ECO on the
+extracted wires: setup +0.426 ns, hold +0.087 ns after repair, no router
+violation, every port net on its pin); its sign-off and the own checks were
+still running when this was written, so the table above stays run 43's. The
+element's abstract now carries the antenna areas of its pins, and the flow
+library is at 3.0.0.
 
 Run 42 had failed the top's parasitics, routing and lvs checks on two AHB
 input nets left open at their port pins. Commit c84e8ff takes the clock
