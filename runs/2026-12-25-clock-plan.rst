@@ -231,8 +231,32 @@ loads and coloured by branch (make element-tree-picture and top-tree-picture).
 The top passed its flow steps (top-final, 8,487 s). Its ECO read setup
 +0.426 ns at slow and hold -0.010 ns at fast on the extracted wires before
 its repair and +0.087 ns after it, left no router violation, and every port
-net reached its pin (FLW-0966). The top's sign-off and the own checks were
-still running when this section was written.
+net reached its pin (FLW-0966). The top signed off::
+
+   SIGNOFF PASS dfp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Table 5 gives its sign-off figures against run 43's, as sign-off measures
+them. Its antenna check no longer notes the element's inputs as unchecked.
+
+.. table:: Table 5. dfp_top at sign-off
+
+   ==========================  ==========  ==========
+   Figure                      Run 43      Run 52
+   ==========================  ==========  ==========
+   Setup at slow (ns)          +0.780      +0.731
+   Hold at fast (ns)           +0.079      +0.101
+   Mean clock latency (ns)     3.488       2.468
+   Clock skew (ns)             0.985       0.628
+   Port skew (ns)              0.411       0.208
+   Clock power (mW)            8.361       5.794
+   Power (mW)                  46.955      37.379
+   Worst static drop (%)       0.266       0.198
+   Placed cells                60,614      59,165
+   ==========================  ==========  ==========
+
+The own checks (clock report, flat timing, idle power, RC correlation, stage
+guards), the power breakdown by class and the hand-off were still running or
+not yet run when this section was written.
 
 6 Not done
 ==========

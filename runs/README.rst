@@ -67,7 +67,7 @@ the cause and fix of each.
    49   bb65959  both         Tree stage (30)      +0.41 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-clock-plan
    50   bb65959  both         Global route, stop   +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-clock-plan
    51   723462e  dfp_top      Global route (31)    +0.43 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
-   52   723462e  both         Sign-off, run (32)   +0.946     0           +0.037       0         0      54.0%, 21,474  2026-12-25-clock-plan
+   52   723462e  both         Sign-off, PASS (32)  +0.731     0           +0.101       0         0      n/a            2026-12-25-clock-plan
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -213,9 +213,10 @@ global route was stopped after 70 extra iterations and a dropped rule
 (GRT-0273).
 
 (32) make signoff of 723462e from an empty build folder at 12 threads, the
-release run of 1.2. The element signed off (29 checks); WNS, hold and area
-are its sign-off figures. The top passed its flow steps; its sign-off and the
-own checks were running when this row was written.
+release run of 1.2. Both levels signed off (element 29 checks, setup
++0.946 ns, hold +0.037 ns; top 30 checks). WNS and hold are the top's
+sign-off figures. The own checks and the hand-off were running when this row
+was written.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

@@ -65,10 +65,13 @@ double-spaced rule on clock nets over an SRAM. Its release run, run 52
 folder, 12 threads), gave SIGNOFF PASS at dfp_element: setup +0.946 ns, hold
 +0.037 ns, mean clock latency 1.344 ns and skew 0.137 ns at sign-off (run 43:
 2.076 and 0.202 ns), clock power 2.07 mW against 3.77 mW and power 5.66 mW
-against 7.38 mW. The top was routed and passed its flow stages (ECO on the
-extracted wires: setup +0.426 ns, hold +0.087 ns after repair, no router
-violation, every port net on its pin); its sign-off and the own checks were
-still running when this was written, so the table above stays run 43's. The
+against 7.38 mW. It gave SIGNOFF PASS at dfp_top (30 checks): setup +0.731 ns,
+hold +0.101 ns, power 37.38 mW against 46.95 mW, clock power 5.79 mW against
+8.36 mW, mean clock latency 2.468 ns against 3.488 ns, clock skew 0.628 ns
+against 0.985 ns and port skew 0.208 ns against 0.411 ns, all as sign-off
+measures them, with no antenna note left on the element's inputs. The own
+checks and the hand-off of run 52 were still running when this was written,
+so the table above stays run 43's and release 1.2 is not yet tagged. The
 element's abstract now carries the antenna areas of its pins, and the flow
 library is at 3.0.0.
 
