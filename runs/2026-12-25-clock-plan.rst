@@ -254,9 +254,38 @@ them. Its antenna check no longer notes the element's inputs as unchecked.
    Placed cells                60,614      59,165
    ==========================  ==========  ==========
 
-The own checks (clock report, flat timing, idle power, RC correlation, stage
-guards), the power breakdown by class and the hand-off were still running or
-not yet run when this section was written.
+Scan shift through every chain and the four-state simulation passed. Of the
+own checks, flat timing (setup +0.444 ns, hold +0.059 ns), idle power, the
+stage guards and the clock report passed, and the RC correlation failed on
+the element's Metal4::
+
+   FAIL dfp_element_Metal4: R +0.4%, C +8.4% over 167 nets (25170 um), limit 5%
+
+Table 6 gives the routed clock report at the slow corner and the clock power
+of the idle-power check (typical corner, the workload's windows), against run
+43.
+
+.. table:: Table 6. Routed clocks and clock power
+
+   ========================================  ===============  ===============
+   Figure                                    Run 43           Run 52
+   ========================================  ===============  ===============
+   Element clk mean, skew (ns)               2.074, 0.202     1.343, 0.137
+   Top clk mean, skew (ns)                   3.486, 0.985     2.466, 0.628
+   Top hclk mean, skew (ns)                  1.852, 0.154     1.758, 0.131
+   Element registers from the top's mean     +0.390 to        -0.030 to
+   (ns)                                      +0.833           -0.015
+   Element clock power, busy, idle (mW)      13.97, 2.31      8.06, 1.20
+   Top clock power with elements (mW)        72.79, 16.39     44.80, 9.65
+   Idle ratio, element and top               7.6%, 12.3%      6.1%, 10.7%
+   ========================================  ===============  ===============
+
+Every target of the plan is met except two. The top's clk skew is 0.628 ns
+against 0.40 ns, although the tree stage read 0.266 ns, and where the routed
+tree spreads was not traced. The element's Metal4 capacitance factor must be
+derived again from run 52's nets, which changes both levels' databases. The
+power breakdown by class was not run on run 52, and the hand-off was still
+running when this section was written.
 
 6 Not done
 ==========

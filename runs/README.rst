@@ -215,8 +215,8 @@ global route was stopped after 70 extra iterations and a dropped rule
 (32) make signoff of 723462e from an empty build folder at 12 threads, the
 release run of 1.2. Both levels signed off (element 29 checks, setup
 +0.946 ns, hold +0.037 ns; top 30 checks). WNS and hold are the top's
-sign-off figures. The own checks and the hand-off were running when this row
-was written.
+sign-off figures. Every own check passed but the RC correlation (element
+Metal4 C +8.4%); the hand-off was running when this row was written.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

@@ -25,21 +25,23 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.764 ns, top +0.780 ns at sign-off; flat +0.545 ns | 43, c84e8ff |
-| Hold at fast | slack >= 0 | element +0.067 ns, top +0.079 ns at sign-off; flat +0.038 ns | 43, c84e8ff |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.946 ns, top +0.731 ns at sign-off; flat +0.444 ns | 52, 723462e |
+| Hold at fast | slack >= 0 | element +0.037 ns, top +0.101 ns at sign-off; flat +0.059 ns | 52, 723462e |
 | Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 43, c84e8ff |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.623, +0.525, +0.585 ns | 43, c84e8ff |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.606, +0.372, +0.641 ns | 43, c84e8ff |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.623, +0.551, +0.777 ns | 52, 723462e |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.500, +0.431, +0.444 ns | 52, 723462e |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
-| RC correlation, per layer | within 5% | element: R within 0.3%, C within 4.2% (Metal4) on Metal2 to Metal5; top: R within 0.4%, C within 3.4% on Metal2 to TopMetal1 | 43, c84e8ff |
+| RC correlation, per layer | within 5% | element: R within 0.4%, C within 1.6% on Metal2, Metal3 and Metal5, **Metal4 C +8.4% (missed)**; top: R within 0.5%, C within 3.4% on Metal2 to TopMetal1 | 52, 723462e |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level | 1.5% per rail | element VDD 0.091%, VSS 0.091%; top VDD 0.266%, VSS 0.235% (sign-off's ir check) | 43, c84e8ff |
-| Idle power against full load | <= 15% | element 7.6%, top 12.3%, from RTL activity | 43, c84e8ff |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 43, c84e8ff |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 46.95 mW) | 43, c84e8ff |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 43's sign-off and in CI | 43, c84e8ff |
+| Static IR drop per level | 1.5% per rail | element 0.117%, top 0.198% worst rail (sign-off's ir check) | 52, 723462e |
+| Idle power against full load | <= 15% | element 6.1%, top 10.7%, from RTL activity | 52, 723462e |
+| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean | element 1.343 and 0.137 ns; top clk 2.466 ns, **skew 0.628 ns (missed)**, element registers -0.030 to -0.015 ns; hclk 1.758 and 0.131 ns | 52, 723462e |
+| Clock power, typical, busy and idle | 30% below release 1.1 | element 8.06 and 1.20 mW (-42%, -48%); top with elements 44.80 and 9.65 mW (-38%, -41%), from the idle-power check's clock group | 52, 723462e |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.66 mW) | 52, 723462e |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 37.38 mW; run 43 46.95 mW) | 52, 723462e |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 52's sign-off and in CI | 52, 723462e |
 | Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
 | Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
 
@@ -66,12 +68,15 @@ folder, 12 threads), gave SIGNOFF PASS at dfp_element: setup +0.946 ns, hold
 +0.037 ns, mean clock latency 1.344 ns and skew 0.137 ns at sign-off (run 43:
 2.076 and 0.202 ns), clock power 2.07 mW against 3.77 mW and power 5.66 mW
 against 7.38 mW. It gave SIGNOFF PASS at dfp_top (30 checks): setup +0.731 ns,
-hold +0.101 ns, power 37.38 mW against 46.95 mW, clock power 5.79 mW against
-8.36 mW, mean clock latency 2.468 ns against 3.488 ns, clock skew 0.628 ns
-against 0.985 ns and port skew 0.208 ns against 0.411 ns, all as sign-off
-measures them, with no antenna note left on the element's inputs. The own
-checks and the hand-off of run 52 were still running when this was written,
-so the table above stays run 43's and release 1.2 is not yet tagged. The
+hold +0.101 ns, power 37.38 mW against 46.95 mW, with no antenna note left
+on the element's inputs. Scan shift, the four-state simulation, flat timing,
+idle power, the stage guards and the clock report passed. One own check
+failed: the element's Metal4 capacitance reads +8.4% against 5% (pending
+list), because the planned tree changed the element's net mix, as feared.
+The top's routed clk skew is 0.628 ns against the plan's 0.40 ns (tree stage
+0.266 ns). The hand-off of run 52 was still running when this was written.
+Release 1.2 is therefore not tagged; release 1.1 stays the signed-off
+release. The
 element's abstract now carries the antenna areas of its pins, and the flow
 library is at 3.0.0.
 
@@ -118,10 +123,14 @@ Open:
 - Why the router's second route in one session dropped the port ends of
   haddr[10] and haddr[12] in run 42 was not traced; the ECO stages now
   check every port wire and stop if a second route leaves one off its pin.
-- The element's Metal4 capacitance reads +4.2% on run 43 with a factor from
-  three runs, inside the 5% limit but with little room.
-- The clock trees of release 1.2 are not yet signed off. Its release run
-  (run 52) is recorded in the runs table when it ends.
+- The element's Metal4 capacitance reads +8.4% against 5% on run 52 with the
+  factor from runs 39, 40 and 42 (run 43: +4.2%). The planned tree changed
+  the element's net mix, so the factor must be derived again and both levels
+  rebuilt (pending list).
+- The top's routed clk skew is 0.628 ns on run 52 against the plan's
+  0.40 ns, from 0.266 ns at the tree stage; where the routed tree spreads was
+  not traced. The power breakdown by class (make power-breakdown) was not
+  run on run 52.
 - Trial run 48 left 9 nets of the spine's east edge routed about 1 mm round
   their pins at global route, not traced; run 51's global route had none.
 - flow/lib/picture.py ends with status 0 when KLayout reads nothing, so the
