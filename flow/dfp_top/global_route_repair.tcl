@@ -96,8 +96,11 @@ report_route_repair "After design repair"
 
 # A leaf of the fit's tree in the hub hung on a 2 mm wire round two macro
 # rows, and its registers saw 587 ps of clock slew (run 19). Each clock net
-# gets a buffer beside those of its loads whose slew at the slow corner is
-# over 0.15 ns, which keeps the far wire off the registers' clock pins.
+# gets a buffer beside those of its register clock pins whose slew at the
+# slow corner is over 0.15 ns, which keeps the far wire off them.
+# Only register clock pins count. Run 52 also buffered the inputs of the
+# trunk, root and level buffers and of the gates' root buffers (35 buffers),
+# which the tree had balanced, and its routed skew rose from 0.27 to 0.63 ns.
 set clock_slew_limit 0.15
 set clock_buffers 0
 foreach net [$block getNets] {
@@ -110,7 +113,8 @@ foreach net [$block getNets] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "" || [get_property $pin slew_max] <= $clock_slew_limit} continue
+        if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+        if {[get_property $pin slew_max] <= $clock_slew_limit} continue
         lappend far $pin
         set box [$inst getBBox]
         incr x [expr {([$box xMin] + [$box xMax]) / 2}]
