@@ -6,7 +6,7 @@ Trancoso-DFP Flow Library
 ========
 
 The flow library holds the Tcl that both levels share, on top of
-OpenROAD-flow-scripts (ORFS). Its version is 3.0.0, kept in flow/lib/VERSION,
+OpenROAD-flow-scripts (ORFS). Its version is 4.0.0, kept in flow/lib/VERSION,
 and every hand-off manifest names the version that wrote it. The major number
 changes when the same inputs give different databases, the minor number when a
 file or make target is added, and the patch number for a fix that leaves the
@@ -177,9 +177,12 @@ The top's factors come from run 28 and hold on run 43. The element's factors
 come from run 39, each its factor times extracted over estimated capacitance
 on that run's element, where the factors of its first two runs had missed
 Metal2 (+5.1%) and Metal4 (+6.6%). Run 39's Metal4 factor read -3.8% and
--5.3% on runs 40 and 42, so that layer's factor (0.884) comes from the 475
-Metal4 nets of runs 39, 40 and 42 together, and reads +4.2% on run 43's
-160 nets.
+-5.3% on runs 40 and 42, and the factor of the 475 Metal4 nets of runs 39, 40
+and 42 together (0.884) read +4.2% on run 43's 160 nets and +8.4% on run 52's
+167, the first element with the planned clock tree. The element's Metal4 nets
+are few, and their extracted capacitance per micron spans 0.134 to
+0.149 fF/um over these five runs, so that layer's factor (0.815) now comes
+from run 52 alone.
 
 4.2 Stage guards
 ----------------
