@@ -19,6 +19,13 @@ from flat_timing import (ELEMENT, ELEMENT_INSTANCES, LAYER_RC, LEVELS, ROOT, TOP
 CLOCKS = {ELEMENT: ["clk"], TOP: ["clk", "hclk"]}
 CORNER_NAMES = ("slow", "typ", "fast")
 
+# Clock tree targets of the plan (Table 16), routed, at the slow corner:
+# mean register latency and skew in ns, and the element registers' offset
+# from the top's mean.
+TARGET_CORNER = "slow"
+TARGETS = {(ELEMENT, "clk"): (1.5, 0.20), (TOP, "clk"): (2.5, 0.40), (TOP, "hclk"): (1.6, 0.20)}
+BALANCE_TARGET = 0.20
+
 # Latencies are the mean of early and late arrival at each clock pin, as the
 # SDC helper takes them for the port budgets. Skew is the spread of those
 # latencies over the registers, so clock gates and macros do not count.
@@ -170,7 +177,8 @@ def report(results, verdict, table):
             lines.append(f"   {level:11}  {corner:6}  {macro['pin']:40}  {macro['latency']:12.3f}  {offset}")
         lines += ["   ===========  ======  ========================================  ============  ===========", ""]
 
-    balance = balance_rows(results, verdict)
+    balance, offsets = balance_rows(results, verdict)
+    lines += target_rows(results, offsets, verdict)
     if balance:
         lines += ["The top balances its own registers against the element registers, which are reached",
                   "through the element clock pin and then the element insertion delay.", "",
@@ -185,8 +193,48 @@ def report(results, verdict, table):
     print(f"table: {table}")
 
 
+def target_rows(results, offsets, verdict, targets=TARGETS, balance_target=BALANCE_TARGET):
+    """Judges the slow corner's figures against the plan's targets, for the levels that were measured."""
+    rows = []
+    for (level, clock), (mean_target, skew_target) in targets.items():
+        if (level, TARGET_CORNER) not in results:
+            continue
+        clocks, _, problem = results[level, TARGET_CORNER]
+        figures = clocks.get(clock) if clocks else None
+        for figure, target in (("mean", mean_target), ("skew", skew_target)):
+            key = f"target_{level}_{clock}_{figure}"
+            if problem or figures is None:
+                verdict.item(key, False, f"no {TARGET_CORNER} figures to judge: {problem or 'no registers'}")
+                continue
+            value = figures["mean"] if figure == "mean" else figures["max"] - figures["min"]
+            verdict.item(key, value <= target, f"{figure} {value:.3f} ns against at most {target:.2f} ns")
+            rows.append(f"   {level:11}  {clock:5}  {figure:6}  {value:10.3f}  {target:10.2f}")
+    if TARGET_CORNER in offsets:
+        key = "target_balance"
+        worst = max(offsets[TARGET_CORNER], key=abs) if offsets[TARGET_CORNER] else None
+        if worst is None:
+            verdict.item(key, False, "no element offsets to judge")
+        else:
+            verdict.item(key, abs(worst) <= balance_target,
+                         f"element registers up to {worst:+.3f} ns from the top's mean, within {balance_target:.2f} ns")
+            rows.append(f"   {'dfp_top':11}  {'clk':5}  {'offset':6}  {worst:+10.3f}  {balance_target:10.2f}")
+    elif any(level == TOP for level, corner in results if corner == TARGET_CORNER) and \
+            any(level == ELEMENT for level, corner in results if corner == TARGET_CORNER):
+        verdict.item("target_balance", False, "no element offsets to judge")
+    if not rows:
+        return []
+    return [f"The targets of the plan are judged at the {TARGET_CORNER} corner. Offset is the element",
+            "registers' largest distance from the top's mean register latency.", "",
+            ".. table:: Clock tree targets", "",
+            "   ===========  =====  ======  ==========  ==========",
+            "   Level        Clock  Figure  Value (ns)  Target (ns)",
+            "   ===========  =====  ======  ==========  =========="] + rows + \
+           ["   ===========  =====  ======  ==========  ==========", ""]
+
+
 def balance_rows(results, verdict):
     rows = []
+    offsets_by_corner = {}
     corners = sorted({corner for level, corner in results if level == TOP})
     for corner in corners:
         if (ELEMENT, corner) not in results:
@@ -213,7 +261,8 @@ def balance_rows(results, verdict):
                         f"{top_mean:10.3f}  {total - top_mean:11.3f}")
         verdict.item(key, True, f"element registers {min(offsets):+.3f} to {max(offsets):+.3f} ns "
                                 f"against the top's mean latency of {top_mean:.3f} ns")
-    return rows
+        offsets_by_corner[corner] = offsets
+    return rows, offsets_by_corner
 
 
 def run(levels, corners, work, stage, extra_sdc=None, jobs=4):
@@ -256,6 +305,19 @@ def selftest(args):
         results = run([ELEMENT], ["typ"], work, "cts", extra, 1)
         case = Verdict(f"clock_report_{label}")
         report(results, case, work / f"{label}.rst")
+        verdict.item(f"case_{label}", bool(case.failed) == failing,
+                     f"failed {case.failed or 'none'}, expected {'a failure' if failing else 'none'}")
+
+    # Figures over the plan's targets must fail, and figures within them pass
+    targets = {("selftest_level", "clk"): (1.5, 0.20)}
+    for label, low, mean, high, offset, failing in (("within_targets", 1.30, 1.40, 1.45, 0.10, False),
+                                                    ("late_mean", 1.50, 1.60, 1.65, 0.10, True),
+                                                    ("wide_skew", 1.10, 1.40, 1.45, 0.10, True),
+                                                    ("far_element", 1.30, 1.40, 1.45, -0.25, True)):
+        results = {("selftest_level", "slow"): ({"clk": {"registers": 8, "min": low, "mean": mean, "max": high}},
+                                                [], None)}
+        case = Verdict(f"clock_report_{label}")
+        target_rows(results, {"slow": [offset, 0.0]}, case, targets)
         verdict.item(f"case_{label}", bool(case.failed) == failing,
                      f"failed {case.failed or 'none'}, expected {'a failure' if failing else 'none'}")
 

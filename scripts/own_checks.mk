@@ -4,14 +4,14 @@
 # ---------------------------------------------------------------------------
 
 OWN_WORK     := $(BUILD)/ownchecks
-OWN_CHECKS   := flat-timing idle-power rc-correlation stage-guards clock-report
+OWN_CHECKS   := flat-timing idle-power power-breakdown rc-correlation stage-guards clock-report
 
 # The levels may run in different flow variants, for example
 # make own-checks OWN_VARIANTS="dfp_element=base dfp_top=v5"
 OWN_VARIANTS ?= dfp_element=$(FLOW_VARIANT) dfp_top=$(FLOW_VARIANT)
 OWN_OPTIONS   = --work $(OWN_WORK) $(addprefix --variant ,$(OWN_VARIANTS))
 
-.PHONY: own-checks $(OWN_CHECKS) flat-timing-element power-breakdown
+.PHONY: own-checks $(OWN_CHECKS) flat-timing-element
 
 # Every check runs even when an earlier one fails, and the target fails if any did.
 own-checks:
@@ -36,7 +36,9 @@ idle-power:
 	python3 scripts/idle_power.py --selftest $(OWN_OPTIONS)
 	python3 scripts/idle_power.py $(OWN_OPTIONS)
 
-# Report by unit, class and clock root, not one of the own checks
+# Power by unit, class and clock root, and the plan's clock power targets.
+# It takes the idle-power check's workload run where there is one, so it
+# comes after that check.
 power-breakdown:
 	python3 scripts/power_breakdown.py --selftest $(OWN_OPTIONS)
 	python3 scripts/power_breakdown.py $(OWN_OPTIONS)

@@ -29,6 +29,11 @@ STA_GROUPS = {"clock": "Clock", "register": "Sequential", "logic": "Combinationa
 # Instance sums must give the design report's groups to this share of its total
 TOLERANCE = 0.002
 
+# Clock network power targets of the plan (Table 16), busy and idle in mW:
+# 30% below release 1.1's run 43. The top's own trees are its clock tree
+# unit, and all of them add the elements' trees.
+POWER_TARGETS = {(ELEMENT, "clock"): (9.78, 1.62), (TOP, "clock"): (11.83, 5.01), (TOP, "all_clock"): (50.95, 11.47)}
+
 # ==============================================================================
 # Cells and netlists
 # ==============================================================================
@@ -413,6 +418,26 @@ def report_level(level, source, windows, structure, results, activity, lines):
                    ["Units fed", "Cells", "Idle power"], rows, [36, 6, 10])
 
 
+def target_rows(level, results, verdict, targets=POWER_TARGETS):
+    """Judges the clock network power of a level against the plan's targets."""
+    rows = []
+    for (target_level, figure), limits in targets.items():
+        if target_level != level:
+            continue
+        for window, limit in zip(("busy", "idle"), limits):
+            by_unit, by_class = results[window][0], results[window][1]
+            value = by_class["clock"] if figure == "all_clock" else by_unit[CLOCK_TREE]["clock"]
+            key = f"target_{level}_{figure}_{window}"
+            verdict.item(key, 0 < value <= limit, f"{value:.3f} mW against at most {limit:.2f} mW")
+            rows.append([figure.replace("_", " "), window, f"{value:.3f}", f"{limit:.2f}"])
+    if not rows:
+        return []
+    return (["The clock network power is judged against the targets of the plan. Clock is the level's",
+             "own trees, and all clock adds the element trees at the top.", ""]
+            + table(f"{level} clock network power targets", ["Figure", "Window", "Power (mW)", "Target (mW)"],
+                    rows, [10, 6, 10, 11]))
+
+
 # ==============================================================================
 # Gates not yet in the netlist
 # ==============================================================================
@@ -578,6 +603,16 @@ def selftest(args):
         tally(structure, power, groups, "selftest", "idle", case)
         verdict.item(f"case_{label}", bool(case.failed) == failing,
                      f"failed {case.failed or 'none'}, expected {'a failure' if failing else 'none'}")
+    # Clock power over a target must fail, and power within it pass
+    targets = {("selftest_level", "clock"): (2.0, 1.0)}
+    for label, busy, idle, failing in (("within_targets", 1.9, 0.9, False), ("busy_over", 2.1, 0.9, True),
+                                       ("idle_over", 1.9, 1.1, True), ("no_clock", 0.0, 0.0, True)):
+        results = {window: ({CLOCK_TREE: Counter(clock=value)}, Counter(clock=value))
+                   for window, value in (("busy", busy), ("idle", idle))}
+        case = Verdict(f"power_breakdown_{label}")
+        target_rows("selftest_level", results, case, targets)
+        verdict.item(f"case_{label}", bool(case.failed) == failing,
+                     f"failed {case.failed or 'none'}, expected {'a failure' if failing else 'none'}")
     (work / "empty.txt").write_text("Internal Switching Leakage Total\n")
     try:
         read_instance_power(work / "empty.txt")
@@ -625,6 +660,7 @@ def main():
             source, structure, results, activity = level_breakdown(level, saifs, windows, args, work, cells,
                                                                    verdict)
             report_level(level, source, windows, structure, results, activity, lines)
+            lines += target_rows(level, results, verdict)
             if gates and level == TOP:
                 gate_estimate(level, structure, results, saifs, windows, gates, lines)
         except CannotRun as problem:

@@ -191,7 +191,7 @@ synthesis with its early sign-off, and the four-state and scan self-tests.
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff |
 | `make signoff` | both levels to GDS, both sign-off runs and the own checks, with a summary of what passed |
 | `make floorplan-check` | floorplan and scan targets of both levels |
-| `make own-checks` | flat timing, idle power, RC correlation, stage guards, clock report |
+| `make own-checks` | flat timing, idle power, power breakdown with the clock power targets, RC correlation, stage guards, clock report with the clock tree targets |
 | `signoff run signoff/dfp_element.toml --out build/signoff/dfp_element` | the element's whole sign-off (likewise signoff/dfp_top.toml) |
 
 `build/` holds every result and is not committed.
