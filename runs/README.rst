@@ -68,6 +68,7 @@ the cause and fix of each.
    50   bb65959  both         Global route, stop   +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-clock-plan
    51   723462e  dfp_top      Global route (31)    +0.43 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
    52   723462e  both         Sign-off, PASS (32)  +0.731     0           +0.101       0         0      n/a            2026-12-25-clock-plan
+   53   aef1c65  dfp_top      Global route (33)    +0.211     n/a         +0.100       n/a       n/a    n/a            2026-12-25-release-1.2
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -216,7 +217,12 @@ global route was stopped after 70 extra iterations and a dropped rule
 release run of 1.2. Both levels signed off (element 29 checks, setup
 +0.946 ns, hold +0.037 ns; top 30 checks). WNS and hold are the top's
 sign-off figures. Every own check passed but the RC correlation (element
-Metal4 C +8.4%); the hand-off was running when this row was written.
+Metal4 C +8.4%). Its hand-off, stopped with the session, was made again in
+the same build folder and passed all 114 read-back items.
+
+(33) The repair on the global route's wires of commit aef1c65, on a copy of
+run 52's unrepaired global-route database and element views, at 4 threads.
+WNS and hold are the stage's own figures after its hold repair. Not routed.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
