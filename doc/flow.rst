@@ -179,10 +179,13 @@ on that run's element, where the factors of its first two runs had missed
 Metal2 (+5.1%) and Metal4 (+6.6%). Run 39's Metal4 factor read -3.8% and
 -5.3% on runs 40 and 42, and the factor of the 475 Metal4 nets of runs 39, 40
 and 42 together (0.884) read +4.2% on run 43's 160 nets and +8.4% on run 52's
-167, the first element with the planned clock tree. The element's Metal4 nets
-are few, and their extracted capacitance per micron spans 0.134 to
-0.149 fF/um over these five runs, so that layer's factor (0.815) now comes
-from run 52 alone.
+167, the first element with the planned clock tree. A factor from run 52 alone
+(0.815) then read -8.6% on run 54. The element's Metal4 and Metal5 nets are
+few, and their extracted capacitance per micron moves from run to run by
+about as much as the limit (Metal4 0.134 to 0.149 fF/um over runs 39 to 54),
+so the factors of both layers (0.869 and 1.013) come from the six runs
+together. On each of the six, the Metal4 factor would read between -3.8% and
++6.6%, and the Metal5 factor between -3.3% and +2.3%.
 
 4.2 Stage guards
 ----------------

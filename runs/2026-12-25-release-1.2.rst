@@ -7,7 +7,7 @@ three of the plan's clock targets (specification, section 7.1.6, Table 16):
 the top's clk skew, hclk's mean insertion delay and the top's own busy clock
 power. Its RC correlation missed on the element's Metal4. This record traces the
 clock misses to one step of the top's global-route stage, gives the new
-Metal4 factor, and holds the release run that followed, run 54.
+Metal4 factor, and holds the release run that followed.
 
 1 Clock buffers of the global-route stage
 =========================================
@@ -126,27 +126,45 @@ Run 52's hclk at the tree stage was 1.536 / 1.557 / 1.623 ns and routed
 Run 52's RC correlation read the element's Metal4 capacitance at +8.4%
 (167 nets, 3,666 fF estimated against 3,381 fF extracted at typical). The
 factor 0.884 came from runs 39, 40 and 42, and had read +4.2% on run 43.
-The element's Metal4-dominant nets are few, and their extracted capacitance
-per micron differs from run to run more than the other layers' (Table 4).
+Commit dfd6c18 took the factor from run 52 alone, the first element with
+the planned tree: 0.884 x 3,381 / 3,666 = 0.815. Run 54, the release run
+of that commit, routed its element with it, and the RC correlation of that
+element, run at once on its own, read::
 
-.. table:: Table 4. Element Metal4 nets, extracted capacitance per micron
+   OPEN dfp_element_Metal4: R +0.3%, C -8.6% over 155 nets (25037 um), limit 5%
+   pass dfp_element_Metal5: R -0.1%, C -4.7% over 110 nets (24883 um), limit 5%
 
-   ===  ====  ===========  ===============  ==============
-   Run  Nets  Length (um)  Extracted (fF)   fF/um
-   ===  ====  ===========  ===============  ==============
-   39   157   25,838       3,649            0.1412
-   40   156   27,394       4,024            0.1469
-   42   156   27,181       4,054            0.1491
-   43   159   24,544       3,435            0.1399
-   52   167   25,170       3,381            0.1343
-   ===  ====  ===========  ===============  ==============
+Run 54 was stopped in the top's tree stage, since its element could not
+pass. The element's Metal4-dominant nets are few, and their extracted
+capacitance per micron differs from run to run by about as much as the
+limit, with no trend that follows the clock tree or the factor (Table 4).
+Metal5 shows the same on a smaller scale.
+
+.. table:: Table 4. Element Metal4 and Metal5 nets, extracted capacitance per micron
+
+   ===  ======  ===========  ===============  ======  ======  ===========  ===============  ======
+   Run  Metal4  Length (um)  Extracted (fF)   fF/um   Metal5  Length (um)  Extracted (fF)   fF/um
+   ===  ======  ===========  ===============  ======  ======  ===========  ===============  ======
+   39   157     25,838       3,649            0.1412  111     29,154       4,189            0.1437
+   40   156     27,394       4,024            0.1469  108     26,445       3,780            0.1429
+   42   156     27,181       4,054            0.1491  107     27,397       4,017            0.1466
+   43   159     24,544       3,435            0.1399  93      24,337       3,609            0.1483
+   52   167     25,170       3,381            0.1343  97      24,828       3,626            0.1460
+   54   155     25,037       3,692            0.1475  110     24,883       3,760            0.1511
+   ===  ======  ===========  ===============  ======  ======  ===========  ===============  ======
 
 Table 4 counts the signal nets only. The correlation check also counts a few
-clock nets (none on Metal4 in run 52), so its net counts differ by up to
-four. Pooled over all five runs, a factor would read +6% on run 52, so
-commit dfd6c18 takes the factor from run 52 alone, the first element with
-the planned tree: 0.884 x 3,381 / 3,666 = 0.815. The flow library goes to
-4.0.0 with it, since the element's database changes.
+clock nets, so its net counts differ by up to four. The figures come from
+the RC correlation's DEF and SPEF of each run, split by a one-off script.
+
+The factors of both layers now come from the six runs together, each run's
+estimate taken back to a factor of 1: Metal4 0.869 from 950 nets (22,235 fF
+extracted against 25,592 fF), Metal5 1.013 from 626 nets (22,981 fF against
+22,684 fF). Applied to the six runs, the Metal4 factor reads +1.2%, -2.3%,
+-3.8%, +2.3%, +6.6% and -2.5%, and the Metal5 factor +1.8%, +2.3%, -0.2%,
+-1.2%, +0.3% and -3.3%. Run 52 would still miss on Metal4. These factors
+are the third attempt at that layer. The flow library stays at 4.0.0, which
+no hand-off has named yet.
 
 3 Hand-off of run 52
 ====================

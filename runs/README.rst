@@ -69,6 +69,7 @@ the cause and fix of each.
    51   723462e  dfp_top      Global route (31)    +0.43 (5)  n/a         +0.05 (5)    0         n/a    n/a            2026-12-25-clock-plan
    52   723462e  both         Sign-off, PASS (32)  +0.731     0           +0.101       0         0      n/a            2026-12-25-clock-plan
    53   aef1c65  dfp_top      Global route (33)    +0.211     n/a         +0.100       n/a       n/a    n/a            2026-12-25-release-1.2
+   54   dfd6c18  both         Tree stage, stop     n/a (34)   n/a         n/a          n/a       n/a    n/a            2026-12-25-release-1.2
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -223,6 +224,10 @@ the same build folder and passed all 114 read-back items.
 (33) The repair on the global route's wires of commit aef1c65, on a copy of
 run 52's unrepaired global-route database and element views, at 4 threads.
 WNS and hold are the stage's own figures after its hold repair. Not routed.
+
+(34) make signoff of dfd6c18 from an empty build folder at 12 threads. The
+element was routed and its RC correlation, run on its own, read -8.6% on
+Metal4; the run was stopped in the top's tree stage.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

@@ -51,18 +51,20 @@ NEIGHBOUR_STEP = 2
 # micron of the routed nets that run at least 90% on that layer. The element's
 # factors come from the RC correlation of its run 39 (388 nets on Metal2, 584
 # on Metal3, 161 on Metal4 and 112 on Metal5), each the factor of that run
-# times extracted over estimated capacitance. Metal4 carries few nets of its
-# own, and their extracted capacitance per micron moved from run to run
-# (0.134 to 0.149 fF/um over runs 39, 40, 42, 43 and 52). Its factor comes
-# from run 52, the first with the planned clock tree (167 nets, 3,381 fF
-# extracted against 3,666 fF estimated at 0.884). The top's channels and
+# times extracted over estimated capacitance. Metal4 and Metal5 carry few
+# nets of their own (93 to 167 a run), and their extracted capacitance per
+# micron moves from run to run (Metal4 0.134 to 0.149 fF/um over runs 39 to
+# 54), more than a factor from one run can follow. Their factors come from
+# runs 39, 40, 42, 43, 52 and 54 together: 950 Metal4 nets with 22,235 fF
+# extracted against 25,592 fF estimated at a factor of 1, and 626 Metal5
+# nets with 22,981 fF against 22,684 fF. The top's channels and
 # spine are denser than the element on Metal3 to Metal5. Its factors come
 # from the RC correlation of its run 28 (5,044 nets: 812 on Metal2, 3,449 on Metal3,
 # 369 on Metal4, 403 on Metal5 and 11 on TopMetal1), each the run 19 factor
 # times extracted over estimated capacitance. TopMetal1 carries few, sparse
 # nets in the top, so its capacitance is well below the pattern's.
 DENSITY_FACTOR = {
-    "element": {"Metal2": 0.926, "Metal3": 1.092, "Metal4": 0.815, "Metal5": 0.999},
+    "element": {"Metal2": 0.926, "Metal3": 1.092, "Metal4": 0.869, "Metal5": 1.013},
     "top":     {"Metal2": 0.970, "Metal3": 1.244, "Metal4": 0.943, "Metal5": 1.270, "TopMetal1": 0.641},
 }
 
