@@ -593,6 +593,14 @@ to eight registers differ by less than that. sg13g2_buf_4 rises by 50 ps at
 so the leaves are sg13g2_buf_8. Every other tree buffer is sg13g2_buf_16, as are
 the roots, the trunk and the buffers after the gates.
 
+The builder's largest cluster diameter must let the densest large branch fill
+its clusters. It is 50 um in the element, where the engine's side is 51 um, and
+70 um in the top, where the fit's and the cross-spectrum's sides are 60 and
+64 um. At 50 um the top's tree took 1,071 leaves for its 6,954 registers (run
+52); at 70 um it takes 944, for 0.014 ns more skew at the tree stage (run 57).
+The spine's and the broadcast's clusters stay part-filled, and a larger
+diameter has not been tried.
+
 Dummy loads are not used. Run 43's trees carry 213 in each element (33
 sg13g2_buf_16, 38 sg13g2_buf_8 and 142 inverters) and 584 in the top. They draw
 about 1.0 mW of each element's 14.0 mW of busy clock power, and taking them out

@@ -120,6 +120,39 @@ parasitics, against the same measure of run 52. Run 53 was not routed.
 Run 52's hclk at the tree stage was 1.536 / 1.557 / 1.623 ns and routed
 1.687 / 1.758 / 1.818 ns.
 
+1.3 Clock power of the top
+--------------------------
+
+Run 52's power breakdown gave the top's own clock network 12.54 mW busy and
+4.83 mW idle at typical, against targets of 11.83 and 5.01 mW. The 35
+buffers of section 1.1 drew 0.685 mW of the busy figure, most of it their
+own internal power, so taking them out leaves the busy figure near 12.1 mW,
+still over. Two more changes were tried at the tree stage (stage 4 only) on
+a copy of run 52's placement and element views, at 4 threads: the tree
+builder's -tree_buf set to sg13g2_buf_8 (run 56), and the top's largest
+cluster diameter raised from 50 to 70 um (run 57), the figure that lets the
+fit's and the cross-spectrum's clusters of eight fill up (specification,
+section 7.1.3). Table 4 compares them with run 52's tree stage. Power is
+the sum over the top's clock buffers from report_power at typical with
+estimated parasitics and every gate held open, an upper bound of the busy
+window, in a one-off session. Latency is at slow as in section 1.1.
+
+.. table:: Table 4. Tree stage trials on run 52's placement
+
+   ==========================  ======  ======================  =============  =======================  =========
+   Tree                        Leaves  Level cells             Clock cells,   Latency (ns),            Skew (ns)
+                                                               all open (mW)  min / mean / max
+   ==========================  ======  ======================  =============  =======================  =========
+   Run 52                      1,071   379 sg13g2_buf_16       28.11          2.080 / 2.172 / 2.346    0.266
+   Run 56, tree buffer buf_8   1,071   257 buf_16, 122 buf_8   26.85          2.059 / 2.169 / 2.421    0.362
+   Run 57, diameter 70 um      944     379 sg13g2_buf_16       26.79          2.083 / 2.171 / 2.362    0.280
+   ==========================  ======  ======================  =============  =======================  =========
+
+Both save about 1.3 mW with every gate open. The weaker level buffers of run
+56 spread the branches by another 0.10 ns, which the skew target cannot
+spare, while run 57's fuller clusters cost 0.014 ns. The top's flow now takes
+run 57's diameter (flow/dfp_top/config.mk).
+
 2 Element Metal4 capacitance
 ============================
 
@@ -137,10 +170,10 @@ element, run at once on its own, read::
 Run 54 was stopped in the top's tree stage, since its element could not
 pass. The element's Metal4-dominant nets are few, and their extracted
 capacitance per micron differs from run to run by about as much as the
-limit, with no trend that follows the clock tree or the factor (Table 4).
+limit, with no trend that follows the clock tree or the factor (Table 5).
 Metal5 shows the same on a smaller scale.
 
-.. table:: Table 4. Element Metal4 and Metal5 nets, extracted capacitance per micron
+.. table:: Table 5. Element Metal4 and Metal5 nets, extracted capacitance per micron
 
    ===  ======  ===========  ===============  ======  ======  ===========  ===============  ======
    Run  Metal4  Length (um)  Extracted (fF)   fF/um   Metal5  Length (um)  Extracted (fF)   fF/um
@@ -153,7 +186,7 @@ Metal5 shows the same on a smaller scale.
    54   155     25,037       3,692            0.1475  110     24,883       3,760            0.1511
    ===  ======  ===========  ===============  ======  ======  ===========  ===============  ======
 
-Table 4 counts the signal nets only. The correlation check also counts a few
+Table 5 counts the signal nets only. The correlation check also counts a few
 clock nets, so its net counts differ by up to four. The figures come from
 the RC correlation's DEF and SPEF of each run, split by a one-off script.
 
@@ -164,7 +197,11 @@ extracted against 25,592 fF), Metal5 1.013 from 626 nets (22,981 fF against
 -3.8%, +2.3%, +6.6% and -2.5%, and the Metal5 factor +1.8%, +2.3%, -0.2%,
 -1.2%, +0.3% and -3.3%. Run 52 would still miss on Metal4. These factors
 are the third attempt at that layer. The flow library stays at 4.0.0, which
-no hand-off has named yet.
+no hand-off has named yet. Run 55 routed its element with them, and that
+element's RC correlation, run on its own, read::
+
+   pass dfp_element_Metal4: R +0.6%, C +3.4% over 150 nets (22902 um), limit 5%
+   pass dfp_element_Metal5: R -0.1%, C +1.6% over 123 nets (29367 um), limit 5%
 
 3 Hand-off of run 52
 ====================

@@ -70,6 +70,9 @@ the cause and fix of each.
    52   723462e  both         Sign-off, PASS (32)  +0.731     0           +0.101       0         0      n/a            2026-12-25-clock-plan
    53   aef1c65  dfp_top      Global route (33)    +0.211     n/a         +0.100       n/a       n/a    n/a            2026-12-25-release-1.2
    54   dfd6c18  both         Tree stage, stop     n/a (34)   n/a         n/a          n/a       n/a    n/a            2026-12-25-release-1.2
+   55   c4e2095  both         Placement, stop      n/a (35)   n/a         n/a          n/a       n/a    n/a            2026-12-25-release-1.2
+   56   (36)     dfp_top      Tree stage           +0.40 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
+   57   (36)     dfp_top      Tree stage           +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -228,6 +231,16 @@ WNS and hold are the stage's own figures after its hold repair. Not routed.
 (34) make signoff of dfd6c18 from an empty build folder at 12 threads. The
 element was routed and its RC correlation, run on its own, read -8.6% on
 Metal4; the run was stopped in the top's tree stage.
+
+(35) make signoff of c4e2095 from an empty build folder at 11 threads,
+stopped in the top's placement once run 57 gave a change to the top's tree
+for the same release run. Its element's RC correlation, run on its own,
+passed every layer (Metal4 C +3.4%, Metal5 C +1.6%).
+
+(36) The tree stage of commit aef1c65 on a copy of run 52's placement and
+element views, at 4 threads, judged at the tree stage. Run 56 added
+-tree_buf sg13g2_buf_8 to the builder's arguments from the working tree (not
+committed), run 57 set CTS_CLUSTER_DIAMETER = 70 on make's command line.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

@@ -120,10 +120,11 @@ export TNS_END_PERCENT        = 100
 
 # The element pins' branch is balanced with the mean register latency that
 # the element's view session records, not with the builder's reading of the
-# Liberty's clock tree path.
+# Liberty's clock tree path. The cluster diameter lets the fit's and the
+# cross-spectrum's clusters of eight (60 and 64 um across) fill up.
 export PRE_CTS_TCL            = $(DFP_TOP_DIR)/clock_trunk.tcl
 export CTS_BUF_DISTANCE       = 400
-export CTS_CLUSTER_DIAMETER   = 50
+export CTS_CLUSTER_DIAMETER   = 70
 export CTS_LEAF_DELAY         = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DFP_TOP_DIR)/clock.tcl
