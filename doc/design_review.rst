@@ -148,6 +148,12 @@ enables, scan shift on the same tree, hold at the fast corner with less
 insertion delay, and the SRAM clock pins on their branch heads. Table 4 gives
 the faults found, and Table 5 the cases that held.
 
+The top's cluster diameter was raised from 50 to 70 um after run 52, and that
+change was reviewed in the same way, with the leaf buffer's delay and slew at
+a full cluster, skew, hold at the fast corner, scan shift, the strip's port
+skew and the fanout limit as cases. Rows T8 and T9 and the last two rows of
+Table 5 come from that review.
+
 .. table:: Table 4. Faults in the clock-tree plan
 
    ====  =================================  ========  ======================================  ==================================
@@ -183,6 +189,15 @@ the faults found, and Table 5 the cases that held.
          0.12 to 0.14 ns, so a branch 0.03            sg13g2_buf_4 come within about 0.07     (FLW-0936), branches within 0.068
          to 0.09 ns short cannot come                 ns, and the targets allow for it.       ns of the latest.
          within 0.03 ns.
+   T8    A 70 um cluster span holds about   Minor     The specification states the            Run 57's tree stage; the power
+         7.5 registers at the                         diameter as a span and gives run 57's   breakdown's clock power target
+         cross-spectrum's mean density, so            registers per driving buffer (fit 7.3,  on the release run.
+         comparing it with a 64 um side               cross-spectrum 6.9).
+         overstates how full clusters get.
+   T9    The wire share of sg13g2_buf_16    Minor     Table 13 gives 630 and 580 um. The      The routed clock report of the
+         leaves out the wire's resistance             flow's 400 um spacing (31 ps) is not    release run.
+         into the next pin, so 600 um                 affected, and the insertion estimate
+         gives 51 ps against 0.05 ns.                 keeps 600 um, 1 ps over a segment.
    ====  =================================  ========  ======================================  ==================================
 
 .. table:: Table 5. Cases of the clock-tree plan that held
@@ -200,4 +215,9 @@ the faults found, and Table 5 the cases that held.
                                               0.40 ns apart, and no element-to-top hop.
    SRAM paths with the early macro clock      Read setup 1.6 ns or more at slow, read hold at
                                               fast +1.3 ns or more, address and data hold gain.
+   Leaf buffer of a full 70 um cluster        Delay rise 29 ps and far-end slew 59 ps at slow,
+                                              against 0.05 ns and 150 ps.
+   Skew and hold with 70 um clusters          About 6 ps more spread between a cluster of one
+                                              and a full one, about 2.5 ps less hold margin at
+                                              fast; scan shift, port skew and fanout unchanged.
    =========================================  ===================================================

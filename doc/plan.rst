@@ -559,7 +559,7 @@ at an input slew of 0.15 ns. Each pair of lengths is element and top.
    Cell           Input  Delay    Slew     Wire to a 150 ps    Wire to a 0.05 ns
                   (fF)   (kohm)   (kohm)   slew (um)           share (um)
    =============  =====  =======  =======  ==================  ==================
-   sg13g2_buf_16  15.92  0.289    0.363    1,080 and 1,020     690 and 630
+   sg13g2_buf_16  15.92  0.289    0.363    1,080 and 1,020     630 and 580
    sg13g2_buf_8   8.00   0.554    0.759    800 and 730         440 and 400
    =============  =====  =======  =======  ==================  ==================
 
@@ -575,8 +575,8 @@ The 150 ps is sign-off's clock slew limit. Sign-off checks it at the typical
 corner, so holding it at the slow corner leaves room. The 0.05 ns share is a
 quarter of the element's skew target, so a sink at the end of a full segment
 arrives at most that much after one beside the buffer. Buffers can therefore stand
-up to 600 um apart (the top's 630 um rounded down), where the far-end slew is
-80 to 85 ps. The flow places them every 400 um, because at 470 and 500 um the
+up to 580 um apart (the top's 589 um rounded down), where the far-end slew is
+about 80 ps. The flow places them every 400 um, because at 470 and 500 um the
 builder hung 16 loads on one buffer in an earlier trial (run record, clock trees
 from the root). A buffer that it still leaves over the fanout limit is split
 after the tree.
@@ -593,13 +593,17 @@ to eight registers differ by less than that. sg13g2_buf_4 rises by 50 ps at
 so the leaves are sg13g2_buf_8. Every other tree buffer is sg13g2_buf_16, as are
 the roots, the trunk and the buffers after the gates.
 
-The builder's largest cluster diameter must let the densest large branch fill
-its clusters. It is 50 um in the element, where the engine's side is 51 um, and
-70 um in the top, where the fit's and the cross-spectrum's sides are 60 and
-64 um. At 50 um the top's tree took 1,071 leaves for its 6,954 registers (run
-52); at 70 um it takes 944, for 0.014 ns more skew at the tree stage (run 57).
-The spine's and the broadcast's clusters stay part-filled, and a larger
-diameter has not been tried.
+The builder's largest cluster diameter bounds the span of a cluster. It is
+50 um in the element, against the engine's side of 51 um, and 70 um in the top,
+against the fit's and the cross-spectrum's sides of 60 and 64 um. A span of
+70 um holds about 8.6 registers at the fit's mean density and 7.5 at the
+cross-spectrum's, so not every cluster fills. At 50 um the top's tree took
+1,071 leaves for its 6,954 registers (run 52), and at 70 um it takes 944 (run
+57), with the fit's registers at 7.3 and the cross-spectrum's at 6.9 per
+driving buffer (6.3 and 5.7 at 50 um). A full 70 um cluster raises the leaf
+buffer's delay by 29 ps, and the tree stage's skew rose by 0.014 ns. The
+spine's and the broadcast's clusters stay part-filled, and a larger diameter
+has not been tried.
 
 Dummy loads are not used. Run 43's trees carry 213 in each element (33
 sg13g2_buf_16, 38 sg13g2_buf_8 and 142 inverters) and 584 in the top. They draw
@@ -611,8 +615,9 @@ in the earlier trial moved the element's skew by 0.01 ns.
 
 Each stage is estimated from the slow Liberty and the wire model above. A level
 below a gate spans half the side of its subtree, and the rest of the way from
-the root to the farthest register is covered by repeaters 600 um apart. The
-gate (sg13g2_slgcp_1) takes 0.25 ns into the buffer beside it.
+the root to the farthest register is covered by repeaters 600 um apart, whose
+wire share is about 1 ps over the 0.05 ns above. The gate (sg13g2_slgcp_1)
+takes 0.25 ns into the buffer beside it.
 
 ::
 
