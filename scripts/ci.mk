@@ -5,7 +5,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-model ci-docs ci-function ci-element ci-top ci-checks views-check-bad
+.PHONY: ci ci-model ci-docs ci-function ci-element ci-top ci-checks views-check-bad picture-check-bad
 
 ci: ci-model ci-docs ci-function ci-element ci-top ci-checks
 	@echo "CI: every step passed"
@@ -59,9 +59,16 @@ ci-top: top-synth
 # The project's own checks
 # ---------------------------------------------------------------------------
 
-ci-checks: xstate-check scan-selftest floorplan-check-bad views-check-bad
+ci-checks: xstate-check scan-selftest floorplan-check-bad views-check-bad picture-check-bad
 
 views-check-bad:
 	mkdir -p $(CI_OUT)
 	! python3 scripts/check_views.py tests/cases/views_bad --routed $(ELEMENT_ROUTED) \
 	    --sdc constraints/dfp_element.func.sdc > $(CI_OUT)/views_bad.log 2>&1
+
+picture-check-bad:
+	mkdir -p $(CI_OUT)
+	! klayout -zz -r flow/lib/picture.py -rd def_file=tests/cases/picture_bad/empty.def -rd lefs= \
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd png=$(CI_OUT)/picture_bad.png -rd width=100 > $(CI_OUT)/picture_bad.log 2>&1
+	grep -q "nothing read" $(CI_OUT)/picture_bad.log

@@ -23,8 +23,11 @@ options.lefdef_config.macro_resolution_mode = 1
 
 layout = db.Layout()
 layout.read(def_file, options)
-if layout.top_cell() is None:
-    sys.exit(f"picture: nothing read from {def_file}")
+
+# KLayout ends with status 0 on sys.exit with a message, so print and exit 1
+if layout.top_cell() is None or layout.top_cell().bbox().empty():
+    print(f"picture: nothing read from {def_file}", file=sys.stderr)
+    sys.exit(1)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -118,6 +118,9 @@ Closed:
 - The element's abstract and both hand-off abstracts carry the antenna gate
   and diffusion areas of their pins, and the hand-off check fails without
   them (record of the antenna areas).
+- The layout picture script stops with status 1 on a DEF that gives no
+  shape (KLayout ends a script's sys.exit with a message at status 0), and
+  CI runs it on such a DEF.
 
 Open:
 - Why the router's second route in one session dropped the port ends of
@@ -133,9 +136,6 @@ Open:
   run on run 52.
 - Trial run 48 left 9 nets of the spine's east edge routed about 1 mm round
   their pins at global route, not traced; run 51's global route had none.
-- flow/lib/picture.py ends with status 0 when KLayout reads nothing, so the
-  layout picture targets do not stop on an empty picture. The tree picture
-  script stops.
 
 ## Release 1.1
 
@@ -169,7 +169,7 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and
 docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
-The flow library in flow/lib is at version 3.0.0 ([doc/flow.rst](doc/flow.rst)).
+The flow library in flow/lib is at version 4.0.1 ([doc/flow.rst](doc/flow.rst)).
 
 ## Build and test
 
