@@ -210,3 +210,35 @@ The hand-off of run 52 had been stopped with the session. It was made again
 in run 52's build folder with ``make handoff HANDOFF_RUN=52`` and checked
 with ``make handoff-check``: the self-test passed and the read-back passed
 114 of 114 items.
+
+4 Run 58
+========
+
+Run 58 was ``make signoff`` of commit defd9ab from an empty build folder at
+11 threads, with the top's cluster diameter of 70 um and the six-run
+Metal4 and Metal5 factors. The element passed its sign-off and its views
+were written. At the top, the tree stage held its balance, and the
+global-route stage put no clock buffer on the tree, so the clock figures on
+the estimated wires stayed near the tree stage's (Table 6). The run was lost
+when the machine was replaced during the top's detailed routing, and its
+build folder with it. The stage logs that had been read before then give
+the figures below. The element's own checks were not run.
+
+.. table:: Table 6. Top clock at the global-route stage, slow, estimated wires (ns)
+
+   ========================  ==========  ===========
+   Figure                    Run 52      Run 58
+   ========================  ==========  ===========
+   Far-leaf clock buffers    35          0
+   clk mean insertion        2.515       2.189
+   clk skew                  0.483       0.315
+   hclk mean insertion       n/a         1.587
+   hclk skew                 n/a         0.076
+   Setup after hold repair   n/a         +0.179
+   Hold after hold repair    n/a         -0.036
+   ========================  ==========  ===========
+
+Run 52's clock figures are Table 3's, from the one-off session, with skew
+as the spread from the first to the last register. Run 58's come from its
+stage log. Hold at -0.036 ns after the
+stage's repair is left to the ECO stage on the routed top, as in run 52.

@@ -73,6 +73,7 @@ the cause and fix of each.
    55   c4e2095  both         Placement, stop      n/a (35)   n/a         n/a          n/a       n/a    n/a            2026-12-25-release-1.2
    56   (36)     dfp_top      Tree stage           +0.40 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
    57   (36)     dfp_top      Tree stage           +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
+   58   defd9ab  both         Detailed route (37)  +0.179     n/a         -0.036       0         n/a    n/a            2026-12-25-release-1.2
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -241,6 +242,13 @@ passed every layer (Metal4 C +3.4%, Metal5 C +1.6%).
 element views, at 4 threads, judged at the tree stage. Run 56 added
 -tree_buf sg13g2_buf_8 to the builder's arguments from the working tree (not
 committed), run 57 set CTS_CLUSTER_DIAMETER = 70 on make's command line.
+
+(37) make signoff of defd9ab from an empty build folder at 11 threads, the
+release run of that commit. The element passed its sign-off and its views
+were written. The top's global-route stage placed no far-leaf clock buffer,
+and WNS and hold are its figures after its hold repair (the ECO stage
+mends hold later). The machine was replaced during the top's detailed
+routing, which ended the run and removed its build folder.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
