@@ -121,23 +121,25 @@ hclk enters with the AHB port in the south-east corner.
 The timing models give the insertion delay at each clock pin as its clock tree
 path, for a sharp edge at the pin and without OCV derates. Table 4 gives these
 together with the mean arrival at the registers from the clock report of run
-43, which counts the top's own registers and is taken with 5% OCV. The models
+59, which counts the top's own registers and is taken with 5% OCV. The models
 come from the top's timing with the elements timed by their models, and are
-estimates in that way. The chip's clock driver adds its own delay and slew in
-front of the pin, whose load the models give (clk 0.077 pF and hclk 0.308 pF
-at the slow corner).
+estimates in that way. The chip's clock driver adds its own
+delay and slew in front of the pin, whose load the models give (clk 0.186 pF
+and hclk 0.232 pF at the slow corner). Run 59's top clk tree misses the
+plan's mean and skew (specification, section 7.1.6), so these figures will
+change with the next release.
 
-.. table:: Table 4. Clock insertion delay, run 43
+.. table:: Table 4. Clock insertion delay, run 59
 
    =====  ======  ======================  ===========================
    Clock  Corner  Model, min to max (ns)  Mean at the registers (ns)
    =====  ======  ======================  ===========================
-   clk    slow    2.77 to 3.97            3.486
-   clk    typ     1.74 to 2.64            2.174
-   clk    fast    1.17 to 1.85            1.447
-   hclk   slow    0.91 to 1.10            1.852
-   hclk   typ     0.63 to 0.76            1.133
-   hclk   fast    0.46 to 0.54            0.723
+   clk    slow    1.03 to 2.93            2.930
+   clk    typ     0.74 to 2.06            1.915
+   clk    fast    0.57 to 1.52            1.325
+   hclk   slow    0.79 to 0.94            1.558
+   hclk   typ     0.54 to 0.65            0.958
+   hclk   fast    0.38 to 0.47            0.613
    =====  ======  ======================  ===========================
 
 4.2 Resets

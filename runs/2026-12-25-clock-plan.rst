@@ -225,8 +225,9 @@ Table 4 gives its sign-off figures against run 43's.
    ==========================  ==========  ==========
 
 The pictures doc/images/dfp_element_tree.png and doc/images/dfp_top_tree.png
-show both routed trees of run 52, each clock net drawn from its driver to its
-loads and coloured by branch (make element-tree-picture and top-tree-picture).
+showed both routed trees of run 52, each clock net drawn from its driver to
+its loads and coloured by branch (make element-tree-picture and
+top-tree-picture). They now show run 59's (record of the release run of 1.2).
 
 The top passed its flow steps (top-final, 8,487 s). Its ECO read setup
 +0.426 ns at slow and hold -0.010 ns at fast on the extracted wires before

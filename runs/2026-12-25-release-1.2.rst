@@ -218,27 +218,229 @@ Run 58 was ``make signoff`` of commit defd9ab from an empty build folder at
 11 threads, with the top's cluster diameter of 70 um and the six-run
 Metal4 and Metal5 factors. The element passed its sign-off and its views
 were written. At the top, the tree stage held its balance, and the
-global-route stage put no clock buffer on the tree, so the clock figures on
-the estimated wires stayed near the tree stage's (Table 6). The run was lost
-when the machine was replaced during the top's detailed routing, and its
-build folder with it. The stage logs that had been read before then give
-the figures below. The element's own checks were not run.
+global-route stage put no clock buffer on the tree. Its repair ended at
+setup +0.179 ns and hold -0.036 ns, the hold being left to the ECO stage on
+the routed top. The run was lost when the machine was replaced during the
+top's detailed routing, and its build folder with it. Run 59 repeated these
+stages to the same figures, and section 5 gives them.
 
-.. table:: Table 6. Top clock at the global-route stage, slow, estimated wires (ns)
+5 Release run, run 59
+=====================
 
-   ========================  ==========  ===========
-   Figure                    Run 52      Run 58
-   ========================  ==========  ===========
-   Far-leaf clock buffers    35          0
-   clk mean insertion        2.515       2.189
-   clk skew                  0.483       0.315
-   hclk mean insertion       n/a         1.587
-   hclk skew                 n/a         0.076
-   Setup after hold repair   n/a         +0.179
-   Hold after hold repair    n/a         -0.036
-   ========================  ==========  ===========
+Run 59 is ``make signoff`` of commit 9f17c8e from a clean checkout and an
+empty build folder, at 11 threads, from 14:19 UTC. Its inputs are those of
+run 58 (commit 9f17c8e adds only documents to defd9ab). The element
+repeated run 55's exactly, with the same RC correlation on every layer, and
+the top repeated run 58's stages as far as run 58 had gone. Both levels
+signed off, but the run missed two of the plan's clock targets, the top's
+busy clock power by 0.001 mW, flat setup and two stage guards, so release
+1.2 is not tagged. Table 7 sums up the run's results.
 
-Run 52's clock figures are Table 3's, from the one-off session, with skew
-as the spread from the first to the last register. Run 58's come from its
-stage log. Hold at -0.036 ns after the
-stage's repair is left to the ECO stage on the routed top, as in run 52.
+.. table:: Table 7. Run 59 at a glance
+
+   =====================================  ==================================
+   Step                                   Result
+   =====================================  ==================================
+   element-final, element-views           pass, 1,363 s and 31 s
+   top-final                              pass, 10,180 s
+   Sign-off, dfp_element                  SIGNOFF PASS, 678 s
+   Sign-off, dfp_top                      SIGNOFF PASS, 2,490 s
+   Scan shift, four-state simulation      pass
+   Own checks                             fail: flat setup, two stage
+                                          guards, top clk mean and skew,
+                                          top busy clock power
+   =====================================  ==================================
+
+5.1 Element
+-----------
+
+The element signed off::
+
+   SIGNOFF PASS dfp_element: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Table 8 gives its sign-off figures against runs 43 and 52.
+
+.. table:: Table 8. dfp_element at sign-off
+
+   ==========================  ==========  ==========  ==========
+   Figure                      Run 43      Run 52      Run 59
+   ==========================  ==========  ==========  ==========
+   Setup at slow (ns)          +0.764      +0.946      +0.076
+   Hold at fast (ns)           +0.067      +0.037      +0.042
+   Mean clock latency (ns)     2.076       1.344       1.354
+   Clock skew (ns)             0.202       0.137       0.129
+   Port skew (ns)              0.166       0.078       0.071
+   Clock power (mW)            3.770       2.066       2.056
+   Power (mW)                  7.375       5.658       5.647
+   Static drop, worst (%)      0.091       0.117       0.139
+   Placed cells                21,883      21,474      21,468
+   ==========================  ==========  ==========  ==========
+
+Run 59's element dropped 0.074% on VDD and 0.139% on VSS, and its top
+0.215% on each rail (sign-off's ir check).
+
+The element's setup slack fell from +0.946 to +0.076 ns, while its flow read
++0.45 ns after placement, +0.21 ns after the tree (guard 0.2 ns) and
++0.35 ns at the end. The worst path runs from u_capture.commit_count[0] to
+u_capture.sample_hold through 33 cells. The placer split the capture
+control of the ungated branch between two places 500 um apart, one near the
+capture SRAM at x 320 um and one near the element's east port column at
+x 830 um, and the path crosses between them three times. Each crossing
+hangs on a weak driver::
+
+   2   146.8970    0.9309    0.9031    2.9763 ^ _22901_/Y (sg13g2_inv_1)
+   1   129.7046    1.2406    0.9860    5.1193 v _22920_/Y (sg13g2_o21ai_1)
+   7    97.6410    0.6207    0.6020    7.1279 ^ place3385/X (sg13g2_buf_1)
+
+The flow's final report gives these loads as 0.13, 0.12 and 0.09 pF, about
+a tenth less than sign-off's extraction, and reads the path with +0.35 ns,
+0.27 ns more than sign-off. The tree
+picture (doc/images/dfp_element_tree.png) shows the two groups of the orange
+clk_ungated branch, in the upper left and at the east edge. Run 52's tree
+picture shows the same two groups, so the split is not new, but how run
+52's capture path ran could not be compared, since its database went with
+the machine. The repair stages leave the path alone because its slack stays
+above their margins at every stage. The project's own timing, on the
+flow's extraction, reads the same path at -0.085 ns, both in the routed
+element's stage guard and in flat timing of both levels, and so fails both
+checks (pending list). The same endpoint held the element's placement guard
+at +0.390 ns in run 40. No fix was tried in this release.
+
+5.2 Top
+-------
+
+The top repeated run 58's global-route stage to the same figures, and its
+ECO read setup +0.225 ns at slow and hold -0.025 ns at fast on the
+extracted wires before its repair, and +0.236 ns and +0.087 ns after it.
+Three rounds of antenna repair followed (52, 9 and 4 nets), each with a
+detailed route, which is why top-final took 10,180 s against run 52's
+8,487 s. The clean stage found no router violation, and the pin stage
+buffered 16 SRAM input pins. The top signed off::
+
+   SIGNOFF PASS dfp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. table:: Table 9. dfp_top at sign-off
+
+   ==========================  ============  ============  ============
+   Figure                      Run 43        Run 52        Run 59
+   ==========================  ============  ============  ============
+   Setup at slow (ns)          +0.780        +0.731        +0.422
+   Hold at fast (ns)           +0.079        +0.101        +0.098
+   Mean clock latency (ns)     3.488         2.468         2.931
+   Clock skew (ns)             0.985         0.628         0.824
+   Port skew (ns)              0.411         0.208         0.188
+   Clock power (mW)            8.361         5.794         5.407
+   Power (mW)                  46.955        37.379        36.980
+   Static drop, worst (%)      0.266         0.198         0.215
+   Placed cells                60,614        59,165        59,260
+   ==========================  ============  ============  ============
+
+The top's hold repair added 246 buffers at the tree stage, 176 at global
+route and 37 in the ECO. The element's tree stage added 224. The routed
+trees hold 469 tree cells in the element and 1,462 at the top (the tree
+pictures' dumps, which count every buffer on a clock net).
+
+5.3 Top clock
+-------------
+
+Table 10 gives the routed clock report at slow, with run 52's figures.
+
+.. table:: Table 10. Routed clocks, slow corner (ns)
+
+   ========================================  ===============  ===============
+   Figure                                    Run 52           Run 59
+   ========================================  ===============  ===============
+   Element clk mean, skew                    1.343, 0.137     1.352, 0.129
+   Top clk mean, skew                        2.466, 0.628     2.930, 0.827
+   Top hclk mean, skew                       1.758, 0.131     1.558, 0.082
+   Element registers from the top's mean     -0.030 to        +0.006 to
+                                             -0.015           +0.023
+   ========================================  ===============  ===============
+
+hclk now meets its target, and its pending row goes. The top's clk missed
+both its mean and its skew. Its register arrivals were measured on the
+global-route stage's database (5_1_grt.odb) in two ways, with the same
+script as the clock report's and the slow Liberty: on placement wires
+(estimate_parasitics -placement) the mean was 2.128 ns and the skew
+0.310 ns, but on the global route's wires
+(estimate_parasitics -global_routing) 3.082 ns and 0.766 ns, close to the
+routed 2.930 and 0.827 ns. Table 11 gives the means by root stage.
+
+.. table:: Table 11. Mean clk latency by root stage, run 59, slow (ns)
+
+   ================================  =========  =========  ============  ======
+   Root stage                        Registers  Placement  Global route  Routed
+   ================================  =========  =========  ============  ======
+   clk_ungated                       855        2.098      2.965         2.795
+   u_cross_spectrum_clock_gate_root  2,327      2.108      2.941         2.778
+   u_fit_clock_gate_root             2,468      2.138      3.273         3.121
+   u_result_clock_gate_root          651        2.133      2.962         2.828
+   u_broadcast_clock_gate_root       301        2.149      2.994         2.864
+   u_pw0_clock_gate_root             64         2.219      3.398         3.297
+   u_pw1_clock_gate_root             64         2.207      3.334         3.289
+   u_pw2_clock_gate_root             64         2.313      3.328         3.236
+   u_cal0_clock_gate_root            48         2.191      3.156         3.077
+   u_cal1_clock_gate_root            48         2.151      3.096         3.082
+   u_replica_clock_gate_root         32         2.293      3.170         2.997
+   u_twiddle_clock_gate_root         32         2.208      3.075         2.888
+   ================================  =========  =========  ============  ======
+
+The common part of every path shows the cause. From the clk port to the
+output of the hub's trunk buffer, the path to a register of the fit takes
+0.640 ns on placement wires, 1.449 ns on the global route's and 1.308 ns
+routed. The port net's load is 0.084, 0.223 and 0.187 pF in the same order,
+and the trunk net from clk_trunk_fit 0.160, 0.368 and 0.329 pF, so both are
+routed at about twice their placement length. The fit's root net and its
+sixth level net show the same (0.320 and 0.401 pF on the global route's
+wires, each with about 0.5 ns of wire delay). The global-route stage of
+commit aef1c65 no longer buffers such nets, and run 53's trial, judged at
+global route, read figures close to those of placement wires (Table 3),
+where the detours do not show. In
+run 52 the stage's 35 buffers stood on nets of this kind (the port net, the
+trunk net, root and level nets, Table 2) and split them,
+which kept its routed mean at 2.466 ns although they spread the branches.
+Why the router takes the trunk and the level nets so far round (the SRAM
+rows on the spine's axis are the likely obstacle) was not traced. A fix
+must either keep those nets short at global route or buffer them evenly, and
+judge the tree on the global route's wires.
+
+5.4 Power and other own checks
+------------------------------
+
+The power breakdown on the final netlists with extracted parasitics at
+typical, in the workload's windows, read:
+
+.. table:: Table 12. Clock network power, typical (mW)
+
+   ======================================  ===============  ===============  =============
+   Figure                                  Run 52           Run 59           Target
+   ======================================  ===============  ===============  =============
+   Element, busy and idle                  8.06, 1.20       8.133, 1.184     9.78, 1.62
+   Top's own, busy and idle                12.54, 4.83      11.831, 4.488    11.83, 5.01
+   Top with elements, busy and idle        44.80, 9.65      44.363, 9.222    50.95, 11.47
+   Idle ratio, element and top             6.1%, 10.7%      6.0%, 10.5%      15%
+   ======================================  ===============  ===============  =============
+
+The top's own busy clock power misses its target by 0.001 mW. Run 52's
+element and top-with-elements figures are the idle-power check's clock
+group, run 59's the power breakdown's. The RC correlation passed every
+judged layer at both levels (element Metal4 C +3.4%, Metal5 C +1.6%; top
+within 3.2%). Flat timing passed hold at both corners and setup in every
+mode but func at slow (-0.085 ns, section 5.1). The stage guards passed the
+element's placement and tree stages (+0.416, +0.347 ns) and the top's tree
+and routed stages (+0.401, +0.247 ns), and failed the routed element
+(-0.085 ns) and the top's placement (+0.106 ns against 0.4 ns, at
+u_fit.sum_index_value_middle[15], run 52 +0.500 ns). The cause of the top's
+placement miss was not traced.
+
+5.5 Not done
+------------
+
+- No trial of a fix for the top's clock nets, the element's capture path or
+  the top's placement guard was run in this session.
+- Run 52's element database was no longer at hand, so its capture path
+  could not be compared with run 59's.
+- ``signoff run --release`` was run on the element only, beside the
+  release run, where it failed its record check against run 52's figures
+  in runs/signoff.csv (setup 0.076 against 0.946 ns); the sign-off runs of
+  make signoff then wrote run 59's figures there.

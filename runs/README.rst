@@ -74,6 +74,7 @@ the cause and fix of each.
    56   (36)     dfp_top      Tree stage           +0.40 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
    57   (36)     dfp_top      Tree stage           +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
    58   defd9ab  both         Detailed route (37)  +0.179     n/a         -0.036       0         n/a    n/a            2026-12-25-release-1.2
+   59   9f17c8e  both         Sign-off, PASS (38)  +0.422     0           +0.098       0         0      n/a            2026-12-25-release-1.2
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -249,6 +250,15 @@ were written. The top's global-route stage placed no far-leaf clock buffer,
 and WNS and hold are its figures after its hold repair (the ECO stage
 mends hold later). The machine was replaced during the top's detailed
 routing, which ended the run and removed its build folder.
+
+(38) make signoff of 9f17c8e from an empty build folder at 11 threads, the
+second release run of 1.2. Both levels signed off (element setup +0.076 ns,
+hold +0.042 ns; top 30 checks). WNS and hold are the top's sign-off
+figures. Scan shift and the four-state simulation passed. The own checks
+failed on flat setup (-0.085 ns), the routed element's and the top's
+placement stage guards, the top's clk mean (2.930 ns) and skew (0.827 ns)
+and the top's busy clock power (11.831 mW against 11.83 mW), each on the
+pending list.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
