@@ -433,7 +433,15 @@ and routed stages (+0.401, +0.247 ns), and failed the routed element
 u_fit.sum_index_value_middle[15], run 52 +0.500 ns). The cause of the top's
 placement miss was not traced.
 
-5.5 Not done
+5.5 Hand-off
+------------
+
+make signoff's hand-off named an unrecorded run. With run 59 in the runs
+table, ``make handoff HANDOFF_RUN=59`` in the same build folder wrote the
+manifest again (30 views of run 59, commit 9f17c8e, flow library 4.0.0), and
+``make handoff-check`` passed its self-test and all 114 read-back items.
+
+5.6 Not done
 ------------
 
 - No trial of a fix for the top's clock nets, the element's capture path or

@@ -258,7 +258,8 @@ figures. Scan shift and the four-state simulation passed. The own checks
 failed on flat setup (-0.085 ns), the routed element's and the top's
 placement stage guards, the top's clk mean (2.930 ns) and skew (0.827 ns)
 and the top's busy clock power (11.831 mW against 11.83 mW), each on the
-pending list.
+pending list. Its hand-off, named again as run 59 in the same build folder,
+passed all 114 read-back items.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

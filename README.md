@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 52, commit 723462e, after its ECO and pin
+*dfp_top routed (runs table run 59, commit 9f17c8e, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
@@ -25,68 +25,61 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.946 ns, top +0.731 ns at sign-off; flat +0.444 ns | 52, 723462e |
-| Hold at fast | slack >= 0 | element +0.037 ns, top +0.101 ns at sign-off; flat +0.059 ns | 52, 723462e |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 43, c84e8ff |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.623, +0.551, +0.777 ns | 52, 723462e |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.500, +0.431, +0.444 ns | 52, 723462e |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.076 ns, top +0.422 ns at sign-off; **flat -0.085 ns (missed)** at the element's capture path | 59, 9f17c8e |
+| Hold at fast | slack >= 0 | element +0.042 ns, top +0.098 ns at sign-off; flat +0.043 ns | 59, 9f17c8e |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 59, 9f17c8e |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.416, +0.347, **-0.085 ns (missed)** | 59, 9f17c8e |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | **+0.106 (missed)**, +0.401, +0.247 ns | 59, 9f17c8e |
 | Global route overflow, top | 0 | 0; along the west channel 84 nets against 133 to 151, none detoured | 28, 663b82a; 30, 7d14743 |
-| RC correlation, per layer | within 5% | element: R within 0.4%, C within 1.6% on Metal2, Metal3 and Metal5, **Metal4 C +8.4% (missed)**; top: R within 0.5%, C within 3.4% on Metal2 to TopMetal1 | 52, 723462e |
+| RC correlation, per layer | within 5% | element: R within 0.6%, C within 3.4% on Metal2 to Metal5; top: R within 0.5%, C within 3.2% on Metal2 to Metal5 | 59, 9f17c8e |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level | 1.5% per rail | element 0.117%, top 0.198% worst rail (sign-off's ir check) | 52, 723462e |
-| Idle power against full load | <= 15% | element 6.1%, top 10.7%, from RTL activity | 52, 723462e |
-| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean | element 1.343 and 0.137 ns; top clk 2.466 ns, **skew 0.628 ns (missed)**, element registers -0.030 to -0.015 ns; hclk 1.758 and 0.131 ns | 52, 723462e |
-| Clock power, typical, busy and idle | 30% below release 1.1 | element 8.06 and 1.20 mW (-42%, -48%); top with elements 44.80 and 9.65 mW (-38%, -41%), from the idle-power check's clock group | 52, 723462e |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.66 mW) | 52, 723462e |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (power 37.38 mW; run 43 46.95 mW) | 52, 723462e |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 52's sign-off and in CI | 52, 723462e |
-| Cells, element | 15,000 planned | 19,926 synthesized, 20,609 placed, 21,836 final | 17, 3a0e6b4 |
-| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 56,363 after the tree and hold repair; 60,886 after the ECO, 3,025 of them tie cells beside their loads | 7, c48c4b7; 19, 59d38b7; 25, 6952d2b |
+| Static IR drop per level and rail | 1.5% per rail | element VDD 0.074%, VSS 0.139%; top VDD 0.215%, VSS 0.215% (sign-off's ir check) | 59, 9f17c8e |
+| Idle power against full load | <= 15% | element 6.0%, top 10.5%, from RTL activity | 59, 9f17c8e |
+| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean; hclk mean <= 1.6 ns, skew <= 0.20 ns | element 1.352 and 0.129 ns; **top clk 2.930 ns and 0.827 ns (both missed)**, element registers +0.006 to +0.023 ns; hclk 1.558 and 0.082 ns | 59, 9f17c8e |
+| Clock network power, typical, busy and idle | element <= 9.78 and 1.62 mW; top's own <= 11.83 and 5.01 mW; top with elements <= 50.95 and 11.47 mW | element 8.133 and 1.184 mW; top's own **11.831 mW (missed by 0.001 mW)** and 4.488 mW; with elements 44.363 and 9.222 mW (power breakdown) | 59, 9f17c8e |
+| Sign-off power, dfp_top | < 46.95 mW | 36.98 mW | 59, 9f17c8e |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.65 mW) | 59, 9f17c8e |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 59, 9f17c8e |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 59's sign-off and in CI | 59, 9f17c8e |
+| Cells, element | 15,000 planned | 19,924 synthesized, 21,468 final | 59, 9f17c8e |
+| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 59,260 final | 7, c48c4b7; 59, 9f17c8e |
 
 ## Status
 
-**Both levels are signed off.** Run 43, `make signoff` of commit c84e8ff
-from a clean checkout with an empty build folder at 8 threads, run whole
-without a step by hand, gave SIGNOFF PASS at dfp_element (29 checks) and at
-dfp_top (30 checks). The project's own checks passed in the same run: every
-stage guard at both levels, flat timing in both modes at slow and fast,
-idle power, the RC correlation on every routing layer, the clock report,
-scan shift through all 11 chains, the four-state simulation and all 112
-hand-off read-back items. signoff/pending is empty, and runs/signoff.csv
-holds run 43's figures (record of hclk's root and port wires).
+**Release 1.1 is the signed-off release.** Run 43, `make signoff` of commit
+c84e8ff from a clean checkout with an empty build folder at 8 threads, gave
+SIGNOFF PASS at both levels and passed every own check (release notes
+below).
 
-**Release 1.2 is in progress.** Both clock trees are rebuilt to the clock plan
-of the specification (section 7.1): root stages with the gates beside them,
-SRAM clock pins on their branch heads, the builder's balance buffers replaced
-by balance chains at each branch's entry, an hclk root stage, element views
-that record their mean register latency for the top's balance, and no
-double-spaced rule on clock nets over an SRAM. Its release run, run 52
-(`make signoff` of commit 723462e from a clean checkout and an empty build
-folder, 12 threads), gave SIGNOFF PASS at dfp_element: setup +0.946 ns, hold
-+0.037 ns, mean clock latency 1.344 ns and skew 0.137 ns at sign-off (run 43:
-2.076 and 0.202 ns), clock power 2.07 mW against 3.77 mW and power 5.66 mW
-against 7.38 mW. It gave SIGNOFF PASS at dfp_top (30 checks): setup +0.731 ns,
-hold +0.101 ns, power 37.38 mW against 46.95 mW, with no antenna note left
-on the element's inputs. Scan shift, the four-state simulation, flat timing,
-idle power, the stage guards and the clock report passed. One own check
-failed: the element's Metal4 capacitance reads +8.4% against 5% (pending
-list), because the planned tree changed the element's net mix, as feared.
-The top's routed clk skew is 0.628 ns against the plan's 0.40 ns (tree stage
-0.266 ns). The hand-off of run 52 was still running when this was written.
-Release 1.2 is therefore not tagged; release 1.1 stays the signed-off
-release. The
-element's abstract now carries the antenna areas of its pins, and the flow
-library is at 3.0.0.
+**Release 1.2 is not finished, and not tagged.** Both clock trees are built
+to the clock plan of the specification (section 7.1). Its second release
+run, run 59 (`make signoff` of commit 9f17c8e from a clean checkout and an
+empty build folder, 11 threads), gave SIGNOFF PASS at dfp_element (29
+checks: setup +0.076 ns, hold +0.042 ns) and at dfp_top (30 checks: setup
++0.422 ns, hold +0.098 ns, power 36.98 mW against release 1.1's 46.95 mW).
+Scan shift through every chain, the four-state simulation and the hand-off
+passed. Of the own checks, the RC correlation and idle power passed on
+every item, and these failed, each with a row on signoff/pending:
 
-Run 42 had failed the top's parasitics, routing and lvs checks on two AHB
-input nets left open at their port pins. Commit c84e8ff takes the clock
-tree's non-default rule off hclk's port net, whose double spacing the
-router broke in every route of the top's ECO stages, checks after each of
-those routes that every port net reaches its pin, and derives the element's
-Metal4 capacitance factor from three runs. Run 44 tried the ECO fix on run
-42's routed top first.
+- The top's clk tree: mean 2.930 ns against 2.5 ns and skew 0.827 ns
+  against 0.40 ns at slow, routed. The trunk and level nets of the planned
+  tree are routed at about twice their placement length, which adds about
+  0.8 ns to every branch on the global route's wires (3.082 ns there
+  against 2.128 ns on placement wires). Run 52's global-route buffers had
+  split such nets. hclk now meets its targets (1.558 and 0.082 ns).
+- The top's own clock network power in the busy window, 11.831 mW against
+  11.83 mW. Every other clock power target passes with room.
+- The element's capture path (u_capture.commit_count to sample_hold): the
+  placer split the element's ungated capture logic 500 um apart, and the
+  path reads +0.076 ns at sign-off but -0.085 ns on the flow's extraction,
+  so flat setup and the routed element's stage guard fail.
+- The top's placement stage guard, +0.106 ns against 0.4 ns (run 52
+  +0.500 ns), cause not traced.
+
+The record of the release run of 1.2 (runs/2026-12-25-release-1.2.rst)
+gives the figures and causes, and the runs table gives runs 52 to 59.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -98,23 +91,25 @@ Closed:
   the 3:2 outline derived from it are in the specification, section 10. From
   freeze on, CI runs coverage too.
 - Sign-off of both levels and every own check in one whole `make signoff`
-  (run 43). The top ends with an ECO on the routed database, a clean stage
-  for the router violations it leaves and a pin stage that buffers every
-  SRAM pin still over 80% of its slew limit (`make top-eco`, the last step
-  of `make top-final`).
+  (run 43, release 1.1). The top ends with an ECO on the routed database, a
+  clean stage for the router violations it leaves and a pin stage that
+  buffers every SRAM pin still over 80% of its slew limit (`make top-eco`,
+  the last step of `make top-final`).
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
 - The hand-off: `make handoff` writes every view, and `make handoff-check`
-  passes its self-test and all 112 read-back items on run 43.
-- The clock plan's earlier failures are found at their cause (record of the
-  clock trees to the plan). The trial beside run 40 read element views
-  written from the placed element (35.5 ns of insertion delay), which the
-  top's tree stage now refuses. Run 32's 61 detoured nets came from the
-  tree's double-spaced rule on clock nets across the SRAM rows, which the
-  top's tree stage now takes off (run 51: 18 extra iterations, no detour).
-- The clock-tree plan's review (review table, section 4): seven faults, each
-  with its fix or reason.
+  passes its self-test and every read-back item (run 59).
+- The clock plan (specification, section 7.1) and its review (review table,
+  section 4), and the earlier failures of the plan at their cause: the
+  trial beside run 40 read element views written from the placed element,
+  which the top's tree stage now refuses, and run 32's detours came from the
+  tree's double-spaced rule over the SRAM rows, which the tree stage now
+  takes off.
+- The element's clock tree meets every target of the plan, and the element
+  registers stand within 0.023 ns of the top's mean (run 59).
+- The element's Metal4 and Metal5 capacitance factors from six runs pass
+  the RC correlation (runs 55 and 59).
 - The element's abstract and both hand-off abstracts carry the antenna gate
   and diffusion areas of their pins, and the hand-off check fails without
   them (record of the antenna areas).
@@ -123,17 +118,10 @@ Closed:
   CI runs it on such a DEF.
 
 Open:
+- The four misses of run 59 above.
 - Why the router's second route in one session dropped the port ends of
   haddr[10] and haddr[12] in run 42 was not traced; the ECO stages now
   check every port wire and stop if a second route leaves one off its pin.
-- The element's Metal4 capacitance reads +8.4% against 5% on run 52 with the
-  factor from runs 39, 40 and 42 (run 43: +4.2%). The planned tree changed
-  the element's net mix, so the factor must be derived again and both levels
-  rebuilt (pending list).
-- The top's routed clk skew is 0.628 ns on run 52 against the plan's
-  0.40 ns, from 0.266 ns at the tree stage; where the routed tree spreads was
-  not traced. The power breakdown by class (make power-breakdown) was not
-  run on run 52.
 - Trial run 48 left 9 nets of the spine's east edge routed about 1 mm round
   their pins at global route, not traced; run 51's global route had none.
 
@@ -170,6 +158,8 @@ docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
 The flow library in flow/lib is at version 4.0.1 ([doc/flow.rst](doc/flow.rst)).
+Run 59 was built with 4.0.0, and 4.0.1 changes only the layout picture
+script.
 
 ## Build and test
 
