@@ -399,10 +399,27 @@ where the detours do not show. In
 run 52 the stage's 35 buffers stood on nets of this kind (the port net, the
 trunk net, root and level nets, Table 2) and split them,
 which kept its routed mean at 2.466 ns although they spread the branches.
-Why the router takes the trunk and the level nets so far round (the SRAM
-rows on the spine's axis are the likely obstacle) was not traced. A fix
-must either keep those nets short at global route or buffer them evenly, and
-judge the tree on the global route's wires.
+The port net shows why. The clk port stands on the north edge at x
+1,682.88 um, above u_pw_ram0 (x 1,290.72 to 2,075.20 um, y 2,014.74 to
+2,133.52 um), and clk_trunk_fit stands below that SRAM at y 1,787.94 um. Its
+guides run from the port 390 um east along Metal3, down Metal2 past the
+SRAM's east end and back west on Metal5, about 1.2 mm for 408 um. Above an
+SRAM only TopMetal1 runs upright, so every upright clock net of the spine
+that crosses an SRAM row goes round it in the same way, the trunk from
+clk_trunk_fit to the hub across u_pw_ram1 and u_twiddle_ram among them.
+
+Run 60 tried one change at global route on run 59's tree-stage database:
+the clock nets given Metal4 to TopMetal1 (set_routing_layers -clock, added
+to a copy of the stage's hook, 4 threads, not committed). Measured the same
+way before any repair, the mean and skew on the global route's wires were
+3.062 and 0.680 ns, against 3.076 and 0.745 ns for run 59's own global
+route (5_1_grt_unrepaired.odb). The detours stayed, so the layer range is
+not the cause, and TopMetal1 over the SRAM rows does not take the nets as
+the stage sets it up. Which of the straps or the layer's margins block it
+was not traced. A fix must keep the trunk and the level nets off the SRAM
+rows or give them a way over them (the clock port beside a row's end, a
+trunk along the rows' ends, or reserved TopMetal1 tracks), and judge the
+tree on the global route's wires.
 
 5.4 Power and other own checks
 ------------------------------
@@ -444,8 +461,8 @@ manifest again (30 views of run 59, commit 9f17c8e, flow library 4.0.0), and
 5.6 Not done
 ------------
 
-- No trial of a fix for the top's clock nets, the element's capture path or
-  the top's placement guard was run in this session.
+- No trial of a fix for the element's capture path or the top's placement
+  guard was run, and only run 60's layer range for the top's clock nets.
 - Run 52's element database was no longer at hand, so its capture path
   could not be compared with run 59's.
 - ``signoff run --release`` was run on the element only, beside the

@@ -75,6 +75,7 @@ the cause and fix of each.
    57   (36)     dfp_top      Tree stage           +0.43 (5)  n/a         +0.05 (5)    n/a       n/a    n/a            2026-12-25-release-1.2
    58   defd9ab  both         Detailed route (37)  +0.179     n/a         -0.036       0         n/a    n/a            2026-12-25-release-1.2
    59   9f17c8e  both         Sign-off, PASS (38)  +0.422     0           +0.098       0         0      n/a            2026-12-25-release-1.2
+   60   (39)     dfp_top      Global route (39)    n/a        n/a         n/a          0         n/a    n/a            2026-12-25-release-1.2
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -260,6 +261,12 @@ placement stage guards, the top's clk mean (2.930 ns) and skew (0.827 ns)
 and the top's busy clock power (11.831 mW against 11.83 mW), each on the
 pending list. Its hand-off, named again as run 59 in the same build folder,
 passed all 114 read-back items.
+
+(39) The global route of commit 9f17c8e on a copy of run 59's tree-stage
+database, at 4 threads, with set_routing_layers -clock Metal4-TopMetal1
+added to a copy of the stage's hook (not committed). Judged by the clock
+arrivals on the global route's wires before any repair; not repaired or
+routed.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

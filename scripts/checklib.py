@@ -25,12 +25,14 @@ def pending_rows(path=PENDING_FILE):
 class Verdict:
     """Collects the items of one check and prints one closing line."""
 
-    def __init__(self, name):
+    # A self-test case takes no pending rows, since a row of the project's
+    # own would turn the case's expected failure into an open item.
+    def __init__(self, name, use_pending=True):
         self.name = name
         self.failed = []
         self.opened = []
         self.passed = 0
-        self.pending = pending_rows()
+        self.pending = pending_rows() if use_pending else {}
 
     def item(self, key, ok, detail):
         # Own keys carry no colon, so they never collide with the sign-off tool's rows

@@ -323,7 +323,7 @@ def selftest(args):
 
     # A missing routed database is no pass
     results = {(ELEMENT, "typ"): (None, None, "missing dfp_element database")}
-    case = Verdict("clock_report_missing")
+    case = Verdict("clock_report_missing", use_pending=False)
     report(results, case, work / "missing.rst")
     verdict.item("case_missing", case.failed == ["dfp_element_clk_typ"], f"failed {case.failed}")
     verdict.finish()

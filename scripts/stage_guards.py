@@ -147,7 +147,7 @@ def selftest(args):
     work.mkdir(parents=True, exist_ok=True)
 
     # A slack between zero and the guard must fail the guard
-    case = Verdict("stage_guards_case")
+    case = Verdict("stage_guards_case", use_pending=False)
     rows = [("dfp_element", "place", 0.4, {"setup_wns": 0.35, "endpoint": "a"}, None),
             ("dfp_element", "cts", 0.2, {"setup_wns": 0.25, "endpoint": "b"}, None),
             ("dfp_element", "route", 0.0, None, "missing database")]
@@ -170,7 +170,7 @@ def selftest(args):
         if result[4]:
             verdict.error(f"cannot run the {label} element: {result[4]}")
     drop = base[3]["setup_wns"] - tight[3]["setup_wns"]
-    case = Verdict("stage_guards_tight")
+    case = Verdict("stage_guards_tight", use_pending=False)
     judge([tight], case, work / "tight.rst")
     verdict.item("tightened_placement", case.failed == ["dfp_element_place_guard"] and abs(drop - 2.0) < 0.05,
                  f"WNS {base[3]['setup_wns']:.3f} ns as placed, {tight[3]['setup_wns']:.3f} ns tightened")

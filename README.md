@@ -64,11 +64,13 @@ passed. Of the own checks, the RC correlation and idle power passed on
 every item, and these failed, each with a row on signoff/pending:
 
 - The top's clk tree: mean 2.930 ns against 2.5 ns and skew 0.827 ns
-  against 0.40 ns at slow, routed. The trunk and level nets of the planned
-  tree are routed at about twice their placement length, which adds about
-  0.8 ns to every branch on the global route's wires (3.082 ns there
-  against 2.128 ns on placement wires). Run 52's global-route buffers had
-  split such nets. hclk now meets its targets (1.558 and 0.082 ns).
+  against 0.40 ns at slow, routed. The upright trunk and level nets of the
+  planned tree go round the SRAM rows of the spine at global route (the clk
+  port net 1.2 mm for 408 um round u_pw_ram0), which adds about 0.9 ns on
+  the global route's wires (3.082 ns there against 2.128 ns on placement
+  wires). Run 52's global-route buffers had split such nets. Clock nets
+  given Metal4 to TopMetal1 (trial run 60) kept the detours. hclk now meets
+  its targets (1.558 and 0.082 ns).
 - The top's own clock network power in the busy window, 11.831 mW against
   11.83 mW. Every other clock power target passes with room.
 - The element's capture path (u_capture.commit_count to sample_hold): the
@@ -79,7 +81,7 @@ every item, and these failed, each with a row on signoff/pending:
   +0.500 ns), cause not traced.
 
 The record of the release run of 1.2 (runs/2026-12-25-release-1.2.rst)
-gives the figures and causes, and the runs table gives runs 52 to 59.
+gives the figures and causes, and the runs table gives runs 52 to 60.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -113,6 +115,11 @@ Closed:
 - The element's abstract and both hand-off abstracts carry the antenna gate
   and diffusion areas of their pins, and the hand-off check fails without
   them (record of the antenna areas).
+- The self-test cases of the stage guards and the clock report take no
+  pending rows, so that a row of the project's own no longer turns their
+  expected failure into an open item (run 59's routed element guard row
+  failed the stage guards' self-test that way, and the guards themselves
+  then did not run in make signoff).
 - The layout picture script stops with status 1 on a DEF that gives no
   shape (KLayout ends a script's sys.exit with a message at status 0), and
   CI runs it on such a DEF.
