@@ -450,6 +450,14 @@ and routed stages (+0.401, +0.247 ns), and failed the routed element
 u_fit.sum_index_value_middle[15], run 52 +0.500 ns). The cause of the top's
 placement miss was not traced.
 
+With the six misses on signoff/pending, ``make own-checks`` was run again
+in run 59's build folder. Every check passed or left only its pending rows
+open, but for the stage guards, whose self-test failed: its case of a
+missing routed element read the project's own pending row for that guard
+and came out open instead of failed. The self-test cases of the stage
+guards and the clock report now take no pending rows (commit 59ace88), and
+with them the stage guards read 4 passed and 2 open on run 59.
+
 5.5 Hand-off
 ------------
 

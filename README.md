@@ -117,9 +117,9 @@ Closed:
   them (record of the antenna areas).
 - The self-test cases of the stage guards and the clock report take no
   pending rows, so that a row of the project's own no longer turns their
-  expected failure into an open item (run 59's routed element guard row
-  failed the stage guards' self-test that way, and the guards themselves
-  then did not run in make signoff).
+  expected failure into an open item (with run 59's pending rows, the row
+  of the routed element's guard failed the stage guards' self-test that
+  way, and the guards themselves then did not run).
 - The layout picture script stops with status 1 on a DEF that gives no
   shape (KLayout ends a script's sys.exit with a message at status 0), and
   CI runs it on such a DEF.
