@@ -456,7 +456,9 @@ open, but for the stage guards, whose self-test failed: its case of a
 missing routed element read the project's own pending row for that guard
 and came out open instead of failed. The self-test cases of the stage
 guards and the clock report now take no pending rows (commit 59ace88), and
-with them the stage guards read 4 passed and 2 open on run 59.
+with them the stage guards read 4 passed and 2 open on run 59. A whole
+``make own-checks`` of that commit's scripts on run 59 then passed, with the
+six pending items open.
 
 5.5 Hand-off
 ------------

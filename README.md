@@ -82,6 +82,8 @@ every item, and these failed, each with a row on signoff/pending:
 
 The record of the release run of 1.2 (runs/2026-12-25-release-1.2.rst)
 gives the figures and causes, and the runs table gives runs 52 to 60.
+`bash .ci/run` with an empty HOME passed on commit 7109ee4, which adds
+the self-test fix and documents to run 59's files.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
