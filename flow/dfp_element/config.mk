@@ -106,7 +106,10 @@ export CTS_LEAF_DELAY         = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ELEMENT_FLOW)/clock.tcl
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+# The repair after the tree (clock.tcl) aims at the tree stage's setup guard
+# of the specification, section 11, which the stage guards judge it by.
+export CTS_SETUP_GUARD        = 0.2
+export SETUP_SLACK_MARGIN     = $(CTS_SETUP_GUARD)
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -116,6 +119,6 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(ELEMENT_FLOW)/global_route.tcl
 
-# Repair at global route would mend hold with plain buffers, and the tree
-# stage leaves enough setup margin, so it is skipped.
+# Repair at global route would mend hold with plain buffers, so it is
+# skipped; setup is repaired to the tree stage's guard after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
