@@ -104,23 +104,32 @@ module dfp_broadcast (
     logic          read_valid;
     logic          read_in_band;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The memory's pins take the core reset at a clock edge, so that an
+    // assertion of rst_n between two edges never moves them inside the
+    // macro's setup and hold window.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             twiddle_enable  <= 1'b0;
             twiddle_address <= 8'd0;
             replica_enable  <= 1'b0;
             replica_address <= 8'd0;
-            issue_valid     <= 1'b0;
-            issue_in_band   <= 1'b0;
         end else begin
             twiddle_enable <= active & word_slot & (phase_mode != MODE_MULT);
             replica_enable <= active & (phase_mode == MODE_MULT) & ~band_index[8];
-            issue_valid    <= active & word_slot;
-            issue_in_band  <= ~band_index[8];
             if (active && word_slot) begin
                 twiddle_address <= twiddle_index;
                 replica_address <= band_index[7:0];
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_valid   <= 1'b0;
+            issue_in_band <= 1'b0;
+        end else begin
+            issue_valid   <= active & word_slot;
+            issue_in_band <= ~band_index[8];
         end
     end
 

@@ -143,7 +143,10 @@ module dfp_cross_spectrum #(
 
     logic [95:0] cal_word;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The memory's pins take the core reset at a clock edge, so that an
+    // assertion of rst_n between two edges never moves them inside the
+    // macro's setup and hold window.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             cal_enable  <= 1'b0;
             cal_address <= '0;
@@ -295,22 +298,30 @@ module dfp_cross_spectrum #(
     logic [7:0] write_bin;
     logic       last_write;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Phase/weight memory pins, reset at a clock edge as the calibration
+    // read above
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             pw_enable     <= '0;
             pw_address    <= '0;
             pw_write_mask <= '0;
-            write_bin     <= '0;
-            last_write    <= 1'b0;
-            done          <= 1'b0;
         end else begin
-            pw_enable  <= write_valid ? write_enable : 3'd0;
-            last_write <= write_valid && tag_slot[WRITE_STAGE] == 3'(SLOTS - 1) && write_bin == 8'd255;
-            done       <= last_write;
+            pw_enable <= write_valid ? write_enable : 3'd0;
             if (write_valid) begin
                 pw_address    <= write_bin;
                 pw_write_mask <= write_mask;
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_bin  <= '0;
+            last_write <= 1'b0;
+            done       <= 1'b0;
+        end else begin
+            last_write <= write_valid && tag_slot[WRITE_STAGE] == 3'(SLOTS - 1) && write_bin == 8'd255;
+            done       <= last_write;
             if (start) begin
                 write_bin <= '0;
             end else if (write_valid && tag_slot[WRITE_STAGE] == 3'(SLOTS - 1)) begin

@@ -169,17 +169,26 @@ module dfp_fit (
     logic       read_valid [5];
     logic       read_last  [5];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The memory's pins take the core reset at a clock edge, so that an
+    // assertion of rst_n between two edges never moves them inside the
+    // macro's setup and hold window.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             pw_enable  <= '0;
             pw_address <= '0;
+        end else begin
+            pw_enable  <= (state == READ) ? 3'(1 << memory) : 3'd0;
+            pw_address <= read_index;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int s = 0; s < 5; s++) begin
                 read_valid[s] <= 1'b0;
                 read_last[s]  <= 1'b0;
             end
         end else begin
-            pw_enable     <= (state == READ) ? 3'(1 << memory) : 3'd0;
-            pw_address    <= read_index;
             read_valid[0] <= state == READ;
             read_last[0]  <= state == READ && read_index == 8'd255;
             for (int s = 1; s < 5; s++) begin

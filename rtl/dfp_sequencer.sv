@@ -118,10 +118,14 @@ module dfp_sequencer (
     logic [64:0]   config_applied;
     logic          config_pending;
     logic          config_apply;
+    logic          frame_done;
 
     // A trigger point in flight decides on the applied ENABLE, so nothing is
-    // applied between the trigger sample and the frame start.
-    assign config_apply = config_pending & ~frame_active & ~trigger_pending & ~frame_start;
+    // applied between the trigger sample and the frame start. A snapshot is
+    // applied in the cycle in which the frame ends, because frame_active
+    // falls only at the edge after it and a trigger point at that edge must
+    // see the new ENABLE.
+    assign config_apply = config_pending & (~frame_active | frame_done) & ~trigger_pending & ~frame_start;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -187,7 +191,6 @@ module dfp_sequencer (
     logic [2:0]    delay_count;
     logic          fit_finished;
     logic          fit_running;
-    logic          frame_done;
     logic          lockstep_event;
     logic          broadcast_busy;
     logic          cross_spectrum_busy;
@@ -223,9 +226,6 @@ module dfp_sequencer (
             fit_finished                <= 1'b0;
             result_capture              <= 1'b0;
             result_send                 <= 1'b0;
-            broadcast_clock_enable      <= 1'b1;
-            cross_spectrum_clock_enable <= 1'b1;
-            fit_clock_enable            <= 1'b1;
             result_clock_enable         <= 1'b1;
             broadcast_linger            <= 3'd0;
             cross_spectrum_linger       <= 3'd0;
@@ -266,24 +266,18 @@ module dfp_sequencer (
                 broadcast_linger <= LINGER;
             end else if (broadcast_linger != 3'd0) begin
                 broadcast_linger <= broadcast_linger - 3'd1;
-            end else begin
-                broadcast_clock_enable <= 1'b0;
             end
 
             if (cross_spectrum_busy) begin
                 cross_spectrum_linger <= LINGER;
             end else if (cross_spectrum_linger != 3'd0) begin
                 cross_spectrum_linger <= cross_spectrum_linger - 3'd1;
-            end else begin
-                cross_spectrum_clock_enable <= 1'b0;
             end
 
             if (fit_running) begin
                 fit_linger <= LINGER;
             end else if (fit_linger != 3'd0) begin
                 fit_linger <= fit_linger - 3'd1;
-            end else begin
-                fit_clock_enable <= 1'b0;
             end
 
             if (result_busy) begin
@@ -328,7 +322,6 @@ module dfp_sequencer (
                         command_op             <= OP_FFT;
                         broadcast_start        <= 1'b1;
                         broadcast_mode         <= MODE_FFT;
-                        broadcast_clock_enable <= 1'b1;
                         state                  <= S_FFT;
                     end
                 end
@@ -339,7 +332,6 @@ module dfp_sequencer (
                         command_op             <= OP_MULT;
                         broadcast_start        <= 1'b1;
                         broadcast_mode         <= MODE_MULT;
-                        broadcast_clock_enable <= 1'b1;
                         state                  <= S_MULT;
                     end
                 end
@@ -349,7 +341,6 @@ module dfp_sequencer (
                         command_valid               <= 1'b1;
                         command_op                  <= OP_HANDOFF;
                         delay_count                 <= HANDOFF_DELAY;
-                        cross_spectrum_clock_enable <= 1'b1;
                         state                       <= S_HANDOFF;
                     end
                 end
@@ -366,10 +357,8 @@ module dfp_sequencer (
                         command_op             <= OP_IFFT;
                         broadcast_start        <= 1'b1;
                         broadcast_mode         <= MODE_IFFT;
-                        broadcast_clock_enable <= 1'b1;
                         fit_start              <= 1'b1;
                         fit_running            <= 1'b1;
-                        fit_clock_enable       <= 1'b1;
                         result_clock_enable    <= 1'b1;
                         state                  <= S_IFFT;
                     end
@@ -409,6 +398,48 @@ module dfp_sequencer (
                     state <= S_IDLE;
                 end
             endcase
+        end
+    end
+
+    // ----------------------------------------------------------------------
+    // Memory clock gate enables
+    // ----------------------------------------------------------------------
+
+    // These enables gate the clocks of the table and phase/weight memories,
+    // whose contents outlive a core reset. They take the reset at a clock
+    // edge, so that an assertion of rst_n between two edges never moves a
+    // memory clock enable. Each is set with its unit's start, as above.
+    logic          broadcast_launch;
+    logic          cross_spectrum_launch;
+    logic          fit_launch;
+
+    assign fit_launch            = (state == S_HANDOFF) & (delay_count == 3'd0) & cross_spectrum_done;
+    assign broadcast_launch      = ((state == S_LOAD) | (state == S_FFT)) & phase_complete | fit_launch;
+    assign cross_spectrum_launch = (state == S_MULT) & phase_complete;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            broadcast_clock_enable      <= 1'b1;
+            cross_spectrum_clock_enable <= 1'b1;
+            fit_clock_enable            <= 1'b1;
+        end else begin
+            if (broadcast_launch) begin
+                broadcast_clock_enable <= 1'b1;
+            end else if (!broadcast_busy && broadcast_linger == 3'd0) begin
+                broadcast_clock_enable <= 1'b0;
+            end
+
+            if (cross_spectrum_launch) begin
+                cross_spectrum_clock_enable <= 1'b1;
+            end else if (!cross_spectrum_busy && cross_spectrum_linger == 3'd0) begin
+                cross_spectrum_clock_enable <= 1'b0;
+            end
+
+            if (fit_launch) begin
+                fit_clock_enable <= 1'b1;
+            end else if (!fit_running && fit_linger == 3'd0) begin
+                fit_clock_enable <= 1'b0;
+            end
         end
     end
 

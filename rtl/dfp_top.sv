@@ -575,16 +575,26 @@ module dfp_top #(
 
     // Access at the macros one edge after core_mem_valid, read data in the
     // wrapper register one edge later, acknowledge one edge after that.
+    // host_active and host_wait select the macros' pins and open their clock
+    // gates, so they take the core reset at a clock edge. Asserted between
+    // two edges, the reset would otherwise move the pins of a macro that is
+    // being written inside its setup window.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            host_active <= 1'b0;
+            host_wait   <= 1'b0;
+        end else begin
+            host_active <= core_mem_valid;
+            host_wait   <= host_active;
+        end
+    end
+
     always_ff @(posedge clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            host_active  <= 1'b0;
-            host_wait    <= 1'b0;
             host_read    <= 1'b0;
             host_merge   <= 1'b0;
             core_mem_ack <= 1'b0;
         end else begin
-            host_active  <= core_mem_valid;
-            host_wait    <= host_active;
             host_read    <= host_wait;
             host_merge   <= host_read;
             core_mem_ack <= host_merge;
