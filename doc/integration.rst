@@ -56,8 +56,9 @@ abstract. Table 2 gives the pins by interface.
    hsel, haddr, htrans, hwrite, hsize, hwdata,  east   Metal3, Metal5      In the south margin, below the south-east
    hready, hreadyout, hrdata, hresp, hclk,                                 element
    hresetn
-   clk, rst_n                                   north  Metal4              clk on the spine's centre line, rst_n ten
-                                                                           sites east of it
+   clk, rst_n                                   north  Metal4              clk 50 um west of the northern SRAM rows,
+                                                                           rst_n ten sites east of the spine's centre
+                                                                           line
    scan_en, test_mode, scan_in[10:0],           south  Metal2, Metal4      Centred on the spine's centre line
    scan_out[10:0]
    VDD, VSS                                     ring   TopMetal1,          Section 3
@@ -115,8 +116,9 @@ drops measured.
 clk (118 MHz, 8.474 ns) and hclk (50 MHz) are asynchronous, and the block
 carries every crossing between them itself. Neither clock is divided or muxed
 inside the block. clk enters on the north edge and runs as a trunk down the
-spine to the hub, where it feeds the four elements and the top's own tree.
-hclk enters with the AHB port in the south-east corner.
+corridor west of the spine's northern SRAM rows to the hub, where it feeds the
+four elements and the top's own tree. hclk enters with the AHB port in the
+south-east corner.
 
 The timing models give the insertion delay at each clock pin as its clock tree
 path, for a sharp edge at the pin and without OCV derates. Table 4 gives these

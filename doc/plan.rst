@@ -487,9 +487,11 @@ clock pin, the fit's up to 1,730 um from the hub buffer, and the west strip's
 In the element, a root buffer stands at the clock pin. Beside it stand the
 engine gate and the bank gate, each followed by a buffer, and one buffer for
 the ungated loads (the capture write path, the command registers and the
-capture SRAM). In the top, clk enters on the north edge at the spine's centre
-line, and a trunk of two buffers, one in band F and one at the hub's centre,
-brings it to the hub (section 10). Beside the hub buffer stand the top's eleven
+capture SRAM). In the top, clk enters on the north edge above the corridor west
+of the northern SRAM rows, and a trunk of three buffers brings it to the hub
+(section 10). The first stands below the pin, the second at the hub's height in
+the corridor and the third at the hub's centre, so that no trunk wire crosses
+an SRAM row. Beside the hub buffer stand the top's eleven
 clk gates (broadcast, cross-spectrum, fit, result, cal0, cal1, pw0, pw1, pw2,
 replica and twiddle), each followed by a buffer, and one buffer for the ungated
 loads. The buffer for the four element clock pins stands beside the hub too, but
@@ -900,8 +902,9 @@ The spine's height less the margins is 2 H + 40. Its seven macro rows take
 is the deepest of them because it holds the fit, next to the two phase/weight
 memories that it reads.
 
-clk enters on the north edge at the spine's centre line and runs as a trunk down
-the spine to the hub, where it feeds the four element clock pins and the top's own
+clk enters on the north edge above the corridor west of the northern SRAM rows,
+50 um outside their west end, and runs as a trunk down the corridor and east to
+the hub, where it feeds the four element clock pins and the top's own
 tree. hclk enters with the AHB port. The top's tree is balanced against the
 elements' clock latency as their timing views give it.
 

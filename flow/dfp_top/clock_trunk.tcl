@@ -6,32 +6,32 @@
 source $::env(DFP_TOP_DIR)/setup.tcl
 source $::env(FLOW_LIBRARY)/clock_root.tcl
 
-# clk enters the north edge on the spine's centre line. The pw0 and pw1
-# rows sit on that line, so the trunk has one buffer in the middle of band F
-# and one at the hub's centre, and its wires cross the macros above Metal4.
-# The hub buffer drives the four clock gates, one buffer for the element
-# clock pins and one for every other load, all beside it.
+# The trunk runs from the clk pin down the clock corridor to the hub's
+# height and east to the hub's centre, clear of the spine's SRAM rows. The
+# hub buffer drives the four clock gates, one buffer for the element clock
+# pins and one for every other load, all beside it.
 set block        [ord::get_db_block]
 set buffers      $::env(CTS_BUF_LIST)
 set root_cell    [strongest_buffer $buffers]
 set trunk_master [[ord::get_db] findMaster $root_cell]
 set clock_net    [[$block findBTerm clk] getNet]
 
-lassign [lsearch -index 0 -inline $::floorplan(rows) u_pw_ram0] - - - pw0_y
-lassign [lsearch -index 0 -inline $::floorplan(rows) u_pw_ram1] - - - pw1_y pw1_width pw1_height
-set band_fit_y [expr {($pw0_y + $pw1_y + $pw1_height) / 2.0}]
-set hub_y      [expr {($::floorplan(hub_y0) + $::floorplan(hub_y1)) / 2.0}]
+set top_y [expr {$::floorplan(core_y1) - 2 * $::floorplan(row)}]
+set hub_y [expr {($::floorplan(hub_y0) + $::floorplan(hub_y1)) / 2.0}]
 
 set loads [lmap iterm [$clock_net getITerms] {
     expr {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" ? $iterm : [continue]}
 }]
 
-set stages [list [list clk_trunk_fit $band_fit_y] [list clk_trunk_hub $hub_y]]
+set stages [list \
+    [list clk_trunk_top  $::floorplan(clock_x)      $top_y] \
+    [list clk_trunk_turn $::floorplan(clock_x)      $hub_y] \
+    [list clk_trunk_hub  $::floorplan(spine_centre) $hub_y]]
 set input_net $clock_net
 foreach stage $stages {
-    lassign $stage name y
+    lassign $stage name x y
     set buffer [odb::dbInst_create $block $trunk_master $name]
-    $buffer setLocation [dbu [snap_down $::floorplan(spine_centre) 0 $::floorplan(site)]] \
+    $buffer setLocation [dbu [snap_down $x 0 $::floorplan(site)]] \
         [dbu [snap_down $y $::floorplan(core_y0) $::floorplan(row)]]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $input_net

@@ -104,10 +104,11 @@ place_pin_column $bus_pins east [expr {$::floorplan(margin_y) / 2.0}] $horizonta
 # North edge, core clock and reset
 # ---------------------------------------------------------------------------
 
-# clk enters on the spine's centre line for the trunk down to the hub. rst_n
-# goes to the synchronizer in the hub beside it, ten columns away.
+# clk enters over the clock corridor for the trunk down to the hub. rst_n
+# goes to the synchronizer in the hub, ten columns east of the spine's
+# centre line.
 place_pin -pin_name clk -layer Metal4 -force_to_die_boundary -pin_size {0.2 1.0} \
-    -location [list $::floorplan(spine_centre) $::floorplan(die_height)]
+    -location [list $::floorplan(clock_x) $::floorplan(die_height)]
 place_pin -pin_name rst_n -layer Metal4 -force_to_die_boundary -pin_size {0.2 1.0} \
     -location [list [expr {$::floorplan(spine_centre) + 10 * $column_pitch}] $::floorplan(die_height)]
 

@@ -171,3 +171,16 @@ set ::floorplan(hub_depth) [expr {$::floorplan(hub_y1) - $::floorplan(hub_y0)}]
 if {$::floorplan(hub_depth) < $::floorplan(band_min)} {
     utl::error FLW 931 [format "The hub is %.2f um deep, below the band minimum." $::floorplan(hub_depth)]
 }
+
+# ---------------------------------------------------------------------------
+# Clock corridor
+# ---------------------------------------------------------------------------
+
+# Upright clock nets across the spine's SRAM rows were routed round the rows'
+# ends at global route (run 59: 1.2 mm of guide for the 408 um from the clk
+# pin to band F). clk therefore enters and runs down the corridor west of the
+# northern rows, 10 um outside their halo, on the site grid.
+set north_x0 [tcl::mathfunc::min {*}[lmap row $::floorplan(rows) {
+    expr {[lindex $row 0] in $::floorplan(north_rows) ? [lindex $row 2] : [continue]}
+}]]
+set ::floorplan(clock_x) [snap_down [expr {$north_x0 - $::floorplan(sram_halo) - 10.0}] 0 $::floorplan(site)]
