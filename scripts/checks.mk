@@ -22,20 +22,29 @@ scan_netlist = $(or $(firstword $(wildcard $(addprefix $(call orfs_results,$(1))
 # ---------------------------------------------------------------------------
 
 # The netlists are looked for when the recipe runs, since in one make the
-# synthesis steps that write them run after this file is read.
+# synthesis steps that write them run after this file is read. Every run is
+# made even when an earlier one failed, so that a failure of the reset-write
+# bench hides no netlist result, and the target fails if any run did.
 XSTATE_ELEMENT_NETLIST ?= $(call orfs_results,dfp_element)/1_2_yosys.v
 XSTATE_TOP_NETLIST     ?= $(call orfs_results,dfp_top)/1_2_yosys.v
 
 xstate-check: xstate-selftest
-	$(XSTATE) --level all --work $(OWNSIM_WORK)/xstate/rtl
-	@test -f $(XSTATE_ELEMENT_NETLIST) || \
-	    { echo "xstate-check: FAIL, no dfp_element synthesis netlist $(XSTATE_ELEMENT_NETLIST)"; exit 1; }
-	$(XSTATE) --level dfp_element --netlist $(XSTATE_ELEMENT_NETLIST) \
-	    --work $(OWNSIM_WORK)/xstate/element_netlist
-	@test -f $(XSTATE_TOP_NETLIST) || \
-	    { echo "xstate-check: FAIL, no dfp_top synthesis netlist $(XSTATE_TOP_NETLIST)"; exit 1; }
-	$(XSTATE) --level dfp_top --netlist $(XSTATE_TOP_NETLIST) --netlist $(XSTATE_ELEMENT_NETLIST) \
-	    --work $(OWNSIM_WORK)/xstate/top_netlist
+	@status=0; \
+	$(XSTATE) --level all --bench outputs --work $(OWNSIM_WORK)/xstate/rtl || status=1; \
+	$(XSTATE) --level dfp_top --bench reset-write --work $(OWNSIM_WORK)/xstate/rtl || status=1; \
+	if test -f $(XSTATE_ELEMENT_NETLIST); then \
+	    $(XSTATE) --level dfp_element --netlist $(XSTATE_ELEMENT_NETLIST) \
+	        --work $(OWNSIM_WORK)/xstate/element_netlist || status=1; \
+	else \
+	    echo "xstate-check: FAIL, no dfp_element synthesis netlist $(XSTATE_ELEMENT_NETLIST)"; status=1; \
+	fi; \
+	if test -f $(XSTATE_TOP_NETLIST); then \
+	    $(XSTATE) --level dfp_top --netlist $(XSTATE_TOP_NETLIST) --netlist $(XSTATE_ELEMENT_NETLIST) \
+	        --work $(OWNSIM_WORK)/xstate/top_netlist || status=1; \
+	else \
+	    echo "xstate-check: FAIL, no dfp_top synthesis netlist $(XSTATE_TOP_NETLIST)"; status=1; \
+	fi; \
+	exit $$status
 
 xstate-selftest:
 	$(XSTATE) --selftest --work $(OWNSIM_WORK)/xstate
