@@ -94,17 +94,17 @@ The specification allows a static drop of 3% per rail, counted from the ring to
 the cells. The drops of the two levels add, so the specification gives 1.5% to
 the top level, from the ring to the elements' pins and the top's own cells, and
 1.5% to each element, from its pins to its cells. The chip grid's own drop up
-to the ring is outside these 3% and is the chip's to budget. Table 3 gives the
-drops measured.
+to the ring is outside these 3% and is the chip's to budget. Table 3 gives each
+level's worst static drop per rail at sign-off.
 
-.. table:: Table 3. Static drop per level
+.. table:: Table 3. Static drop per level, run 59
 
-   ===========  ======  ==============  ======================================
-   Level        Limit   Measured        Run
-   ===========  ======  ==============  ======================================
-   dfp_top      1.5%    2.91% (missed)  28, on the west channel's top VDD rail
-   dfp_element  1.5%    0.09%           17
-   ===========  ======  ==============  ======================================
+   ===========  ======  ======  ======
+   Level        Limit   VDD     VSS
+   ===========  ======  ======  ======
+   dfp_top      1.5%    0.215%  0.215%
+   dfp_element  1.5%    0.074%  0.139%
+   ===========  ======  ======  ======
 
 4 Clocks and resets
 ===================
@@ -151,7 +151,7 @@ be released. They may be asserted and released in any order, and the
 interface, section 6, gives what a reset of each domain alone does.
 
 rst_n is synchronized once, in the hub, and releases all four elements in the
-same cycle. smp_ready stays low during the core reset and for at least four
+same cycle. smp_ready stays low during the core reset and for four to eight
 clk cycles after it. The core reports ready 16 clk cycles after its reset ends,
 and the fabric side then sends the configuration again.
 
@@ -176,9 +176,10 @@ The block is an AHB-Lite slave on hclk with a 16-bit byte address, taking
 32-bit word-aligned transfers only, as the interface, section 5, describes.
 It reads only htrans[1], so IDLE and BUSY are answered alike and a SEQ transfer
 is carried out as a single one. Register accesses complete without wait
-states, and memory window accesses wait until the core answers, typically 7 to
-10 hclk cycles. Any other size, an unaligned or unmapped address, or a memory
-access while the core is not stopped gives a two-cycle ERROR response.
+states, and memory window accesses wait until the core answers, at most 10
+hclk cycles at the rated clocks. Any other size, an unaligned or unmapped
+address, or a memory access while the core is not stopped gives a two-cycle
+ERROR response.
 
 irq is a level, active high, driven by an hclk register, and goes to an
 interrupt controller in the hclk domain. It stays high while any enabled bit of

@@ -7,7 +7,8 @@ Trancoso-DFP Interface
 
 The block has two clock domains. The core (clk, 118 MHz) runs the sample port, the
 result port and all processing. The fabric clock (hclk, 50 MHz, asynchronous to clk)
-runs the AHB-Lite port and the interrupt. Table 1 lists the ports of ``dfp_top``.
+runs the AHB-Lite port and the interrupt. hclk may run at any frequency from one
+eighth of the clk frequency up to 50 MHz. Table 1 lists the ports of ``dfp_top``.
 
 .. table:: Table 1. Ports of dfp_top
 
@@ -60,9 +61,10 @@ two's-complement overflow. An unwrapped phase is 24 bits wide and wraps at 256 t
 A transfer happens at a rising clk edge where smp_valid and smp_ready are both 1.
 One transfer carries one sample for each of the four elements. The port accepts at
 most one transfer every two cycles, so smp_ready is 0 in the cycle after an
-accepted transfer. smp_ready is also 0 while rst_n is low, for at least the first
-four cycles after rst_n rises, and while a write would overwrite a sample that the
-current frame has not loaded yet (section 6.2). smp_data must be held while
+accepted transfer. smp_ready is also 0 while rst_n is low, for four to eight
+cycles after rst_n rises, and while a write would overwrite a sample that the
+current frame has not loaded yet (section 6.3). In all other cycles smp_ready is
+1, apart from the sample hold of section 6.3. smp_data must be held while
 smp_valid is 1 and smp_ready is 0. The port never drops an accepted transfer.
 
 Samples are counted from the first accepted transfer after the core reset, starting
@@ -81,15 +83,17 @@ point. Table 2 gives the outcome of a trigger point.
    =======================  ===================  ============================================
 
 A frame is in process from its trigger point until its last result record has
-been taken. The 512 samples of a frame are the trigger sample and the 511 samples
+been taken. A trigger point at the edge where the last record is taken is
+dropped. The 512 samples of a frame are the trigger sample and the 511 samples
 accepted before it.
 
 4 Result port
 =============
 
 A record is taken at a rising clk edge where res_valid and res_ready are both 1.
-While res_valid is 1 and res_ready is 0, res_data holds its value. A frame gives
-eleven records in the order of Table 3. Record bits 63 to 60 give the record type.
+Once res_valid is 1 it stays 1, and res_data holds its value, until the record is
+taken or rst_n falls. A frame gives eleven records in the order of Table 3. Record
+bits 63 to 60 give the record type.
 
 .. table:: Table 3. Record order
 
@@ -112,8 +116,10 @@ Table 4 gives the frame record.
    Bits      Field
    ========  ==========================================================
    63:60     Type, 0
-   59:44     Frame number, counted from 0 after the core reset, wrapping
-   43:28     Dropped frames since the core reset, saturating at 65,535
+   59:44     Frame number: frames started since the core reset before
+             this one, wrapping
+   43:28     Trigger points dropped since the core reset, up to this
+             frame's trigger point, saturating at 65,535
    27:19     Band start b0 used by this frame
    18:1      0
    0         Lockstep error in this frame
@@ -177,10 +183,11 @@ half a turn per bin, so the delay on one baseline must stay within 256 samples.
 
 The slave supports 32-bit transfers (hsize = 2) to word-aligned addresses.
 Any other size, an unaligned address, an unmapped address or a write to a
-read-only location gives a two-cycle ERROR response and changes nothing.
-Register accesses complete with no wait state. Memory window accesses are carried
-to the core and insert wait states until the core answers, typically 7 to 10
-hclk cycles. IDLE and BUSY transfers get a zero-wait OKAY response.
+read-only location gives a two-cycle ERROR response with no wait state and
+changes nothing. Register accesses complete with no wait state. Memory window
+accesses are carried to the core and insert wait states until the core answers,
+at most 10 hclk cycles at the rated clocks. IDLE and BUSY transfers get a
+zero-wait OKAY response.
 
 The address phase is registered whenever hready is 1, also while the slave is in
 reset, and those registers have no reset. As in any AHB-Lite system, the fabric
@@ -273,8 +280,8 @@ The register values reach the core as one snapshot. A snapshot is sent after eve
 write to CONTROL, BAND, FFT_SHIFT, WEIGHT or RESIDUAL, once after the fabric reset ends, and once after the core becomes
 ready following a core reset. A write during a transfer marks the snapshot to be
 sent again, so the core always ends up with the last values written. A snapshot
-arrives in the core within 16 hclk cycles of the write when no transfer is in
-progress.
+arrives in the core within 16 hclk cycles of the last write, also when that write
+came during a transfer.
 
 The core applies a received snapshot at once when no frame is in process, and
 otherwise when the frame ends. A frame therefore runs entirely on the configuration
@@ -293,10 +300,11 @@ ENABLE low, waits for STOPPED, and then writes the windows.
 ------------------------
 
 Frame done, overrun and lockstep error are events of the core. Each event sets its
-IRQ_STATUS bit once. Events of one kind that occur while the previous one is still
-being carried across may merge into one. A reset of either domain alone never sets
-a status bit: after a fabric reset, an event that the core had raised before the
-reset is acknowledged without setting status.
+IRQ_STATUS bit once, within 16 hclk cycles, unless it merges with the previous
+one. Events of one kind that occur while the previous one is still being carried
+across may merge into one. A reset of either domain alone never sets a status bit:
+after a fabric reset, an event that the core had raised before the reset is
+acknowledged without setting status.
 
 6 Resets
 ========
@@ -319,9 +327,9 @@ it runs with the programmed ENABLE.
 hresetn low returns the registers to their defaults and clears IRQ_STATUS and
 irq. When it ends the defaults are sent to the core, which clears ENABLE, so the
 core finishes the frame in process, sends its records and then stops. A memory
-access in progress when hresetn falls is completed by the core, and its answer is
-discarded. A transfer held in its data phase over the reset is carried out when
-the reset ends.
+access that a reset of either domain cuts short may or may not have been carried
+out, and its answer is ERROR or discarded. A transfer held in its data phase over
+the reset is carried out when the reset ends.
 
 6.3 Sample hold
 ---------------
@@ -357,7 +365,9 @@ outcome.
    hresetn rises                           out when the reset ends.
    Sample offered in the first clk cycle   Not accepted until smp_ready is 1.
    after rst_n rises
-   Core reset during a memory access       The access completes with ERROR.
+   Reset during a memory access            An access that a reset of either domain cuts short
+                                           may or may not have been carried out, and its
+                                           answer is ERROR or discarded.
    Event in the same hclk cycle as the     The bit stays set.
    write that clears its status bit
    ======================================  =====================================================
