@@ -74,7 +74,8 @@
       "+test=zero_weight",
       "+test=outlier",
       "+test=zero_det",
-      "+test=workload"
+      "+test=workload",
+      "+test=frame_end_config"
     ]
   },
   "spec": "doc/plan.rst",

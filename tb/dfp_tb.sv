@@ -66,6 +66,7 @@ module dfp_tb;
   localparam int SPACING       = 256;
   localparam int BAND_BINS     = 256;
   localparam int MAX_TRANSFERS = 2048;
+  localparam int FEED_LENGTH   = 4096;
   localparam int MAX_FRAMES    = 8;
   localparam int MAX_CONFIGS   = 4;
   localparam int MAX_BURST     = 32;
@@ -83,6 +84,17 @@ module dfp_tb;
   localparam int  IDLE_OFFSET       = 2000;
   localparam real HCLK_PERIOD_NS    = 20.0;
   localparam real DRIVE_DELAY       = 1.0;
+
+  // Release of a trigger sample held back
+  localparam longint NEVER = 64'h4000_0000_0000_0000;
+
+  // The lane count reaches the DUT only when the run defines DFP_LANES,
+  // because the gate-level runs use a netlist that has no parameters.
+`ifdef DFP_LANES
+  localparam int LANES = `DFP_LANES;
+`else
+  localparam int LANES = 1;
+`endif
 
   // ===========================================================================
   // Design under test
@@ -118,7 +130,11 @@ module dfp_tb;
   logic hready_force;
   assign hready = hready_force | hreadyout;
 
+`ifdef DFP_LANES
+  dfp_top #(.LANES(LANES)) dut (
+`else
   dfp_top dut (
+`endif
     .clk       (clk),
     .rst_n     (rst_n),
     .hclk      (hclk),
@@ -293,7 +309,7 @@ module dfp_tb;
   int           ready_low_percent;
   int           ready_block_from;
 
-  logic [127:0] feed_data [0:MAX_TRANSFERS-1];
+  logic [127:0] feed_data [0:FEED_LENGTH-1];
   int           feed_next;
   int           feed_stop;
   int           feed_gap_percent;
@@ -308,6 +324,8 @@ module dfp_tb;
   bit           trigger_seen;
   longint       last_trigger_cycle;
   int           trigger_followers;
+  int           held_trigger;
+  longint       trigger_release;
 
   function automatic bit is_trigger(input int count);
     return count >= WINDOW && count % SPACING == 0;
@@ -358,7 +376,8 @@ module dfp_tb;
       offer = feed_next < feed_stop
               && !paced_out()
               && $urandom_range(99) >= feed_gap_percent
-              && !(feed_hold_trigger && is_trigger(sample_count + 1) && frame_pending());
+              && !(feed_hold_trigger && is_trigger(sample_count + 1) && frame_pending())
+              && !(sample_count + 1 == held_trigger && cycle + 1 < trigger_release);
       smp_valid <= offer;
       smp_data  <= offer ? feed_data[feed_next] : random_transfer();
     end
@@ -1477,6 +1496,127 @@ module dfp_tb;
     check_configuration(1);
   endtask
 
+  // Frame N runs case frame 0 on configuration 0, and its last record waits on
+  // res_ready while the next trigger sample is held back. Both are then released
+  // so that the record is taken at edge E and the trigger sample accepted at
+  // E + offset. Configuration 1 written during frame N gives case frame 1 as
+  // frame N + 1, and ENABLE low gives no frame at all. A trigger point at E is
+  // dropped, and the window of the trigger point after it is case frame 1.
+  task automatic frame_end_pass(input int offset, input bit stop, inout int frames, inout int dropped);
+    int     base;
+    int     last;
+    longint taken_edge;
+    longint start;
+
+    base = feed_next;
+    last = (offset == 0) ? base + 2 * WINDOW : base + WINDOW + SPACING;
+    if (sample_count != base || base % SPACING != 0 || last > FEED_LENGTH)
+      fail($sformatf("frame end pass cannot start at sample %0d", sample_count));
+    for (int i = 0; i < WINDOW; i++)
+      feed_data[base + i] = case_samples[i];
+    for (int i = base + WINDOW; i < last; i++)
+      feed_data[i] = case_samples[case_transfers - last + i];
+
+    // Any trigger point before the window meets ENABLE low
+    configure(0);
+    feed_until(base + SPACING);
+    wait_feed_done();
+    enable_core();
+
+    @(negedge clk);
+    expected_queue.delete();
+    expect_frame(0, frames, dropped);
+    if (!stop)
+      expect_frame(1, frames + 1, (offset == 0) ? dropped + 1 : dropped);
+    records_taken    = 0;
+    trigger_count    = 0;
+    ready_block_from = RECORDS - 1;
+    held_trigger     = base + WINDOW + SPACING;
+    trigger_release  = NEVER;
+    feed_stop        = last;
+
+    // Write during frame N
+    wait_trigger(1, 100);
+    if (stop)
+      reg_write(ADDR_CONTROL, 32'h0);
+    else
+      configure(1);
+    wait_status(SENDING, 32'h0, "the snapshot during frame N");
+    if (records_taken != 0 || res_valid)
+      fail("frame N reached its records before the snapshot reached the core");
+    expect_status(CORE_READY, "with frame N in process");
+
+    // Last record waits, and every sample before the trigger is taken
+    wait_records(RECORDS - 1);
+    wait_res_valid();
+    start = cycle;
+    while (sample_count < base + WINDOW + SPACING - 1) begin
+      @(posedge clk);
+      if (cycle - start > FRAME_LIMIT)
+        fail($sformatf("sample %0d never taken", sample_count + 1));
+    end
+    repeat (4) @(posedge clk);
+    if (!res_valid || res_data[63:60] != 4'(RECORDS - 1) || records_taken != RECORDS - 1)
+      fail("the last record of frame N is not the one waiting");
+    if (smp_valid)
+      fail("the trigger sample is offered before its release");
+
+    // Record taken at edge E, trigger sample accepted at E + offset
+    @(negedge clk);
+    taken_edge       = cycle + 1;
+    trigger_release  = taken_edge + longint'(offset);
+    ready_block_from = 1 << 30;
+    $display("frame %0d: last record at edge E = %0d, trigger point at E + %0d, %0s", frames, taken_edge,
+             offset, stop ? "ENABLE low" : "configuration 1");
+    repeat (offset + 3) @(posedge clk);
+    if (records_taken != RECORDS)
+      fail($sformatf("last record of frame N not taken by edge %0d", cycle));
+    else if (frame_end_cycle[0] != taken_edge)
+      fail($sformatf("last record of frame N taken at edge %0d, E is %0d", frame_end_cycle[0], taken_edge));
+    if (trigger_count != 2)
+      fail($sformatf("trigger point not accepted by edge %0d", cycle));
+    else if (trigger_cycle[1] != taken_edge + longint'(offset))
+      fail($sformatf("trigger point accepted at edge %0d, E + %0d is %0d", trigger_cycle[1], offset,
+                     taken_edge + longint'(offset)));
+
+    // Outcome
+    if (stop) begin
+      repeat (8) @(posedge hclk);
+      expect_status(STOPPED | CORE_READY, "after the trigger point that follows the frame end");
+      frames = frames + 1;
+    end else begin
+      wait_records(2 * RECORDS);
+      wait_feed_done();
+      disable_core();
+      frames = frames + 2;
+    end
+    if (offset == 0)
+      dropped = dropped + 1;
+
+    repeat (10) @(posedge hclk);
+    reg_expect(ADDR_IRQ_STATUS, (offset == 0) ? FRAME_DONE | OVERRUN : FRAME_DONE);
+    reg_write(ADDR_IRQ_STATUS, FRAME_DONE | OVERRUN);
+  endtask
+
+  // Trigger points two edges after the frame end, on it and one edge after it
+  task automatic test_frame_end_config();
+    int frames;
+    int dropped;
+
+    bring_up();
+    prepare_case("config");
+    if (case_configs < 2 || case_frames < 2 || case_transfers != WINDOW + SPACING)
+      fail("the frame end run needs the two-frame config case");
+    $display("%0d lanes", LANES);
+    frames  = 0;
+    dropped = 0;
+    frame_end_pass(2, 1'b0, frames, dropped);
+    frame_end_pass(0, 1'b0, frames, dropped);
+    frame_end_pass(2, 1'b1, frames, dropped);
+    frame_end_pass(1, 1'b0, frames, dropped);
+    frame_end_pass(1, 1'b1, frames, dropped);
+  endtask
+
   task automatic test_memory_busy();
     bring_up();
     prepare_case("normal");
@@ -1830,6 +1970,14 @@ module dfp_tb;
     end
   end
 
+  initial begin : run_frame_end_config
+    wait (test_started);
+    if (test_name == "frame_end_config") begin
+      test_frame_end_config();
+      test_finished = 1'b1;
+    end
+  end
+
   initial begin : run_memory_busy
     wait (test_started);
     if (test_name == "memory_busy") begin
@@ -1910,6 +2058,8 @@ module dfp_tb;
     trigger_seen       = 1'b0;
     last_trigger_cycle = 0;
     trigger_followers  = 0;
+    held_trigger       = 0;
+    trigger_release    = 0;
     records_taken      = 0;
     last_record_cycle  = 0;
     ready_low_percent  = 0;
@@ -1937,7 +2087,8 @@ module dfp_tb;
     fabric_reset_fall();
 
     if (!(test_name inside {"normal", "backpressure", "burst", "core_reset", "fabric_reset", "config",
-                            "memory_busy", "overrun", "zero_weight", "outlier", "zero_det", "workload"}))
+                            "frame_end_config", "memory_busy", "overrun", "zero_weight", "outlier", "zero_det",
+                            "workload"}))
       fail({"unknown test ", test_name});
     test_started = 1'b1;
     wait (test_finished);
