@@ -74,8 +74,7 @@
       "+test=zero_weight",
       "+test=outlier",
       "+test=zero_det",
-      "+test=workload",
-      "+test=frame_end_config"
+      "+test=workload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,7 +66,7 @@ module dfp_tb;
   localparam int SPACING       = 256;
   localparam int BAND_BINS     = 256;
   localparam int MAX_TRANSFERS = 2048;
-  localparam int FEED_LENGTH   = 4096;
+  localparam int FEED_LENGTH   = 8192;
   localparam int MAX_FRAMES    = 8;
   localparam int MAX_CONFIGS   = 4;
   localparam int MAX_BURST     = 32;
@@ -1461,7 +1461,8 @@ module dfp_tb;
   endtask
 
   // Other values are written at several phases of frame 0, and configuration 1
-  // arrives while the records of frame 0 wait
+  // arrives while the records of frame 0 wait. The run then goes on into the
+  // frame end passes, with frame numbers following on from the case frames.
   task automatic test_config();
     bring_up();
     prepare_case("config");
@@ -1494,6 +1495,12 @@ module dfp_tb;
     wait_records(RECORDS * case_frames);
     wait_feed_done();
     check_configuration(1);
+
+    // Frame end passes
+    disable_core();
+    reg_expect(ADDR_IRQ_STATUS, FRAME_DONE);
+    reg_write(ADDR_IRQ_STATUS, FRAME_DONE);
+    frame_end_passes(case_frames);
   endtask
 
   // Frame N runs case frame 0 on configuration 0, and its last record waits on
@@ -1598,23 +1605,31 @@ module dfp_tb;
     reg_write(ADDR_IRQ_STATUS, FRAME_DONE | OVERRUN);
   endtask
 
-  // Trigger points two edges after the frame end, on it and one edge after it
-  task automatic test_frame_end_config();
+  // Trigger points two edges after the frame end, on it and one edge after it,
+  // starting with the core stopped and no frame dropped since the core reset
+  task automatic frame_end_passes(input int first_frame);
     int frames;
     int dropped;
 
-    bring_up();
-    prepare_case("config");
     if (case_configs < 2 || case_frames < 2 || case_transfers != WINDOW + SPACING)
-      fail("the frame end run needs the two-frame config case");
+      fail("the frame end passes need the two-frame config case");
     $display("%0d lanes", LANES);
-    frames  = 0;
-    dropped = 0;
+    @(negedge clk);
+    feed_hold_trigger = 1'b0;
+    frames            = first_frame;
+    dropped           = 0;
     frame_end_pass(2, 1'b0, frames, dropped);
     frame_end_pass(0, 1'b0, frames, dropped);
     frame_end_pass(2, 1'b1, frames, dropped);
     frame_end_pass(1, 1'b0, frames, dropped);
     frame_end_pass(1, 1'b1, frames, dropped);
+  endtask
+
+  // Frame end passes alone, a shorter run than config
+  task automatic test_frame_end_config();
+    bring_up();
+    prepare_case("config");
+    frame_end_passes(0);
   endtask
 
   task automatic test_memory_busy();
