@@ -47,6 +47,39 @@ foreach iterm $loads {
 }
 puts "Clock trunk: [llength $stages] buffers, [llength $loads] loads moved to [$input_net getName]"
 
+# Band F stage
+# The fit and the pw0 and pw1 memories lie in band F, north of the twiddle
+# and pw1 rows. From gates at the hub their trees were routed round those
+# rows (trial run 62: fit registers up to 0.65 ns later on global-route wires
+# than on placement wires), so their gates take the clock from a tap on the
+# corridor trunk at band F's height and stand at the band's centre.
+lassign [lsearch -index 0 -inline $::floorplan(rows) u_pw_ram0] - - - pw0_y
+lassign [lsearch -index 0 -inline $::floorplan(rows) u_pw_ram1] - - - pw1_y - pw1_height
+set band_y     [expr {($pw0_y + $pw1_y + $pw1_height) / 2.0}]
+set band_gates [lmap gate [clock_gates_on $input_net] {
+    expr {[regexp {^u_(fit|pw0|pw1)_clock_gate\.} [$gate getName]] ? $gate : [continue]}
+}]
+if {[llength $band_gates] != 3} {
+    utl::error FLW 945 "Band F gates found: [lmap gate $band_gates {$gate getName}], expected the fit's, pw0's and pw1's."
+}
+set corridor_net [[[$block findInst clk_trunk_top] findITerm X] getNet]
+set band_tap [insert_clock_buffer $corridor_net $root_cell clk_trunk_fit $::floorplan(clock_x) $band_y \
+    [lmap gate $band_gates {$gate findITerm CLK}]]
+set band_net [[$band_tap findITerm X] getNet]
+
+lassign [site_size] site row
+set step 1
+foreach gate $band_gates {
+    set y [expr {$band_y + $step * $row}]
+    place_in_core $gate [expr {$::floorplan(spine_centre) - 20 * $site}] $y
+    set gated [[$gate findITerm GCLK] getNet]
+    set name [string map {. _} [string range [$gate getName] 0 [string last . [$gate getName]]-1]]
+    insert_clock_buffer $gated $root_cell ${name}_root [expr {$::floorplan(spine_centre) + 20 * $site}] $y \
+        [net_loads $gated]
+    incr step
+}
+puts "Clock band F: [llength $band_gates] gates on clk_trunk_fit"
+
 # Hub stage
 set hub [$block findInst clk_trunk_hub]
 set gates [gates_beside_root $input_net $hub $root_cell]
@@ -80,7 +113,8 @@ hold_macro_clock_pins RM_IHPSG13_*
 
 # The hub net is built here, so the tree builder starts below it
 set ::env(CTS_ARGS) [clock_tree_arguments $buffers $::env(CTS_BUF_DISTANCE) $::env(CTS_CLUSTER_DIAMETER) \
-    $::env(CTS_LEAF_DELAY) [list [$input_net getName] [$trunk_net getName] [$hclk_root_net getName]]]
+    $::env(CTS_LEAF_DELAY) [list [$input_net getName] [$trunk_net getName] [$band_net getName] \
+    [$hclk_root_net getName]]]
 
 global_connect
 detailed_placement
