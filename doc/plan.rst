@@ -491,10 +491,12 @@ capture SRAM). In the top, clk enters on the north edge above the corridor west
 of the northern SRAM rows, and a trunk of three buffers brings it to the hub
 (section 10). The first stands below the pin, the second at the hub's height in
 the corridor and the third at the hub's centre, so that no trunk wire crosses
-an SRAM row. Beside the hub buffer stand the top's eleven
-clk gates (broadcast, cross-spectrum, fit, result, cal0, cal1, pw0, pw1, pw2,
-replica and twiddle), each followed by a buffer, and one buffer for the ungated
-loads. The buffer for the four element clock pins stands beside the hub too, but
+an SRAM row. Beside the hub buffer stand eight of the top's clk gates
+(broadcast, cross-spectrum, result, cal0, cal1, pw2, replica and twiddle), each
+followed by a buffer, and one buffer for the ungated loads. The fit's, pw0's
+and pw1's gates, whose loads lie in band F, stand at the band's centre in the
+same way and take clk from a buffer that taps the trunk in the corridor beside
+the band, so that their trees do not cross the twiddle and pw1 rows. The buffer for the four element clock pins stands beside the hub too, but
 it taps the trunk ahead of the hub buffer, because the element registers lie
 one element insertion delay behind their pins. The sample port's registers in
 the west strip take one branch of the ungated tree through the west channel.
@@ -1020,7 +1022,9 @@ the block's routed nets.
 Each level is signed off by the ``signoff`` command with its own configuration,
 dfp_element first and dfp_top after it. The project's own scripts cover the scan
 shift simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, flat timing across both levels, idle power,
+output is unknown after reset, a four-state simulation with the kit's SRAM models
+in which rst_n falls within the setup and hold window of a table write and no
+table macro pin may change inside that window, flat timing across both levels, idle power,
 utilization, channel widths, skew and insertion delay, the RC correlation and the
 stage guards.
 
@@ -1033,7 +1037,8 @@ self-checking top-level testbench is written from this specification and the
 interface by a different author than the RTL. Its runs cover normal frames with a
 known correlation lag on each element, back-pressure on both ports, a burst of
 samples right after a frame trigger, each reset alone in mid-traffic and an access
-in the first cycle after it, configuration writes during a frame, memory accesses
-while not STOPPED, frame overrun, zero-weight bins inside the band, outliers that
+in the first cycle after it, configuration writes during a frame with trigger
+points at, one and two edges after the edge that takes the frame's last record,
+memory accesses while not STOPPED, frame overrun, zero-weight bins inside the band, outliers that
 the second pass must reject, a zero determinant, and a sustained workload that
 prints the frame time and marks the idle and busy power windows.
