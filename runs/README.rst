@@ -76,6 +76,8 @@ the cause and fix of each.
    58   defd9ab  both         Detailed route (37)  +0.179     n/a         -0.036       0         n/a    n/a            2026-12-25-release-1.2
    59   9f17c8e  both         Sign-off, PASS (38)  +0.422     0           +0.098       0         0      n/a            2026-12-25-release-1.2
    60   (39)     dfp_top      Global route (39)    n/a        n/a         n/a          0         n/a    n/a            2026-12-25-release-1.2
+   61   8053bf9  both         Global route (40)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
+   62   (41)     dfp_top      Global route (41)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -267,6 +269,18 @@ database, at 4 threads, with set_routing_layers -clock Metal4-TopMetal1
 added to a copy of the stage's hook (not committed). Judged by the clock
 arrivals on the global route's wires before any repair; not repaired or
 routed.
+
+(40) make signoff of 8053bf9 at 11 threads from an empty build folder, whose
+element stages were made at 9824744 with the same element inputs. The
+element was routed and its views written. The top was stopped after its
+global route, which was judged by the clock arrivals on its wires (Table 2
+of the record), to take the band F gates.
+
+(41) Trials of the top's trunk on the placed element's views, at 4 threads,
+to global route: first with e73f1ab, then with the band F gates of 7637a28.
+The views' clock pin carries the unbuilt element tree, so the latencies are
+1.1 ns high. Judged by the clock arrivals on the global route's wires before
+any repair; not repaired or routed.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

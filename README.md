@@ -53,6 +53,23 @@ c84e8ff from a clean checkout with an empty build folder at 8 threads, gave
 SIGNOFF PASS at both levels and passed every own check (release notes
 below).
 
+**Changes since run 59, laid out in run 63.** Two RTL faults of dfp_top
+are mended, each with a test that failed on the old RTL and passes now: a
+snapshot received during a frame is applied in the cycle in which the frame
+ends, so a trigger point one edge after the last record runs on it (the
+configuration run of the testbench goes on into five frame-end passes), and
+the pins and clock gate enables of the table and phase/weight macros take
+the core reset at a clock edge, so rst_n falling just before a host write
+moves no macro pin inside its setup window (a four-state bench with the
+kit's SRAM models, run by `make xstate-check`). The element's repair after
+its tree aims at the tree stage's 0.2 ns guard. The top's clk trunk keeps
+off the spine's SRAM rows: clk enters over the corridor west of the northern
+rows, and the fit's, pw0's and pw1's gates stand in band F on a tap of the
+trunk. `bash .ci/run` with an empty HOME passed on commit 7637a28, which
+holds all of these. Run 63, `make signoff` of 7637a28 (11 threads), is the
+third release run of 1.2; the record of the third release run of 1.2
+(runs/2026-12-26-release-1.2-rerun.rst) gives its clock trials and state.
+
 **Release 1.2 is not finished, and not tagged.** Both clock trees are built
 to the clock plan of the specification (section 7.1). Its second release
 run, run 59 (`make signoff` of commit 9f17c8e from a clean checkout and an
