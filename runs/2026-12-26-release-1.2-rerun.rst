@@ -93,6 +93,7 @@ its latencies are 1.1 ns high and only its differences count.
    62, corridor trunk (trial)      3.341       0.363       3.564         0.761
    62, band F gates (trial)        3.542       0.276       3.660         0.428
    63, band F gates                2.379       0.200       2.470         0.432
+   64, trunk net skipped (trial)   3.428       0.276       3.560         0.503
    ==============================  ==========  ==========  ============  ============
 
 In run 63 the fit's own group spans 2.434 to 2.825 ns on global-route wires,
@@ -105,8 +106,14 @@ two loads, and the tree builder put two sg13g2_buf_16 of its own on it
 (clkbuf_0_clk_trunk_top_net and clkbuf_1_0__f_clk_trunk_top_net), 0.18 ns
 before the turn buffer. The builder's skip list names the nets of the turn
 buffer, the hub buffer, the tap and hclk's root, but not this one, which had
-one load before the tap. Adding it is the next change of the trunk. It was found after run 63 had passed global route, and is not in run
-63.
+one load before the tap. It was found after run 63 had passed global route,
+so run 63 carries the two buffers. Trial run 64 added the net to the skip
+list in the working tree (not committed) on run 62's placement. The mean
+fell by 0.13 ns on placement wires and by 0.10 ns on global-route wires
+(3.560 ns), but the skew on global-route wires read 0.503 ns against the
+0.428 ns of run 62's band F trial, with another tree below the gates. The
+change is therefore left for the next run of the top, to be judged there
+with the skew's outliers traced first.
 
 3 Run 63
 ========

@@ -78,6 +78,7 @@ the cause and fix of each.
    60   (39)     dfp_top      Global route (39)    n/a        n/a         n/a          0         n/a    n/a            2026-12-25-release-1.2
    61   8053bf9  both         Global route (40)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    62   (41)     dfp_top      Global route (41)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
+   64   (43)     dfp_top      Global route (43)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -281,6 +282,11 @@ to global route: first with e73f1ab, then with the band F gates of 7637a28.
 The views' clock pin carries the unbuilt element tree, so the latencies are
 1.1 ns high. Judged by the clock arrivals on the global route's wires before
 any repair; not repaired or routed.
+
+(43) The tree stage and global route of commit 7637a28 with clk_trunk_top's
+net added to the tree builder's skip list in the working tree (not
+committed), on run 62's placement and views, at 4 threads. Judged like run
+62.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.
