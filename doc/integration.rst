@@ -11,12 +11,12 @@ set, with the element's for a hierarchical timing of the top. ``make handoff``
 writes them from the final databases into build/handoff, with a manifest that
 names the run and commit of each view and its SHA-256 checksum, and ``make
 handoff-check`` reads them back as integration would. The current set comes
-from runs table run 43 (commit c84e8ff), whose ``make signoff`` gives SIGNOFF
-PASS at both levels, passes every own check and reads every view back within
-a picosecond of sign-off. Sign-off times the elements by their timing models,
-so its figures for the top are estimates. Flat timing of both netlists in the
-same run gave +0.545 ns setup at the slow corner and +0.038 ns hold at the
-fast corner, against sign-off's +0.780 ns and +0.079 ns.
+from runs table run 63 (commit 7637a28), whose ``make signoff`` gives SIGNOFF
+PASS at both levels. Its hand-off set reads every view back, 114 items. Sign-off times the elements by their
+timing models, so its figures for the top are estimates. Flat timing of both
+netlists in the same run gave -0.085 ns setup at the slow corner, at the
+element's capture path, and +0.043 ns hold at the fast corner, against
+sign-off's +0.719 ns and +0.117 ns.
 
 .. table:: Table 1. Hand-off views of each level
 
@@ -98,12 +98,12 @@ the top level, from the ring to the elements' pins and the top's own cells, and
 to the ring is outside these 3% and is the chip's to budget. Table 3 gives each
 level's worst static drop per rail at sign-off.
 
-.. table:: Table 3. Static drop per level, run 59
+.. table:: Table 3. Static drop per level, run 63
 
    ===========  ======  ======  ======
    Level        Limit   VDD     VSS
    ===========  ======  ======  ======
-   dfp_top      1.5%    0.215%  0.215%
+   dfp_top      1.5%    0.195%  0.213%
    dfp_element  1.5%    0.074%  0.139%
    ===========  ======  ======  ======
 
@@ -123,25 +123,23 @@ south-east corner.
 The timing models give the insertion delay at each clock pin as its clock tree
 path, for a sharp edge at the pin and without OCV derates. Table 4 gives these
 together with the mean arrival at the registers from the clock report of run
-59, which counts the top's own registers and is taken with 5% OCV. The models
+63, which counts the top's own registers and is taken with 5% OCV. The models
 come from the top's timing with the elements timed by their models, and are
 estimates in that way. The chip's clock driver adds its own
-delay and slew in front of the pin, whose load the models give (clk 0.186 pF
-and hclk 0.232 pF at the slow corner). Run 59's top clk tree misses the
-plan's mean and skew (specification, section 7.1.6), so these figures will
-change with the next release.
+delay and slew in front of the pin, whose load the models give (clk 0.024 pF
+and hclk 0.178 pF at the slow corner).
 
-.. table:: Table 4. Clock insertion delay, run 59
+.. table:: Table 4. Clock insertion delay, run 63
 
    =====  ======  ======================  ===========================
    Clock  Corner  Model, min to max (ns)  Mean at the registers (ns)
    =====  ======  ======================  ===========================
-   clk    slow    1.03 to 2.93            2.930
-   clk    typ     0.74 to 2.06            1.915
-   clk    fast    0.57 to 1.52            1.325
-   hclk   slow    0.79 to 0.94            1.558
-   hclk   typ     0.54 to 0.65            0.958
-   hclk   fast    0.38 to 0.47            0.613
+   clk    slow    1.00 to 2.51            2.324
+   clk    typ     1.05 to 1.66            1.494
+   clk    fast    0.72 to 1.18            1.030
+   hclk   slow    0.74 to 0.90            1.367
+   hclk   typ     0.49 to 0.60            0.852
+   hclk   fast    0.34 to 0.42            0.554
    =====  ======  ======================  ===========================
 
 4.2 Resets

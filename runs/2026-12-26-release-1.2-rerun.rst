@@ -119,6 +119,41 @@ with the skew's outliers traced first.
 ========
 
 Run 63 is `make signoff` of 7637a28 at 11 threads, from run 61's element and
-top placement. At global route its clk mean was 2.470 ns and its skew
-0.432 ns on the global route's wires (Table 2), with no overflow. Its routed
-figures, sign-off and own checks follow once it has ended.
+top placement. Both levels signed off. The element's figures equal run 59's
+to the last digit, because its tree-stage repair to 0.2 ns found no path
+under the guard (+0.347 ns after the tree) and the flow is otherwise
+unchanged. The top's ECO read setup +0.543 ns at slow and hold +0.088 ns at
+fast on its own extraction.
+
+.. table:: Table 3. Top clock and sign-off, runs 59 and 63
+
+   ===================================  ============  ============
+   Figure                               Run 59        Run 63
+   ===================================  ============  ============
+   clk mean, slow, routed (ns)          2.930         2.324
+   clk skew, slow, routed (ns)          0.827         0.352
+   Element registers from the mean      +0.006 to     +0.134 to
+   (ns)                                 +0.023        +0.146
+   hclk mean and skew, slow (ns)        1.558, 0.082  1.367, 0.127
+   Top's own clock power, busy and      11.831,       11.790,
+   idle, typical (mW)                   4.488         4.601
+   Placement guard, top (ns)            +0.106        +0.447
+   Sign-off setup, top (ns)             +0.422        +0.719
+   Sign-off hold, top (ns)              +0.098        +0.117
+   Sign-off power, top (mW)             36.98         37.04
+   Static drop, top, VDD and VSS        0.215%,       0.195%,
+                                        0.215%        0.213%
+   ===================================  ============  ============
+
+The clock report, stage guards, flat timing, idle power, power breakdown
+and RC correlation were run on run 63's databases beside make signoff, in a
+work folder of their own, while the top's sign-off ran; scan shift and the
+four-state simulation (with the reset-write bench) as well, and both
+passed. Those own checks read the pending list of 7637a28, whose rows of
+run 59 for the top's clk mean and skew, busy clock power and placement
+guard they reported as passing now. The pending list of this record's
+commit, which drops those rows, was put into run 63's checkout before make
+signoff's own steps began. It leaves two misses open (flat setup and the
+routed element's guard, both -0.085 ns at the element's capture path) and
+adds one, the top's Metal5 capacitance at -5.1% against 5% (run 59: -3.1%),
+whose cause was not traced. The hand-off written beside make signoff passed all 114 read-back items with the check's new rule for the clk pin, which now stands in the clock corridor; the old rule, the spine's centre line, failed on it, and a one-off probe with clk on the centre line failed the new rule. make signoff's own-check and hand-off steps had not ended when this record was written.

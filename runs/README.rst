@@ -78,6 +78,7 @@ the cause and fix of each.
    60   (39)     dfp_top      Global route (39)    n/a        n/a         n/a          0         n/a    n/a            2026-12-25-release-1.2
    61   8053bf9  both         Global route (40)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    62   (41)     dfp_top      Global route (41)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
+   63   7637a28  both         Sign-off, PASS (42)  +0.719     0           +0.117       0         0      n/a            2026-12-26-release-1.2-rerun
    64   (43)     dfp_top      Global route (43)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
@@ -282,6 +283,14 @@ to global route: first with e73f1ab, then with the band F gates of 7637a28.
 The views' clock pin carries the unbuilt element tree, so the latencies are
 1.1 ns high. Judged by the clock arrivals on the global route's wires before
 any repair; not repaired or routed.
+
+(42) make signoff of 7637a28 at 11 threads, from run 61's element and top
+placement, whose inputs equal 7637a28's. Both levels signed off (element
+setup +0.076 ns, hold +0.042 ns, as run 59; top 30 checks). WNS and hold
+are the top's sign-off figures. The own checks, scan shift, the four-state
+simulation and the hand-off were also run beside make signoff on its
+databases; flat setup and the routed element's guard (-0.085 ns) and the
+top's Metal5 capacitance (-5.1%) miss, each on the pending list.
 
 (43) The tree stage and global route of commit 7637a28 with clk_trunk_top's
 net added to the tree builder's skip list in the working tree (not

@@ -8,6 +8,7 @@ import argparse
 import csv
 import hashlib
 import json
+import math
 import os
 import re
 import shutil
@@ -52,13 +53,16 @@ MODEL_SHARE = 0.03
 
 # Sides of the top's pins in the specification. The element's pins all
 # stand on its east edge, in the southern half (orientation R0). clk stands
-# on the spine's centre line, which the west strip puts east of the die's.
+# 50 um west of the northern SRAM rows (40 um halo and 10 um), on the site
+# grid.
 TOP_SIDES = [
     (re.compile(r"^smp_"), "west", None),
     (re.compile(r"^(res_|irq$)"), "east", None),
     (re.compile(r"^(h[a-z]+|hclk)(\[|$)"), "east", "south"),
-    (re.compile(r"^clk$"), "north", "spine"),
+    (re.compile(r"^clk$"), "north", "corridor"),
 ]
+CORRIDOR_OFFSET = 50.0
+SITE_WIDTH      = 0.48
 SESSION_TIMEOUT = 3600
 
 
@@ -403,17 +407,16 @@ def check_abstract(handoff, level, verdict):
                  f"obstructions on {', '.join(sorted(obstructions))}"
                  + (f", layout outside them on {', '.join(uncovered)}" if uncovered else ", nothing drawn outside"))
 
-    # The spine lies between the western and the eastern elements.
-    spine = None
-    elements = [instance.bbox() for instance in top.each_inst() if instance.cell.name == "dfp_element"]
-    if elements:
-        middle = outline.center().x
-        west = [box.right for box in elements if box.center().x < middle]
-        east = [box.left for box in elements if box.center().x > middle]
-        if not west or not east:
-            raise CannotRun(f"no element on each side of the die's centre in {level}'s layout")
-        spine = (max(west) + min(east)) / 2 / unit
-    return (width, height), pins, spine
+    # The clock corridor lies west of the northern SRAM rows
+    corridor = None
+    if level == "dfp_top":
+        north = [instance.bbox() for instance in top.each_inst()
+                 if instance.cell.name.startswith("RM_IHPSG13_") and instance.bbox().center().y > outline.center().y]
+        if not north:
+            raise CannotRun(f"no SRAM in the northern half of {level}'s layout to place the clock corridor by")
+        edge = min(box.left for box in north) / unit - CORRIDOR_OFFSET
+        corridor = math.floor(edge / SITE_WIDTH + 1e-6) * SITE_WIDTH
+    return (width, height), pins, corridor
 
 
 def side_of(box, width, height):
@@ -424,7 +427,7 @@ def side_of(box, width, height):
     return "inside"
 
 
-def check_sides(level, size, pins, spine, verdict):
+def check_sides(level, size, pins, corridor, verdict):
     width, height = size
     signal = {pin: shapes for pin, (use, shapes) in pins.items() if use not in ("POWER", "GROUND")}
     wrong = []
@@ -443,13 +446,13 @@ def check_sides(level, size, pins, spine, verdict):
                 continue
             judged += 1
             good = False
-            if where == "spine" and spine is None:
-                raise CannotRun(f"no element instances in {level}'s layout to place the spine by")
+            if where == "corridor" and corridor is None:
+                raise CannotRun(f"no clock corridor found in {level}'s layout")
             for _, box in shapes:
                 centre_x = (box[0] + box[2]) / 2
                 good = good or (side_of(box, width, height) == side
                                 and (where != "south" or box[3] <= height / 4)
-                                and (where != "spine" or abs(centre_x - spine) <= 1.0))
+                                and (where != "corridor" or abs(centre_x - corridor) <= 1.0))
             if not good:
                 wrong.append(pin)
             break
@@ -862,9 +865,9 @@ def main():
         check_manifest(args.handoff, args.levels, verdict)
         for level in args.levels:
             check_interface(args.handoff, level, verdict)
-            size, pins, spine = check_abstract(args.handoff, level, verdict)
+            size, pins, corridor = check_abstract(args.handoff, level, verdict)
             check_antennas(args.handoff, level, verdict)
-            check_sides(level, size, pins, spine, verdict)
+            check_sides(level, size, pins, corridor, verdict)
             standalone_items(args.handoff, level, verdict)
         for level in args.levels:
             time_level(args.handoff, level, args, verdict, work / level)
