@@ -63,9 +63,16 @@ NEIGHBOUR_STEP = 2
 # 369 on Metal4, 403 on Metal5 and 11 on TopMetal1), each the run 19 factor
 # times extracted over estimated capacitance. TopMetal1 carries few, sparse
 # nets in the top, so its capacitance is well below the pattern's.
+#
+# The top's Metal5 factor is the exception. In run 63 a third of the layer's
+# judged wire is 48 bits of the result bus, 1.2 to 1.4 mm each at the
+# minimum pitch in the east channel, and on the inner bits the estimate reads
+# 22 to 30% under extraction. Run 28's factor read -3.4%, -3.1% and -5.1% on
+# runs 43, 59 and 63, so the factor is run 28's times the mean ratio of
+# extracted to estimated capacitance of those three runs (1.040).
 DENSITY_FACTOR = {
     "element": {"Metal2": 0.926, "Metal3": 1.092, "Metal4": 0.869, "Metal5": 1.013},
-    "top":     {"Metal2": 0.970, "Metal3": 1.244, "Metal4": 0.943, "Metal5": 1.270, "TopMetal1": 0.641},
+    "top":     {"Metal2": 0.970, "Metal3": 1.244, "Metal4": 0.943, "Metal5": 1.321, "TopMetal1": 0.641},
 }
 
 
