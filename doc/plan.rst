@@ -424,9 +424,10 @@ create an event.
    64:49    Residual threshold
    =======  ====================
 
-The core's ready level rises 16 clk cycles after the core reset ends. That is more
-than two hclk periods, so the fabric side always sees a core reset, and it sends
-the registers again when it sees the level rise.
+The core's ready level is low during the core reset and for 16 clk cycles after
+it ends, more than two hclk periods at any hclk that the interface allows, so the
+fabric side always sees a core reset, and it sends the registers again when it
+sees the level rise.
 
 7.1 Clock trees
 ---------------
