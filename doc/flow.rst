@@ -6,7 +6,7 @@ Trancoso-DFP Flow Library
 ========
 
 The flow library holds the Tcl that both levels share, on top of
-OpenROAD-flow-scripts (ORFS). Its version is 4.0.1, kept in flow/lib/VERSION,
+OpenROAD-flow-scripts (ORFS). Its version is 5.0.0, kept in flow/lib/VERSION,
 and every hand-off manifest names the version that wrote it. The major number
 changes when the same inputs give different databases, the minor number when a
 file or make target is added, and the patch number for a fix that leaves the
