@@ -550,7 +550,7 @@ Run 43 routes 83% of the element's clock wire (46.7 mm) and 89% of the top's
 (199.7 mm) on Metal2 and Metal3. Its extraction gives 0.149 fF/um on the
 element's clock nets and 0.166 fF/um on the top's at the typical corner, which
 lie between the horizontal and vertical values of the clock wire RC of the
-technology set-up (0.141 to 0.155 fF/um in the element, 0.149 to 0.186 fF/um in
+technology set-up (0.141 to 0.155 fF/um in the element, 0.149 to 0.190 fF/um in
 the top). The slow corner scales the capacitance by 1.12, to 0.167 and
 0.186 fF/um. Metal2 to Metal5 have 0.44 ohm/um and each via 20 ohm.
 
