@@ -21,16 +21,16 @@ dfp_top,bench_busy_start_ns,1.32563e+06
 dfp_top,bench_frame_cycles,12564
 dfp_top,bench_idle_end_ns,1.55552e+06
 dfp_top,bench_idle_start_ns,1.44905e+06
-dfp_top,cell_area_um2,982969
+dfp_top,cell_area_um2,978769
 dfp_top,core_area_um2,6.58625e+06
 dfp_top,die_area_um2,7.23369e+06
-dfp_top,excepted_endpoints,3116
+dfp_top,excepted_endpoints,3124
 dfp_top,exceptions,16
-dfp_top,hold_slack_ns,0.097705
+dfp_top,hold_slack_ns,0.118585
 dfp_top,max_delays_ns,8.474
 dfp_top,period_ns,8.474
-dfp_top,power_mw,36.9805
-dfp_top,setup_slack_ns,0.422464
-dfp_top,synth_cells,96619
-dfp_top,timed_endpoints,34356
-dfp_top,wire_length_um,4.12098e+06
+dfp_top,power_mw,37.0693
+dfp_top,setup_slack_ns,0.843647
+dfp_top,synth_cells,97150
+dfp_top,timed_endpoints,34248
+dfp_top,wire_length_um,4.06524e+06
