@@ -159,19 +159,19 @@ them on the routed nets that run at least 90% of their length on one layer,
 at the nominal corner. A layer with fewer than 20 such nets is reported and
 not judged.
 
-Table 4 gives the own checks of runs 43 and 63.
+Table 4 gives the own checks of runs 43 and 65.
 
 .. table:: Table 4. RC correlation, error of the estimate, R and C
 
    =========  ==============  ==============  ==============  ==============
    Layer      dfp_element,    dfp_element,    dfp_top,        dfp_top,
-              run 43          run 63          run 43          run 63
+              run 43          run 65          run 43          run 65
    =========  ==============  ==============  ==============  ==============
-   Metal2     -0.2%, -1.5%    -0.2%, +2.2%    -0.3%, -1.1%    -0.1%, +1.2%
-   Metal3     -0.2%, -0.8%    -0.3%, +1.0%    -0.2%, +1.2%    -0.2%, +2.7%
-   Metal4     +0.3%, +4.2%    +0.6%, +3.4%    +0.4%, +0.2%    +0.2%, +0.6%
-   Metal5     -0.1%, -2.5%    -0.1%, +1.6%    -0.1%, -3.4%    -0.1%, -5.1%
-   TopMetal1  no nets         no nets         -0.2%, +1.9%    14 nets, not
+   Metal2     -0.2%, -1.5%    -0.2%, +2.2%    -0.3%, -1.1%    -0.2%, +3.6%
+   Metal3     -0.2%, -0.8%    -0.3%, +1.0%    -0.2%, +1.2%    -0.2%, +2.2%
+   Metal4     +0.3%, +4.2%    +0.6%, +3.4%    +0.4%, +0.2%    +0.6%, -0.4%
+   Metal5     -0.1%, -2.5%    -0.1%, +1.6%    -0.1%, -3.4%    -0.1%, -0.3%
+   TopMetal1  no nets         no nets         -0.2%, +1.9%    12 nets, not
                                               (16 nets)       judged
    =========  ==============  ==============  ==============  ==============
 
@@ -193,15 +193,15 @@ about as much as the limit (Metal4 0.134 to 0.149 fF/um over runs 39 to 54),
 so the factors of both layers (0.869 and 1.013) come from the six runs
 together. On each of the six, the Metal4 factor would read between -3.8% and
 +6.6%, and the Metal5 factor between -3.3% and +2.3%. Runs 55 and 59 routed
-the element with them, and run 63's element is run 59's.
+the element with them, and run 65's element is run 59's.
 
 4.2 Stage guards
 ----------------
 
 The worst setup slack of func mode at the slow corner must hold 0.4 ns after
 placement and 0.2 ns after the clock tree, and be at least 0 once routed and
-extracted. Table 5 gives the figures of the own checks of runs 43 and 63.
-Run 43 met every guard. Run 63 misses the routed element's guard at the
+extracted. Table 5 gives the figures of the own checks of runs 43 and 65.
+Run 43 met every guard. Run 65 misses the routed element's guard at the
 element's capture path (record of the release run of 1.2).
 
 .. table:: Table 5. Stage guards, worst setup slack
@@ -211,9 +211,9 @@ element's capture path (record of the release run of 1.2).
    ===================  ===========  ===========  ===========
    Guard                0.4 ns       0.2 ns       0 ns
    dfp_element, run 43  +0.623 ns    +0.525 ns    +0.585 ns
-   dfp_element, run 63  +0.416 ns    +0.347 ns    -0.085 ns
+   dfp_element, run 65  +0.416 ns    +0.347 ns    -0.085 ns
    dfp_top, run 43      +0.606 ns    +0.372 ns    +0.641 ns
-   dfp_top, run 63      +0.447 ns    +0.405 ns    +0.551 ns
+   dfp_top, run 65      +0.449 ns    +0.665 ns    +0.667 ns
    ===================  ===========  ===========  ===========
 
 5 Hand-off

@@ -11,12 +11,13 @@ set, with the element's for a hierarchical timing of the top. ``make handoff``
 writes them from the final databases into build/handoff, with a manifest that
 names the run and commit of each view and its SHA-256 checksum, and ``make
 handoff-check`` reads them back as integration would. The current set comes
-from runs table run 63 (commit 7637a28), whose ``make signoff`` gives SIGNOFF
-PASS at both levels. Its hand-off set reads every view back, 114 items. Sign-off times the elements by their
+from runs table run 65 (commit 9c2c1a7), whose ``make signoff`` gives SIGNOFF
+PASS at both levels and wrote the set in its hand-off step. Its hand-off set
+reads every view back, 114 items. Sign-off times the elements by their
 timing models, so its figures for the top are estimates. Flat timing of both
 netlists in the same run gave -0.085 ns setup at the slow corner, at the
 element's capture path, and +0.043 ns hold at the fast corner, against
-sign-off's +0.719 ns and +0.117 ns.
+sign-off's +0.844 ns and +0.119 ns.
 
 .. table:: Table 1. Hand-off views of each level
 
@@ -98,12 +99,12 @@ the top level, from the ring to the elements' pins and the top's own cells, and
 to the ring is outside these 3% and is the chip's to budget. Table 3 gives each
 level's worst static drop per rail at sign-off.
 
-.. table:: Table 3. Static drop per level, run 63
+.. table:: Table 3. Static drop per level, run 65
 
    ===========  ======  ======  ======
    Level        Limit   VDD     VSS
    ===========  ======  ======  ======
-   dfp_top      1.5%    0.195%  0.213%
+   dfp_top      1.5%    0.196%  0.206%
    dfp_element  1.5%    0.074%  0.139%
    ===========  ======  ======  ======
 
@@ -123,23 +124,23 @@ south-east corner.
 The timing models give the insertion delay at each clock pin as its clock tree
 path, for a sharp edge at the pin and without OCV derates. Table 4 gives these
 together with the mean arrival at the registers from the clock report of run
-63, which counts the top's own registers and is taken with 5% OCV. The models
+65, which counts the top's own registers and is taken with 5% OCV. The models
 come from the top's timing with the elements timed by their models, and are
 estimates in that way. The chip's clock driver adds its own
 delay and slew in front of the pin, whose load the models give (clk 0.024 pF
-and hclk 0.178 pF at the slow corner).
+and hclk 0.249 pF at the slow corner).
 
-.. table:: Table 4. Clock insertion delay, run 63
+.. table:: Table 4. Clock insertion delay, run 65
 
    =====  ======  ======================  ===========================
    Clock  Corner  Model, min to max (ns)  Mean at the registers (ns)
    =====  ======  ======================  ===========================
-   clk    slow    1.00 to 2.51            2.324
-   clk    typ     1.05 to 1.66            1.494
-   clk    fast    0.72 to 1.18            1.030
-   hclk   slow    0.74 to 0.90            1.367
-   hclk   typ     0.49 to 0.60            0.852
-   hclk   fast    0.34 to 0.42            0.554
+   clk    slow    1.02 to 2.62            2.335
+   clk    typ     0.67 to 1.71            1.507
+   clk    fast    0.48 to 1.22            1.042
+   hclk   slow    0.81 to 0.93            1.571
+   hclk   typ     0.55 to 0.63            0.966
+   hclk   fast    0.39 to 0.46            0.617
    =====  ======  ======================  ===========================
 
 4.2 Resets

@@ -80,6 +80,7 @@ the cause and fix of each.
    62   (41)     dfp_top      Global route (41)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    63   7637a28  both         Sign-off, PASS (42)  +0.719     0           +0.117       0         0      n/a            2026-12-26-release-1.2-rerun
    64   (43)     dfp_top      Global route (43)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
+   65   9c2c1a7  both         Sign-off, PASS (44)  +0.844     0           +0.119       0         0      n/a            2026-12-26-top-metal5
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -296,6 +297,20 @@ top's Metal5 capacitance (-5.1%) miss, each on the pending list.
 net added to the tree builder's skip list in the working tree (not
 committed), on run 62's placement and views, at 4 threads. Judged like run
 62.
+
+(44) make signoff at 14 threads in run 63's build folder, with the top laid
+out from an empty folder and the element's layout and views of run 61
+(commit 9824744), whose element inputs are the same. The top's layout
+inputs are those of commit 3c24ad9, on which the run started. While the
+top was laid out and signed off, the checkout moved to 7ecdb1a (flow library
+version), to 468b76c (pending list) and to 9c2c1a7 (the sign-off figures that
+the run had recorded), each before the own checks and the hand-off that read
+those files. Both levels signed off (element
+setup +0.076 ns, hold +0.042 ns, as run 59; top 30 checks). WNS and hold are
+the top's sign-off figures. Every own check, the scan shift and four-state
+simulations and the hand-off ran as its own steps; flat setup and the
+routed element's guard (-0.085 ns) and the top's clk skew (0.464 ns) miss,
+each on the pending list.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

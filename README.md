@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 63, commit 7637a28, after its ECO and pin
+*dfp_top routed (runs table run 65, commit 9c2c1a7, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
@@ -25,26 +25,26 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.076 ns, top +0.719 ns at sign-off; **flat -0.085 ns (missed)** at the element's capture path | 63, 7637a28 |
-| Hold at fast | slack >= 0 | element +0.042 ns, top +0.117 ns at sign-off; flat +0.043 ns | 63, 7637a28 |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 63, 7637a28 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.416, +0.347, **-0.085 ns (missed)** | 63, 7637a28 |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.447, +0.405, +0.551 ns | 63, 7637a28 |
-| Global route overflow, top | 0 | 0 | 63, 7637a28 |
-| RC correlation, per layer | within 5% | element: R within 0.6%, C within 3.4% on Metal2 to Metal5; top: R within 0.2%, C within 2.7% on Metal2 to Metal4, **Metal5 C -5.1% (missed)**, TopMetal1 14 nets, not judged | 63, 7637a28 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.076 ns, top +0.844 ns at sign-off; **flat -0.085 ns (missed)** at the element's capture path | 65, 9c2c1a7 |
+| Hold at fast | slack >= 0 | element +0.042 ns, top +0.119 ns at sign-off; flat +0.043 ns | 65, 9c2c1a7 |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 65, 9c2c1a7 |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.416, +0.347, **-0.085 ns (missed)** | 65, 9c2c1a7 |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.449, +0.665, +0.667 ns | 65, 9c2c1a7 |
+| Global route overflow, top | 0 | 0 | 65, 9c2c1a7 |
+| RC correlation, per layer | within 5% | element: R within 0.6%, C within 3.4% on Metal2 to Metal5; top: R within 0.6%, C within 3.6% on Metal2 to Metal5 (Metal5 C -0.3%), TopMetal1 12 nets, not judged | 65, 9c2c1a7 |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level and rail | 1.5% per rail | element VDD 0.074%, VSS 0.139%; top VDD 0.195%, VSS 0.213% (sign-off's ir check) | 63, 7637a28 |
-| Idle power against full load | <= 15% | element 6.0%, top 10.5%, from RTL activity | 63, 7637a28 |
-| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean; hclk mean <= 1.6 ns, skew <= 0.20 ns | element 1.352 and 0.129 ns; top clk 2.324 and 0.352 ns, element registers +0.134 to +0.146 ns; hclk 1.367 and 0.127 ns | 63, 7637a28 |
-| Clock network power, typical, busy and idle | element <= 9.78 and 1.62 mW; top's own <= 11.83 and 5.01 mW; top with elements <= 50.95 and 11.47 mW | element 8.133 and 1.184 mW; top's own 11.790 and 4.601 mW; with elements 44.322 and 9.335 mW (power breakdown) | 63, 7637a28 |
-| Sign-off power, dfp_top | < 46.95 mW | 37.04 mW | 63, 7637a28 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.65 mW) | 63, 7637a28 |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 63, 7637a28 |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 63's sign-off and in CI | 63, 7637a28 |
-| Cells, element | 15,000 planned | 19,924 synthesized, 21,468 final | 63, 7637a28 |
-| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 59,048 final | 7, c48c4b7; 63, 7637a28 |
+| Static IR drop per level and rail | 1.5% per rail | element VDD 0.074%, VSS 0.139%; top VDD 0.196%, VSS 0.206% (sign-off's ir check) | 65, 9c2c1a7 |
+| Idle power against full load | <= 15% | element 6.0%, top 10.5%, from RTL activity | 65, 9c2c1a7 |
+| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean; hclk mean <= 1.6 ns, skew <= 0.20 ns | element 1.352 and 0.129 ns; top clk 2.335 and **0.464 ns (skew missed)**, element registers +0.144 to +0.157 ns; hclk 1.571 and 0.111 ns | 65, 9c2c1a7 |
+| Clock network power, typical, busy and idle | element <= 9.78 and 1.62 mW; top's own <= 11.83 and 5.01 mW; top with elements <= 50.95 and 11.47 mW | element 8.133 and 1.184 mW; top's own 11.806 and 4.576 mW; with elements 44.338 and 9.310 mW (power breakdown) | 65, 9c2c1a7 |
+| Sign-off power, dfp_top | < 46.95 mW | 37.07 mW | 65, 9c2c1a7 |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.65 mW) | 65, 9c2c1a7 |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 65, 9c2c1a7 |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 65's sign-off and in CI | 65, 9c2c1a7 |
+| Cells, element | 15,000 planned | 19,924 synthesized, 21,468 final | 65, 9c2c1a7 |
+| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 59,058 final | 7, c48c4b7; 65, 9c2c1a7 |
 
 ## Status
 
@@ -53,50 +53,55 @@ c84e8ff from a clean checkout with an empty build folder at 8 threads, gave
 SIGNOFF PASS at both levels and passed every own check (release notes
 below).
 
-**Run 63 signs off both levels with the two RTL faults mended, but it is not
-a release.** Run 63 is `make signoff` of commit 7637a28 at 11 threads. Its
-element stages were made at commit 9824744 and its top placement at 8053bf9
-in the same build folder, both from an empty folder, and neither level's
-inputs to those stages differ from 7637a28's. It gave SIGNOFF PASS at
-dfp_element (29 checks: setup +0.076 ns, hold +0.042 ns) and at dfp_top
-(30 checks: setup +0.719 ns, hold +0.117 ns, power 37.04 mW).
-The element's layout is that of run 59, because its tree-stage repair to
-the 0.2 ns guard found no path under it (+0.347 ns). In the same run:
+**Run 65 signs off both levels and finishes every own check, but it is not
+a release.** Run 65 is one whole `make signoff` at 14 threads (runs table,
+note 44). It laid the top out from an empty folder with the top's Metal5
+capacitance factor of commit 3c24ad9, and took the element's layout and
+views from run 61 (commit 9824744, the element of run 59), whose inputs are
+unchanged. It gave SIGNOFF PASS at dfp_element (29 checks: setup
++0.076 ns, hold +0.042 ns) and at dfp_top (30 checks: setup +0.844 ns, hold
++0.119 ns, power 37.07 mW). Scan shift through every chain, the four-state
+simulation, the own checks, the hand-off and the hand-off check ran as its
+own steps and finished. In the same run:
 
-- A snapshot received during a frame is applied in the cycle in which the
-  frame ends, so a trigger point one edge after the last record runs on it.
-  The configuration run of the testbench goes on into five frame-end passes
-  (trigger points at, one and two edges after the edge that takes the last
-  record, with a new configuration or ENABLE low), which failed on the old
-  RTL and pass at sign-off.
-- The pins and clock gate enables of the table and phase/weight macros take
-  the core reset at a clock edge. A four-state bench with the kit's SRAM
-  models drops rst_n 0.5 ns before and after the edge at which a host write
-  reaches each table macro. It failed on the old RTL (12 pin changes inside
-  the setup window) and passes in `make xstate-check`. It does not cover
-  frame-time reads, the phase/weight macros or netlists.
-- The top's clk tree now meets the plan (mean 2.324 ns, skew 0.352 ns at
-  slow, routed): its trunk runs down the corridor west of the spine's
-  northern SRAM rows, and the fit's, pw0's and pw1's gates stand in band F
-  on a tap of the trunk. This change was laid out in the same run as the
-  RTL faults, although it is work beyond them; it is in commits e73f1ab and
-  7637a28 and can be taken out on its own.
-- Scan shift through every chain and the four-state simulation pass, run
-  beside make signoff on run 63's netlists (2 and 11 chains; the four-state simulation with the reset-write bench), and again as make signoff's own steps.
+- The RC correlation holds within 5% on every judged layer of both levels.
+  The top's Metal5 capacitance estimate reads -0.3% over 304 nets, where
+  run 63 read -5.1%. A third of that layer's judged wire is the result bus,
+  at the minimum pitch in the east channel, and on its inner bits the
+  estimate reads 22 to 30% under extraction. The top's Metal5 factor now
+  comes from runs 43, 59 and 63 together (1.321 for 1.270). The rest of the
+  layer reads about +10% on its own, so the figure holds while the result
+  bus lies on Metal5, as it has in runs 43, 59, 63 and 65 (record of the
+  top's Metal5 capacitance).
+- The two RTL faults of dfp_top mended before run 63 (a snapshot applied at
+  the frame's end, the table macros' pins reset at a clock edge) are in this
+  layout with their tests, which pass at sign-off and in the four-state
+  step.
+- The top's clk mean (2.335 ns), its own busy clock power (11.806 mW) and
+  its placement guard (+0.449 ns) pass, with the trunk in the corridor west
+  of the northern SRAM rows and the fit's, pw0's and pw1's gates in band F.
 
 These own checks miss, each with a row on signoff/pending:
 
 - The element's capture path (u_capture.commit_count to sample_hold) reads
   +0.076 ns at sign-off but -0.085 ns on the flow's extraction, so flat
-  setup and the routed element's stage guard fail, as in run 59. The placer
-  split the element's ungated capture logic 500 um apart.
-- The top's Metal5 capacitance estimate is 5.1% under extraction, against a
-  limit of 5% (run 59: within 3.2% on every layer). Cause not traced.
+  setup and the routed element's stage guard fail, as in runs 59 and 63.
+  The placer split the element's ungated capture logic 500 um apart.
+- The top's clk skew reads 0.464 ns against 0.40 ns (run 63: 0.352 ns).
+  The 96 read registers of cal0 and cal1 arrive at 2.72 ns against a mean
+  of 2.335 ns, 0.31 ns later than the tree stage balanced them. Each of
+  their gate root nets runs 0.6 mm from the hub to band C but is routed
+  over 1.3 mm round the replica and cal0 SRAMs, which block Metal4, while
+  the tree stage estimates the straight distance.
 
-The hand-off of run 63, written beside make signoff into a folder of its own (`make handoff HANDOFF_RUN=63`), passes all 114 read-back items of `make handoff-check`, once the check's rule for the clk pin follows the clock corridor that the specification now gives (the old rule failed on it). make signoff's own checks and hand-off steps were still running when this README was written; the own-check figures above are from the same scripts run beside it on the same databases. The record of the third release run of 1.2
-(runs/2026-12-26-release-1.2-rerun.rst) gives the clock trials and figures,
-and the runs table gives runs 61 to 64. `bash .ci/run` with an empty HOME
-passed on commit 7637a28.
+make signoff's hand-off step wrote the views into build/handoff, and its
+manifest names an unrecorded run at commit 9c2c1a7, because make signoff
+passes no run number. `make handoff-check`, make signoff's last step, passed its self-test and
+all 114 read-back items.
+The record of the top's Metal5 capacitance
+(runs/2026-12-26-top-metal5.rst) gives the cause, the factor and run 65's
+figures. `bash .ci/run` with an empty HOME passed on commit 7ecdb1a, whose
+flow, RTL and constraints are those of 9c2c1a7.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -112,11 +117,15 @@ Closed:
   clean stage for the router violations it leaves and a pin stage that
   buffers every SRAM pin still over 80% of its slew limit (`make top-eco`,
   the last step of `make top-final`).
+- Sign-off of both levels in one whole `make signoff` whose own checks and
+  hand-off all finish, with the two RTL faults mended (run 65).
+- The RC correlation of every judged layer of both levels, with the top's
+  Metal5 factor from three runs (run 65).
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
 - The hand-off: `make handoff` writes every view, and `make handoff-check`
-  passes its self-test and every read-back item (run 59).
+  passes its self-test and every read-back item (runs 59 and 65).
 - The clock plan (specification, section 7.1) and its review (review table,
   section 4), and the earlier failures of the plan at their cause: the
   trial beside run 40 read element views written from the placed element,
@@ -124,39 +133,40 @@ Closed:
   tree's double-spaced rule over the SRAM rows, which the tree stage now
   takes off.
 - The element's clock tree meets every target of the plan, and the element
-  registers stand within 0.023 ns of the top's mean (run 59).
+  registers stand within 0.157 ns of the top's mean (run 65).
 - The element's Metal4 and Metal5 capacitance factors from six runs pass
-  the RC correlation (runs 55 and 59).
+  the RC correlation (runs 55, 59 and 65).
 - The element's abstract and both hand-off abstracts carry the antenna gate
   and diffusion areas of their pins, and the hand-off check fails without
   them (record of the antenna areas).
 - The self-test cases of the stage guards and the clock report take no
   pending rows, so that a row of the project's own no longer turns their
-  expected failure into an open item (with run 59's pending rows, the row
-  of the routed element's guard failed the stage guards' self-test that
-  way, and the guards themselves then did not run).
+  expected failure into an open item.
 - The layout picture script stops with status 1 on a DEF that gives no
   shape (KLayout ends a script's sys.exit with a message at status 0), and
   CI runs it on such a DEF.
 - The two RTL faults of dfp_top (a snapshot received during a frame and a
   trigger point one edge after its end; a core reset just before a table
-  write), each with a test that failed before the mend (run 63).
+  write), each with a test that failed before the mend (runs 63 and 65).
 - The element's repair after its tree aims at the tree stage's 0.2 ns
-  guard, and the tree stage holds it (+0.347 ns, run 63).
-- The top's clk mean and skew, its own busy clock power and its placement
-  guard, missed in run 59, pass in run 63.
+  guard, and the tree stage holds it (+0.347 ns, run 65).
+- The top's clk mean, its own busy clock power and its placement guard,
+  missed in run 59, pass in runs 63 and 65.
 - The interface's open points and the integration notes' wrong statements
   (clock ratio, smp_ready after reset, the trigger point at the last
   record, result hold, frame and drop counts, ERROR and window timing,
   snapshot and event bounds, accesses cut short by a reset, static drop).
 
 Open:
-- The two misses of run 63 above, on signoff/pending.
-- make signoff's own-check and hand-off steps of run 63 had not ended when these figures were recorded.
-- The corridor trunk's net is not on the tree builder's skip list, so run
-  63 carries two builder buffers on it (0.18 ns on every branch). Adding it
-  lowered the mean by 0.10 ns on global-route wires in trial run 64, whose
-  skew read 0.503 ns there; not laid out.
+- The two misses of run 65 above, on signoff/pending. The top's clk skew
+  passed in run 63 and misses in run 65.
+- The top's Metal5 figure rests on the result bus lying on Metal5. Without
+  it, the rest of that layer reads about +10% with the new factor, so a
+  layout that moves the bus to Metal3 would miss the limit there.
+- The corridor trunk's net is not on the tree builder's skip list, so runs
+  63 and 65 carry two builder buffers on it (0.18 ns on every branch).
+  Adding it lowered the mean by 0.10 ns on global-route wires in trial run
+  64, whose skew read 0.503 ns there; not laid out.
 - Why the router's second route in one session dropped the port ends of
   haddr[10] and haddr[12] in run 42 was not traced; the ECO stages now
   check every port wire and stop if a second route leaves one off its pin.
@@ -195,9 +205,10 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and
 docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
-The flow library in flow/lib is at version 4.0.1 ([doc/flow.rst](doc/flow.rst)).
-Run 59 was built with 4.0.0, and 4.0.1 changes only the layout picture
-script.
+The flow library in flow/lib is at version 5.0.0 ([doc/flow.rst](doc/flow.rst)),
+with which run 65 was built. Its major number changed because the top's
+Metal5 capacitance factor gives the top a different database from the same
+inputs.
 
 ## Build and test
 
