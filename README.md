@@ -100,8 +100,8 @@ passes no run number. `make handoff-check`, make signoff's last step, passed its
 all 114 read-back items.
 The record of the top's Metal5 capacitance
 (runs/2026-12-26-top-metal5.rst) gives the cause, the factor and run 65's
-figures. `bash .ci/run` with an empty HOME passed on commit 7ecdb1a, whose
-flow, RTL and constraints are those of 9c2c1a7.
+figures. `bash .ci/run` with an empty HOME passed on commit 9c2c1a7, the run's
+commit.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
