@@ -43,8 +43,8 @@ coupling. Without res_data the layer reads +3.2%.
 
 The bus is about a third of the layer's judged wire, so the layer's figure
 follows how many bits lie on Metal5 and how they nest. Run 28's factor read
--3.4% on run 43 and -3.1% on run 59, which shows the bus on Metal5 there
-too. The clock work of run 63 did not cause the miss. The only clock net
+-3.4% on run 43 and -3.1% on run 59, which suggests the bus on Metal5 there
+too; those runs' databases are gone, so their nets were not split. The clock work of run 63 did not cause the miss. The only clock net
 that the check gives to Metal5 is the band F tap of the corridor trunk
 (clk_trunk_fit_net, 458 um), which reads +77%, so the clock work pushes the
 layer the other way. The

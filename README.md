@@ -71,8 +71,9 @@ own steps and finished. In the same run:
   estimate reads 22 to 30% under extraction. The top's Metal5 factor now
   comes from runs 43, 59 and 63 together (1.321 for 1.270). The rest of the
   layer reads about +10% on its own, so the figure holds while the result
-  bus lies on Metal5, as it has in runs 43, 59, 63 and 65 (record of the
-  top's Metal5 capacitance).
+  bus lies on Metal5, as it does in runs 63 and 65 and, judged by their
+  figures alone, in runs 43 and 59 (record of the top's Metal5
+  capacitance).
 - The two RTL faults of dfp_top mended before run 63 (a snapshot applied at
   the frame's end, the table macros' pins reset at a clock edge) are in this
   layout with their tests, which pass at sign-off and in the four-state
