@@ -78,9 +78,10 @@ gives them with their outcome on the design.
          no fit.
    S2    The first AHB write after hresetn  Serious   The address-phase registers have no     Bench test=fabric_reset, with
          is lost with an OKAY response                reset, hreadyout is low while the       hready driven as if another
-         when hready comes from another               slave is in reset, and the held         subordinate answered.
-         subordinate.                                 transfer is carried out when the
-                                                      reset ends.
+         when hready comes from another               slave is in reset and for three hclk    subordinate answered.
+         subordinate.                                 cycles after, and the held transfer
+                                                      is carried out from the fifth hclk
+                                                      edge after hresetn rises.
    S3    A fabric reset during an event     Serious   The fabric side arms each edge          Bench test=fabric_reset (an event
          handshake sets the status again              detector only after its synchronizer    just before hresetn).
          for an event already reported.               has filled and the request has been

@@ -157,9 +157,12 @@ clk cycles after it. The core reports ready 16 clk cycles after its reset ends,
 and the fabric side then sends the configuration again.
 
 hresetn restores the register defaults and holds hreadyout low while the
-slave's synchronized reset is active. A transfer that the manager starts right
-after hresetn is held in its data phase and carried out. A fabric whose
-decoder requires a high hreadyout in reset must take this into account. The
+slave's synchronized reset is active and for three hclk cycles after it, while
+the status synchronizers fill. A transfer that the manager starts in the first
+four hclk cycles after hresetn rises is held in its data phase and carried out
+from the fifth hclk edge, so its wait states add up (the interface, section
+5.1). A fabric whose decoder requires a high hreadyout in reset must take this
+into account. The
 fabric must drive hready to 1 with htrans IDLE for at least one hclk edge while
 hresetn is low, as an AHB-Lite fabric in reset does, so that the slave's
 address-phase registers hold no transfer when the reset ends.

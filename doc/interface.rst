@@ -187,16 +187,22 @@ read-only location gives a two-cycle ERROR response with no wait state and
 changes nothing. Register accesses complete with no wait state. Memory window
 accesses are carried to the core and insert wait states until the core answers,
 at most 10 hclk cycles at the rated clocks. IDLE and BUSY transfers get a
-zero-wait OKAY response.
+zero-wait OKAY response. A transfer that meets the end of a fabric reset waits
+longer, as given below.
 
 The address phase is registered whenever hready is 1, also while the slave is in
 reset, and those registers have no reset. As in any AHB-Lite system, the fabric
 must drive hready to 1 and htrans to IDLE for at least one hclk edge while
-hresetn is low, so that these registers hold no transfer when the reset ends. hreadyout is 0 while the slave's
-synchronized reset is active. A transfer whose address phase ends while the slave
-is still in reset is therefore held in its data phase and carried out when the
-reset ends. Note that this differs from the usual AHB practice of a high
-hreadyout in reset.
+hresetn is low, so that these registers hold no transfer when the reset ends.
+
+hreadyout is 0 while the slave's synchronized reset is active and for three hclk
+cycles after it ends, while the status synchronizers fill, so it rises at the
+fifth hclk edge after hresetn rises at the earliest. A transfer whose address
+phase ends before that edge, an IDLE included, is held in its data phase and
+carried out from that edge. Its wait states add up: with hready at 1, a transfer
+whose address phase ends at the k-th hclk edge after hresetn rises (k = 1 to 4)
+waits 5 - k cycles before its own. Note that this differs from the usual AHB
+practice of a high hreadyout in reset.
 
 5.2 Address map
 ---------------
@@ -329,7 +335,7 @@ irq. When it ends the defaults are sent to the core, which clears ENABLE, so the
 core finishes the frame in process, sends its records and then stops. A memory
 access that a reset of either domain cuts short may or may not have been carried
 out, and its answer is ERROR or discarded. A transfer held in its data phase over
-the reset is carried out when the reset ends.
+the reset is carried out from the fifth hclk edge after hresetn rises (section 5.1).
 
 6.3 Sample hold
 ---------------
@@ -361,8 +367,8 @@ outcome.
    back-pressure
    Two register writes in quick            The core applies the last values. It may also apply
    succession                              the values in between.
-   Access in the first hclk cycle after    The transfer is held in its data phase and carried
-   hresetn rises                           out when the reset ends.
+   Access in the first four hclk cycles    The transfer is held in its data phase and carried
+   after hresetn rises                     out from the fifth hclk edge.
    Sample offered in the first clk cycle   Not accepted until smp_ready is 1.
    after rst_n rises
    Reset during a memory access            An access that a reset of either domain cuts short
