@@ -102,7 +102,9 @@ all 114 read-back items.
 The record of the top's Metal5 capacitance
 (runs/2026-12-26-top-metal5.rst) gives the cause, the factor and run 65's
 figures. `bash .ci/run` with an empty HOME passed on commit 9c2c1a7, the run's
-commit.
+commit, and on 8b79033, which changes only the interface, the integration notes
+and the review table (hreadyout after a fabric reset); no layout input changed
+after run 65.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
