@@ -6,7 +6,7 @@ Trancoso-DFP Flow Library
 ========
 
 The flow library holds the Tcl that both levels share, on top of
-OpenROAD-flow-scripts (ORFS). Its version is 5.0.0, kept in flow/lib/VERSION,
+OpenROAD-flow-scripts (ORFS). Its version is 6.0.0, kept in flow/lib/VERSION,
 and every hand-off manifest names the version that wrote it. The major number
 changes when the same inputs give different databases, the minor number when a
 file or make target is added, and the patch number for a fix that leaves the
@@ -45,7 +45,7 @@ the library files and the level files that use them.
    clock_root.tcl          Root stage, tree settings, SRAM clock pins, branch  clock_root.tcl of the element, clock_trunk.tcl
                            depth and balance                                   and clock.tcl of both levels
    eco.tcl                 Safe edits for repair and ECO rounds                place_repair.tcl, the top's eco.tcl
-   antenna.tcl             Diodes at a partition's input pins                  global_route.tcl
+   antenna.tcl             Diodes at input pins, their gates and SRAM inputs   global_route.tcl
    report.tcl              Stage figures and worst paths                       report.tcl, the top's congestion.tcl
    extract.tcl, views.tcl  SPEF, abstract and one-corner timing model          views.tcl of both levels
    handoff_extract.tcl     Timing netlist and SPEF of every corner             make handoff

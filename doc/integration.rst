@@ -73,16 +73,17 @@ end at registers beside the block's edge.
 Every signal pin of the abstract states the gate area (ANTENNAGATEAREA) and
 the diffusion area (ANTENNADIFFAREA) that its net reaches inside the block,
 summed over the cell pins on the net and given without a layer. Every input
-that reaches a gate also has a diode (sg13g2_antennanp) beside its first gate,
-and every output the diffusion of its driver. htrans[0] reaches no gate and
-states 0 for both. Abstracts of flow library 3.0.0 and later carry these
+has a diode (sg13g2_antennanp) beside its pin and one beside each gate that it
+drives, and every output the diffusion of its driver. The same holds inside
+each element, and every SRAM input of both levels has a diode just beyond the
+macro's halo. htrans[0] reaches no gate. Abstracts of flow library 3.0.0 and later carry these
 statements, so run 43's set does not.
 
 3 Supply
 ========
 
 The block's supply is a ring in its margin: VDD outside and VSS inside it, each
-10 um wide and 4 um apart. The ring runs on TopMetal1 on the west and east
+10 um wide and 5 um apart. The ring runs on TopMetal1 on the west and east
 sides and on TopMetal2 on the south and north sides, and the abstract gives
 exactly these segments as the VDD and VSS pins. Inside the ring, TopMetal2
 straps cross the whole block and join the elements' TopMetal1 supply pins.

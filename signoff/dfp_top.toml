@@ -119,5 +119,5 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 # attach (the specification, section 9): three points on each side of each ring,
 # TopMetal1 on the west and east sides, TopMetal2 on the south and north.
 [power]
-sources.VDD = [["TopMetal1", 33.0, 579.28], ["TopMetal1", 3260.76, 579.28], ["TopMetal2", 853.44, 33.48], ["TopMetal2", 853.44, 2162.7], ["TopMetal1", 33.0, 1098.09], ["TopMetal1", 3260.76, 1098.09], ["TopMetal2", 1646.88, 33.48], ["TopMetal2", 1646.88, 2162.7], ["TopMetal1", 33.0, 1616.89], ["TopMetal1", 3260.76, 1616.89], ["TopMetal2", 2440.32, 33.48], ["TopMetal2", 2440.32, 2162.7]]
+sources.VDD = [["TopMetal1", 32.0, 579.28], ["TopMetal1", 3261.76, 579.28], ["TopMetal2", 853.44, 32.48], ["TopMetal2", 853.44, 2163.7], ["TopMetal1", 32.0, 1098.09], ["TopMetal1", 3261.76, 1098.09], ["TopMetal2", 1646.88, 32.48], ["TopMetal2", 1646.88, 2163.7], ["TopMetal1", 32.0, 1616.89], ["TopMetal1", 3261.76, 1616.89], ["TopMetal2", 2440.32, 32.48], ["TopMetal2", 2440.32, 2163.7]]
 sources.VSS = [["TopMetal1", 47.0, 579.28], ["TopMetal1", 3246.76, 579.28], ["TopMetal2", 853.44, 47.48], ["TopMetal2", 853.44, 2148.7], ["TopMetal1", 47.0, 1098.09], ["TopMetal1", 3246.76, 1098.09], ["TopMetal2", 1646.88, 47.48], ["TopMetal2", 1646.88, 2148.7], ["TopMetal1", 47.0, 1616.89], ["TopMetal1", 3246.76, 1616.89], ["TopMetal2", 2440.32, 47.48], ["TopMetal2", 2440.32, 2148.7]]

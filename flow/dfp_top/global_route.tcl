@@ -13,4 +13,5 @@ source $::env(DFP_TOP_DIR)/route_margins.tcl
 # ---------------------------------------------------------------------------
 
 protect_input_ports sg13g2_antennanp
+protect_macro_inputs RM_IHPSG13_1P_* $::floorplan(sram_halo) sg13g2_antennanp
 protect_partition_loads dfp_element sg13g2_antennanp

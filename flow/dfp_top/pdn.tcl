@@ -16,8 +16,11 @@ connect_supplies
 # straps run in the spine and channels and stop at the elements, whose own
 # TopMetal1 straps are their supply pins. The Metal1 rails end at the core
 # edge, so that no via stack stands under the ring where the pins enter.
+# TopMetal2 lines wider than 5 um need 5 um beside them over a run of more
+# than 50 um (the kit's rule TM2.bR), so both the ring and the strap pairs
+# keep 5 um between VDD and VSS.
 set ring_width   10.0
-set ring_spacing  4.0
+set ring_spacing  5.0
 set ring_offset   8.0
 
 set upper_width   2.2
@@ -28,7 +31,7 @@ set upper_offset 13.6
 # TopMetal1 straps end at the elements and reach the grid only through it.
 # The offset places the centre line of the pair's first strap.
 set top_width    8.0
-set top_spacing  4.0
+set top_spacing  5.0
 set top_pitch   75.6
 set first_strap  [expr {$::floorplan(channel_centre) - ($top_width + $top_spacing) / 2.0 - $::floorplan(core_y0)}]
 set top_offset   [expr {fmod($first_strap, $top_pitch)}]
