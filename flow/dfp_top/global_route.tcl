@@ -12,6 +12,4 @@ source $::env(DFP_TOP_DIR)/route_margins.tcl
 # Antenna diodes
 # ---------------------------------------------------------------------------
 
-protect_input_ports sg13g2_antennanp
-protect_macro_inputs RM_IHPSG13_1P_* $::floorplan(sram_halo) sg13g2_antennanp
-protect_partition_loads dfp_element sg13g2_antennanp
+protect_antennas sg13g2_antennanp RM_IHPSG13_1P_* $::floorplan(sram_halo) dfp_element

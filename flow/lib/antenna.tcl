@@ -8,8 +8,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # A driver or diode protects a gate only from the metal layer that first
 # joins them. Wires that the level above or a macro adds on a higher layer can
 # therefore break the rule on a gate whose own net looks short. Every diode
-# is placed next to the pin it protects, so that the router joins the two on
-# the lowest layers, and detailed placement then legalizes it.
+# is put on a legal site next to the pin it protects, so that the router
+# joins the two on the lowest layers. The diodes are locked while detailed
+# placement moves the cells that they overlap, because the legalizer alone
+# would push them out of a dense pin cluster.
 
 proc diode_master {name} {
     set master [[ord::get_db] findMaster $name]
@@ -17,26 +19,10 @@ proc diode_master {name} {
     return $master
 }
 
-# Centre of a terminal's pin shapes, in microns
+# Centre of a terminal's pin shapes, in database units
 proc pin_centre {term} {
     set box [$term getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Add one diode on net, its lower left corner at x y moved inside the core.
-proc add_diode {master name net x y} {
-    set block [ord::get_db_block]
-    lassign [core_box] core_x0 core_y0 core_x1 core_y1
-    set width  [microns [$master getWidth]]
-    set height [microns [$master getHeight]]
-    set x [expr {min(max($x - $width / 2.0, $core_x0), $core_x1 - $width)}]
-    set y [expr {min(max($y, $core_y0), $core_y1 - $height)}]
-    set diode [odb::dbInst_create $block $master $name]
-    if {$diode eq "NULL"} { utl::error FLW 932 "cannot create $name" }
-    $diode setLocation [dbu $x] [dbu $y]
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc is_gate {iterm diode} {
@@ -44,24 +30,182 @@ proc is_gate {iterm diode} {
     return [expr {[$iterm isInputSignal] && ![$master isBlock] && $master ne $diode}]
 }
 
-proc legalize_diodes {label added} {
-    global_connect
-    detailed_placement
-    puts "$label: $added"
-    return $added
+# ---------------------------------------------------------------------------
+# Free sites
+# ---------------------------------------------------------------------------
+
+# ::diode_rows maps each row's y to its pieces {x0 x1 orient}, and
+# ::diode_taken maps it to the spans that a diode may never overlap: fixed
+# cells, other diodes and the gates being protected.
+# ::diode_cells holds the other cells' spans, which a diode overlaps only
+# where no free site lies within 10 um.
+proc diode_sites_init {} {
+    set block [ord::get_db_block]
+    array unset ::diode_rows
+    array unset ::diode_taken
+    array unset ::diode_cells
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::diode_rows([$box yMin]) [list [$box xMin] [$box xMax] [$row getOrient]]
+        set ::diode_taken([$box yMin]) {}
+        set ::diode_cells([$box yMin]) {}
+        set ::diode_site [[$row getSite] getWidth]
+        set ::diode_row_height [[$row getSite] getHeight]
+    }
+    set ::diode_row_ys [lsort -integer [array names ::diode_rows]]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst isFixed] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            diode_take [$inst getBBox]
+        } else {
+            diode_take [$inst getBBox] ::diode_cells
+        }
+    }
+}
+
+proc diode_take {box {spans ::diode_taken}} {
+    upvar #0 $spans taken
+    foreach y $::diode_row_ys {
+        if {$y + $::diode_row_height <= [$box yMin] || $y >= [$box yMax]} continue
+        lappend taken($y) [list [$box xMin] [$box xMax]]
+    }
+}
+
+# Best site for a cell of the given width in one row: the left edge nearest
+# to x, on the row's site grid, clear of the taken spans. Returns {} if the
+# row has no room within reach.
+proc diode_site_in_row {y x width reach free} {
+    set taken $::diode_taken($y)
+    if {$free} { set taken [concat $taken $::diode_cells($y)] }
+    set taken [lsort -integer -index 0 $taken]
+    set best {}
+    foreach piece $::diode_rows($y) {
+        lassign $piece x0 x1 orient
+        set gaps {}
+        set from $x0
+        foreach span $taken {
+            lassign $span t0 t1
+            if {$t1 <= $from || $t0 >= $x1} continue
+            if {$t0 > $from} { lappend gaps [list $from $t0] }
+            set from [expr {max($from, $t1)}]
+        }
+        if {$from < $x1} { lappend gaps [list $from $x1] }
+        foreach gap $gaps {
+            lassign $gap g0 g1
+            set low  [expr {$x0 + (($g0 - $x0 + $::diode_site - 1) / $::diode_site) * $::diode_site}]
+            set high [expr {$x0 + (($g1 - $width - $x0) / $::diode_site) * $::diode_site}]
+            if {$high < $low} continue
+            set site [expr {$x0 + round(double($x - $x0) / $::diode_site) * $::diode_site}]
+            set site [expr {min(max($site, $low), $high)}]
+            set distance [expr {abs($site - $x)}]
+            if {$distance > $reach} continue
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $site $orient] }
+        }
+    }
+    return $best
+}
+
+# Add a diode on net as close as the free sites allow to x y (database
+# units, the diode's lower left corner). A free site within 10 um comes
+# first, then any site clear of fixed cells and protected gates. A pin
+# beside a macro halo can be over 150 um from the nearest row.
+proc add_diode {master name net x y} {
+    foreach {reach free} {25.0 1 150.0 0 600.0 0} {
+        set best [diode_site_near [$master getWidth] $x $y [dbu $reach] $free]
+        if {$best ne ""} break
+    }
+    if {$best eq ""} { utl::error FLW 933 "no free site within $reach um for $name" }
+    lassign $best cost site row_y orient
+    set diode [odb::dbInst_create [ord::get_db_block] $master $name]
+    if {$diode eq "NULL"} { utl::error FLW 932 "cannot create $name" }
+    $diode setOrient $orient
+    $diode setLocation $site $row_y
+    $diode setPlacementStatus LOCKED
+    [$diode findITerm A] connect $net
+    diode_take [$diode getBBox]
+    lappend ::diode_added $diode
+    lappend ::diode_distance [microns $cost]
+}
+
+proc diode_site_near {width x y reach free} {
+    set rows [lsort -integer -index 0 [lmap row_y $::diode_row_ys {
+        set dy [expr {abs($row_y - $y)}]
+        expr {$dy <= $reach ? [list $dy $row_y] : [continue]}
+    }]]
+    set best {}
+    foreach pair $rows {
+        lassign $pair dy row_y
+        if {$best ne "" && $dy >= [lindex $best 0]} break
+        set found [diode_site_in_row $row_y $x $width $reach $free]
+        if {$found eq ""} continue
+        lassign $found dx site orient
+        set cost [expr {$dx + $dy}]
+        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $site $row_y $orient] }
+    }
+    return $best
+}
+
+# The row at or next beyond y in the given direction (1 up, -1 down)
+proc diode_row_from {y direction} {
+    set rows [expr {$direction > 0 ? $::diode_row_ys : [lreverse $::diode_row_ys]}]
+    foreach row_y $rows {
+        if {($direction > 0 && $row_y >= $y) || ($direction < 0 && $row_y <= $y)} { return $row_y }
+    }
+    return $y
+}
+
+# Every gate to be protected is held before the first diode is placed, so
+# that no diode lands on one.
+proc hold_gates {iterms} {
+    foreach iterm $iterms {
+        set gate [$iterm getInst]
+        if {[lsearch -exact $::diode_gates $gate] >= 0} continue
+        diode_take [$gate getBBox]
+        lappend ::diode_gates $gate
+    }
+}
+
+# Add a diode beside a gate, on the gate's row nearest its pin
+proc add_gate_diode {master name net iterm} {
+    lassign [pin_centre $iterm] x
+    set gate [$iterm getInst]
+    add_diode $master $name $net [expr {$x - [$master getWidth] / 2}] [lindex [$gate getLocation] 1]
+}
+
+proc diodes_report {label first} {
+    set distances [lsort -real [lrange $::diode_distance $first end]]
+    set count [llength $distances]
+    if {$count == 0} {
+        utl::info FLW 934 "$label: 0"
+    } else {
+        utl::info FLW 934 [format "%s: %d, distance from the target site median %.2f um, largest %.2f um" \
+            $label $count [lindex $distances [expr {$count / 2}]] [lindex $distances end]]
+    }
+    return $count
 }
 
 # ---------------------------------------------------------------------------
-# Input ports
+# Diodes of one level
 # ---------------------------------------------------------------------------
 
 # One diode beside every signal input pin and one beside every gate that the
-# pin drives. A macro behind the pin gets its diodes from
-# protect_macro_inputs, and a partition carries its own.
-proc protect_input_ports {diode_name} {
+# pin drives, one beside every gate that a partition's output drives, and
+# one beside every connected input of each macro whose master matches
+# macro_pattern, in the first row beyond its halo on the pin edge. A
+# partition carries its own diodes inside. The macro's own wire behind its
+# pin already takes part of the ratio.
+proc protect_antennas {diode_name macro_pattern halo {partition_master ""}} {
     set block [ord::get_db_block]
     set master [diode_master $diode_name]
-    set added 0
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    diode_sites_init
+    set ::diode_added {}
+    set ::diode_distance {}
+    set ::diode_gates {}
+
+    # Gates
+    set ports {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND} || [$bterm getIoType] ne "INPUT"} continue
         set net [$bterm getNet]
@@ -69,39 +213,62 @@ proc protect_input_ports {diode_name} {
         set gates [lmap iterm [$net getITerms] {
             expr {[is_gate $iterm $master] ? $iterm : [continue]}
         }]
-        set name port_diode_[string map {\[ _ \] _} [$bterm getName]]
-
-        lassign [pin_centre $bterm] x y
-        add_diode $master $name $net $x $y
-        incr added
-
-        set count 0
-        foreach iterm $gates {
-            lassign [pin_centre $iterm] x
-            set y [microns [lindex [[$iterm getInst] getLocation] 1]]
-            add_diode $master ${name}_gate$count $net $x $y
-            incr count
-            incr added
+        hold_gates $gates
+        lappend ports [list $bterm $net $gates]
+    }
+    set loads {}
+    foreach partition [expr {$partition_master eq "" ? {} : [instances_of_master $partition_master]}] {
+        foreach iterm [$partition getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach load [$net getITerms] {
+                if {[is_gate $load $master]} { lappend loads [list $net $load] }
+            }
         }
     }
-    return [legalize_diodes "Port diodes" $added]
-}
+    hold_gates [lmap pair $loads {lindex $pair 1}]
 
-# ---------------------------------------------------------------------------
-# Macro inputs
-# ---------------------------------------------------------------------------
+    # Input ports
+    # The gates' diodes go first, so that the pins' diodes do not take the
+    # sites beside the gates of a pin cluster.
+    foreach port $ports {
+        lassign $port bterm net gates
+        set name port_diode_[string map {\[ _ \] _} [$bterm getName]]
+        set count 0
+        foreach iterm $gates {
+            add_gate_diode $master ${name}_gate$count $net $iterm
+            incr count
+        }
+    }
+    set first [diodes_report "Gate diodes of input ports" 0]
 
-# One diode beside every connected input of each macro whose master matches
-# pattern, just beyond the halo on the macro's pin edge. The macro's own wire
-# behind the pin already takes part of the ratio.
-proc protect_macro_inputs {pattern halo diode_name} {
-    set master [diode_master $diode_name]
-    set height [microns [$master getHeight]]
-    set added 0
-    foreach macro [instances_of_master $pattern] {
+    set core [$block getCoreArea]
+    foreach port $ports {
+        lassign $port bterm net gates
+        set name port_diode_[string map {\[ _ \] _} [$bterm getName]]
+        lassign [pin_centre $bterm] x y
+        set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+        set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+        add_diode $master $name $net $x $y
+    }
+    incr first [diodes_report "Input port diodes" $first]
+
+    # Partition outputs
+    set count 0
+    foreach pair $loads {
+        lassign $pair net load
+        add_gate_diode $master partition_diode_$count $net $load
+        incr count
+    }
+    incr first [diodes_report "Partition load diodes" $first]
+
+    # Macro inputs
+    set halo [dbu $halo]
+    foreach macro [instances_of_master $macro_pattern] {
         set box [$macro getBBox]
-        set y0 [microns [$box yMin]]
-        set y1 [microns [$box yMax]]
+        set y0 [$box yMin]
+        set y1 [$box yMax]
         set count 0
         foreach iterm [$macro getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -109,40 +276,26 @@ proc protect_macro_inputs {pattern halo diode_name} {
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
             lassign [pin_centre $iterm] x y
             if {$y - $y0 < $y1 - $y} {
-                set y [expr {$y0 - $halo - $height}]
+                set row [diode_row_from [expr {$y0 - $halo - $::diode_row_height}] -1]
             } else {
-                set y [expr {$y1 + $halo}]
+                set row [diode_row_from [expr {$y1 + $halo}] 1]
             }
-            add_diode $master macro_diode_[$macro getName]_$count $net $x $y
+            add_diode $master macro_diode_[$macro getName]_$count $net [expr {$x - $width / 2}] $row
             incr count
-            incr added
         }
     }
-    return [legalize_diodes "Macro input diodes" $added]
-}
+    diodes_report "Macro input diodes" $first
 
-# ---------------------------------------------------------------------------
-# Partition outputs
-# ---------------------------------------------------------------------------
-
-# A partition's output driver joins the level above only through its pin, so
-# every gate that it drives there gets a diode beside it.
-proc protect_partition_loads {partition_master diode_name} {
-    set master [diode_master $diode_name]
-    set added 0
-    foreach partition [instances_of_master $partition_master] {
-        foreach iterm [$partition getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            foreach load [$net getITerms] {
-                if {![is_gate $load $master]} continue
-                lassign [pin_centre $load] x
-                set y [microns [lindex [[$load getInst] getLocation] 1]]
-                add_diode $master partition_diode_$added $net $x $y
-                incr added
-            }
-        }
-    }
-    return [legalize_diodes "Partition load diodes" $added]
+    # Legalization
+    # The diodes and the gates they protect are locked while the cells that
+    # the diodes overlap move aside, and all are then released.
+    set held [lmap inst [concat $::diode_added $::diode_gates] {
+        expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}
+    }]
+    foreach inst $held { $inst setPlacementStatus LOCKED }
+    global_connect
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    check_placement
+    return [llength $::diode_added]
 }
