@@ -35,8 +35,9 @@ proc is_gate {iterm diode} {
 # ---------------------------------------------------------------------------
 
 # ::diode_rows maps each row's y to its pieces {x0 x1 orient}, and
-# ::diode_taken maps it to the spans that a diode may never overlap: fixed
-# cells, other diodes and the gates being protected.
+# ::diode_taken maps it to the spans that a diode may never overlap: hard
+# placement blockages, fixed cells, other diodes and the gates being
+# protected.
 # ::diode_cells holds the other cells' spans, which a diode overlaps only
 # where no free site lies within 10 um.
 proc diode_sites_init {} {
@@ -53,6 +54,9 @@ proc diode_sites_init {} {
         set ::diode_row_height [[$row getSite] getHeight]
     }
     set ::diode_row_ys [lsort -integer [array names ::diode_rows]]
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} { diode_take [$blockage getBBox] }
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} continue
         if {[$inst isFixed] || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
@@ -106,13 +110,21 @@ proc diode_site_in_row {y x width reach free} {
 }
 
 # Add a diode on net as close as the free sites allow to x y (database
-# units, the diode's lower left corner). A free site within 10 um comes
-# first, then any site clear of fixed cells and protected gates. A pin
-# beside a macro halo can be over 150 um from the nearest row.
-proc add_diode {master name net x y} {
+# units, the diode's lower left corner). A free site within 25 um comes
+# first, then any site clear of fixed cells, other diodes and held gates. A
+# pin beside a macro halo can be over 150 um from the nearest row. A pin
+# diode with no row within 600 um is left out, because the top's margins
+# hold no rows and such a diode would only add a long branch; the pin's
+# gates keep their own.
+proc add_diode {master name net x y {optional 0}} {
     foreach {reach free} {25.0 1 150.0 0 600.0 0} {
         set best [diode_site_near [$master getWidth] $x $y [dbu $reach] $free]
         if {$best ne ""} break
+    }
+    if {$best eq "" && $optional} {
+        utl::warn FLW 935 "$name left out, no free site within $reach um"
+        lappend ::diode_left_out $name
+        return
     }
     if {$best eq ""} { utl::error FLW 933 "no free site within $reach um for $name" }
     lassign $best cost site row_y orient
@@ -203,6 +215,7 @@ proc protect_antennas {diode_name macro_pattern halo {partition_master ""}} {
     set ::diode_added {}
     set ::diode_distance {}
     set ::diode_gates {}
+    set ::diode_left_out {}
 
     # Gates
     set ports {}
@@ -250,9 +263,12 @@ proc protect_antennas {diode_name macro_pattern halo {partition_master ""}} {
         lassign [pin_centre $bterm] x y
         set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
         set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-        add_diode $master $name $net $x $y
+        add_diode $master $name $net $x $y 1
     }
     incr first [diodes_report "Input port diodes" $first]
+    if {[llength $::diode_left_out] > 0} {
+        utl::info FLW 936 "Input pins without a diode: [llength $::diode_left_out]"
+    }
 
     # Partition outputs
     set count 0
@@ -296,6 +312,6 @@ proc protect_antennas {diode_name macro_pattern halo {partition_master ""}} {
     global_connect
     detailed_placement
     foreach inst $held { $inst setPlacementStatus PLACED }
-    check_placement
+    check_placement -verbose
     return [llength $::diode_added]
 }
