@@ -73,10 +73,13 @@ end at registers beside the block's edge.
 Every signal pin of the abstract states the gate area (ANTENNAGATEAREA) and
 the diffusion area (ANTENNADIFFAREA) that its net reaches inside the block,
 summed over the cell pins on the net and given without a layer. Every input
-has a diode (sg13g2_antennanp) beside its pin and one beside each gate that it
-drives, and every output the diffusion of its driver. The same holds inside
-each element, and every SRAM input of both levels has a diode just beyond the
-macro's halo. htrans[0] reaches no gate. Abstracts of flow library 3.0.0 and later carry these
+has a diode (sg13g2_antennanp) beside each gate that it drives, and every
+output the diffusion of its driver. Inputs with a placement row within
+600 um also have a diode beside the pin. The AHB port, hclk and hresetn,
+whose pins lie at the south end of the east edge far from any row, have
+none there. Inside each element every input has both diodes, and every
+SRAM input of both levels has a diode in the first row beyond the macro's
+halo. htrans[0] reaches no gate. Abstracts of flow library 3.0.0 and later carry these
 statements, so run 43's set does not.
 
 3 Supply

@@ -81,6 +81,8 @@ the cause and fix of each.
    63   7637a28  both         Sign-off, PASS (42)  +0.719     0           +0.117       0         0      n/a            2026-12-26-release-1.2-rerun
    64   (43)     dfp_top      Global route (43)    n/a        n/a         n/a          0         n/a    n/a            2026-12-26-release-1.2-rerun
    65   9c2c1a7  both         Sign-off, PASS (44)  +0.844     0           +0.119       0         0      n/a            2026-12-26-top-metal5
+   66   c07188a  both         Top placement (45)   n/a        n/a         n/a          n/a       n/a    n/a            2026-12-27-antenna-diodes
+   67   4234cac  both         Sign-off, PASS (46)  +0.869     0           +0.015       0         0      n/a            2026-12-27-antenna-diodes
    ===  =======  ===========  ===================  =========  ==========  ===========  ========  =====  =============  ===========================
 
 (1) Ideal clocks, before hold repair. For run 5, from the element's fast view.
@@ -311,6 +313,24 @@ the top's sign-off figures. Every own check, the scan shift and four-state
 simulations and the hand-off ran as its own steps; flat setup and the
 routed element's guard (-0.085 ns) and the top's clk skew (0.464 ns) miss,
 each on the pending list.
+
+(45) make signoff at 12 threads in a new build folder, the element built
+through its tree stage at 14 threads before it. The element was routed and
+its views written; the run was stopped during the top's placement, because
+the legalizer had put the element's diodes far from their gates.
+
+(46) make signoff at 12 threads in the build folder of run 66, whose
+element kept its layout through the tree stage (14 threads). The element
+was routed again from its global route at 12 threads with commit 3f04168,
+whose element layout commit 4234cac does not change. The top was laid out
+from an empty folder with 3f04168 through its tree stage, stopped at global
+route (FLW-0933, a pin diode with no row within 600 um), and went on from
+its tree stage with 4234cac. Both levels signed off (element setup
++0.884 ns, hold +0.055 ns; top 30 checks). WNS and hold are the top's
+sign-off figures. Flat setup and the routed element's guard pass; flat hold
+at fast (-0.021 ns), the element's Metal5 capacitance (-9.9%), the top's
+own clock power, its hclk mean and its clk skew miss, each on the pending
+list.
 
 Runs 33 to 40 were built on a new machine, each in a build folder of its
 own, at 8 threads, and the trials at 6. Runs 41 and 44 ran at 4 threads, runs 42 and 43 at 8.

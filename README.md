@@ -12,7 +12,7 @@ around the `dfp_top` spine, with 19 SRAM macros in all. The specification is
 
 ![dfp_top routed: the spine with its seven SRAM rows between the four element areas](doc/images/dfp_top_routed.png)
 
-*dfp_top routed (runs table run 65, commit 9c2c1a7, after its ECO and pin
+*dfp_top routed (runs table run 67, commit 4234cac, after its ECO and pin
 stage). The four element areas left and right show the element's abstract
 and the top's TopMetal2 straps; the west strip of sample port registers
 stands at the west edge, and the channels run between the elements at
@@ -25,26 +25,28 @@ named with its run and the commit whose files made it.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.076 ns, top +0.844 ns at sign-off; **flat -0.085 ns (missed)** at the element's capture path | 65, 9c2c1a7 |
-| Hold at fast | slack >= 0 | element +0.042 ns, top +0.119 ns at sign-off; flat +0.043 ns | 65, 9c2c1a7 |
-| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 65, 9c2c1a7 |
-| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.416, +0.347, **-0.085 ns (missed)** | 65, 9c2c1a7 |
-| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.449, +0.665, +0.667 ns | 65, 9c2c1a7 |
-| Global route overflow, top | 0 | 0 | 65, 9c2c1a7 |
-| RC correlation, per layer | within 5% | element: R within 0.6%, C within 3.4% on Metal2 to Metal5; top: R within 0.6%, C within 3.6% on Metal2 to Metal5 (Metal5 C -0.3%), TopMetal1 12 nets, not judged | 65, 9c2c1a7 |
+| Core clock, setup at slow (1.08 V, 125 C, 5% OCV) | 118 MHz, slack >= 0 | element +0.884 ns, top +0.869 ns at sign-off; flat +0.662 ns | 67, 4234cac |
+| Hold at fast | slack >= 0 | element +0.055 ns, top +0.015 ns at sign-off; **flat -0.021 ns (missed)** at u_cal_ram1's A_MEN | 67, 4234cac |
+| Frame time | <= 16,000 cycles | 12,564 cycles (workload run) | 67, 4234cac |
+| Stage guards, element | place +0.4, tree +0.2, routed 0 ns | +0.416, +0.347, +0.725 ns | 67, 4234cac |
+| Stage guards, top | place +0.4, tree +0.2, routed 0 ns | +0.733, +0.473, +0.692 ns | 67, 4234cac |
+| Global route overflow, top | 0 | 0 | 67, 4234cac |
+| RC correlation, per layer | within 5% | element: R within 0.6% on Metal2 to Metal5, C within 3.0% on Metal2 to Metal4, **Metal5 C -9.9% (missed)**; top: R within 0.2%, C within 2.6% on Metal2 to Metal5, TopMetal1 5 nets, not judged | 67, 4234cac |
 | Element utilization at placement | 52% | 52.06% (20,609 cells and 3 SRAMs), at RTL freeze | 17, 3a0e6b4 |
 | Outline | 3:2 | 3,293.76 x 2,196.18 um, 1.4998:1 | 19, 59d38b7 |
 | Channels between elements | <= 40 um | 39.90 um | 19, 59d38b7 |
-| Static IR drop per level and rail | 1.5% per rail | element VDD 0.074%, VSS 0.139%; top VDD 0.196%, VSS 0.206% (sign-off's ir check) | 65, 9c2c1a7 |
-| Idle power against full load | <= 15% | element 6.0%, top 10.5%, from RTL activity | 65, 9c2c1a7 |
-| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean; hclk mean <= 1.6 ns, skew <= 0.20 ns | element 1.352 and 0.129 ns; top clk 2.335 and **0.464 ns (skew missed)**, element registers +0.144 to +0.157 ns; hclk 1.571 and 0.111 ns | 65, 9c2c1a7 |
-| Clock network power, typical, busy and idle | element <= 9.78 and 1.62 mW; top's own <= 11.83 and 5.01 mW; top with elements <= 50.95 and 11.47 mW | element 8.133 and 1.184 mW; top's own 11.806 and 4.576 mW; with elements 44.338 and 9.310 mW (power breakdown) | 65, 9c2c1a7 |
-| Sign-off power, dfp_top | < 46.95 mW | 37.07 mW | 65, 9c2c1a7 |
-| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.65 mW) | 65, 9c2c1a7 |
-| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 65, 9c2c1a7 |
-| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 65's sign-off and in CI | 65, 9c2c1a7 |
-| Cells, element | 15,000 planned | 19,924 synthesized, 21,468 final | 65, 9c2c1a7 |
-| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 59,058 final | 7, c48c4b7; 65, 9c2c1a7 |
+| Static IR drop per level and rail | 1.5% per rail | element VDD 0.038%, VSS 0.044%; top VDD 0.209%, VSS 0.168% (sign-off's ir check) | 67, 4234cac |
+| Idle power against full load | <= 15% | element 6.0%, top 10.8%, from RTL activity | 67, 4234cac |
+| Clock trees, slow, routed | element mean <= 1.5 ns, skew <= 0.20 ns; top clk mean <= 2.5 ns, skew <= 0.40 ns, element registers within 0.20 ns of its mean; hclk mean <= 1.6 ns, skew <= 0.20 ns | element 1.362 and 0.133 ns; top clk 2.388 and **0.447 ns (skew missed)**, element registers +0.093 to +0.105 ns; hclk **1.771 ns (mean missed)** and 0.119 ns | 67, 4234cac |
+| Clock network power, typical, busy and idle | element <= 9.78 and 1.62 mW; top's own <= 11.83 and 5.01 mW; top with elements <= 50.95 and 11.47 mW | element 8.157 and 1.184 mW; top's own **12.216 and 5.054 mW (both missed)**; with elements 44.845 and 9.789 mW (power breakdown) | 67, 4234cac |
+| Sign-off power, dfp_top | < 46.95 mW | 37.49 mW | 67, 4234cac |
+| Antenna ratio across the hierarchy, measured on the GDS (kit's rule, a diode or driver counting only from the metal that joins it) | below 200 | 0 markers at both levels (by hand, not in make signoff) | 67, 4234cac |
+| TopMetal2 space beside a line wider than 5 um (kit's rule TM2.bR) | >= 5 um | 0 pairs (by hand, not in make signoff) | 67, 4234cac |
+| Sign-off, dfp_element | SIGNOFF PASS | SIGNOFF PASS, 29 checks (power 5.65 mW) | 67, 4234cac |
+| Sign-off, dfp_top | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 67, 4234cac |
+| Bench, coverage, mutants | bars of the sign-off | pass at both levels in run 67's sign-off and in CI | 67, 4234cac |
+| Cells, element | 15,000 planned | 19,924 synthesized, 22,078 final with 778 antenna diodes | 67, 4234cac |
+| Cells, top's own logic | 17,000 planned | 52,404 placed after the RTL cuts; 61,314 final with 2,603 antenna diodes | 7, c48c4b7; 67, 4234cac |
 
 ## Status
 
@@ -53,58 +55,47 @@ c84e8ff from a clean checkout with an empty build folder at 8 threads, gave
 SIGNOFF PASS at both levels and passed every own check (release notes
 below).
 
-**Run 65 signs off both levels and finishes every own check, but it is not
-a release.** Run 65 is one whole `make signoff` at 14 threads (runs table,
-note 44). It laid the top out from an empty folder with the top's Metal5
-capacitance factor of commit 3c24ad9, and took the element's layout and
-views from run 61 (commit 9824744, the element of run 59), whose inputs are
-unchanged. It gave SIGNOFF PASS at dfp_element (29 checks: setup
-+0.076 ns, hold +0.042 ns) and at dfp_top (30 checks: setup +0.844 ns, hold
-+0.119 ns, power 37.07 mW). Scan shift through every chain, the four-state
+**Run 67 signs off both levels and finishes every own check, but it is not
+a release.** Run 67 is one whole `make signoff` at 12 threads (runs table,
+note 46) of flow library 6.0.0, which puts antenna diodes beside every
+input pin, every gate that an input pin drives and every SRAM input, and
+keeps the top's TopMetal2 ring and strap pairs 5 um apart (kit's rule
+TM2.bR). It gave SIGNOFF PASS at dfp_element (29 checks: setup +0.884 ns,
+hold +0.055 ns) and at dfp_top (30 checks: setup +0.869 ns, hold
++0.015 ns, power 37.49 mW). Scan shift through every chain, the four-state
 simulation, the own checks, the hand-off and the hand-off check ran as its
 own steps and finished. In the same run:
 
-- The RC correlation holds within 5% on every judged layer of both levels.
-  The top's Metal5 capacitance estimate reads -0.3% over 304 nets, where
-  run 63 read -5.1%. A third of that layer's judged wire is the result bus,
-  at the minimum pitch in the east channel, and on its inner bits the
-  estimate reads 22 to 30% under extraction. The top's Metal5 factor now
-  comes from runs 43, 59 and 63 together (1.321 for 1.270). The rest of the
-  layer reads about +10% on its own, so the figure holds while the result
-  bus lies on Metal5, as it does in runs 63 and 65 and, judged by their
-  figures alone, in runs 43 and 59 (record of the top's Metal5
-  capacitance).
-- The two RTL faults of dfp_top mended before run 63 (a snapshot applied at
-  the frame's end, the table macros' pins reset at a clock edge) are in this
-  layout with their tests, which pass at sign-off and in the four-state
-  step.
-- The top's clk mean (2.335 ns), its own busy clock power (11.806 mW) and
-  its placement guard (+0.449 ns) pass, with the trunk in the corridor west
-  of the northern SRAM rows and the fit's, pw0's and pw1's gates in band F.
+- The antenna ratio across the hierarchy, measured by hand on each level's
+  GDS with the kit's antenna deck read so that a diode or driver counts
+  only from the metal that joins it, shows no marker at either level. The
+  same reading marks 3,109 places on 729 gates of the top when the diode
+  cell is emptied of its shapes (record of the antenna diodes).
+- TM2.bR, measured by hand on the top's GDS, finds no TopMetal2 pair closer
+  than 5 um beside a line wider than 5 um. The kit's DRC runner does not
+  judge this rule: it also passes a test layout with a 4 um gap.
+- Flat setup (+0.662 ns) and the routed element's guard (+0.725 ns), which
+  missed in runs 59 to 65 at the element's capture path, pass.
 
 These own checks miss, each with a row on signoff/pending:
 
-- The element's capture path (u_capture.commit_count to sample_hold) reads
-  +0.076 ns at sign-off but -0.085 ns on the flow's extraction, so flat
-  setup and the routed element's stage guard fail, as in runs 59 and 63.
-  The placer split the element's ungated capture logic 500 um apart.
-- The top's clk skew reads 0.464 ns against 0.40 ns (run 63: 0.352 ns).
-  The 96 read registers of cal0 and cal1 arrive at 2.72 ns against a mean
-  of 2.335 ns, 0.31 ns later than the tree stage balanced them. Each of
-  their gate root nets runs 0.6 mm from the hub to band C but is routed
-  over 1.3 mm round the replica and cal0 SRAMs, which block Metal4, while
-  the tree stage estimates the straight distance.
+- Flat hold at fast reads -0.021 ns at u_cal_ram1's A_MEN, where the top's
+  sign-off reads +0.015 ns for the same path (run 65: +0.043 ns).
+- The element's Metal5 capacitance estimate reads 9.9% under extraction
+  (run 65: within 3.4%). 44 buffered port nets of the element's pin
+  cluster carry a third of that layer's judged wire and read -22.2%.
+- The top's own clock network takes 12.216 mW busy and 5.054 mW idle,
+  against 11.83 and 5.01 mW, and hclk's mean reads 1.771 ns against
+  1.60 ns (run 65: 11.806 mW, 4.576 mW and 1.571 ns). The cause was not
+  traced.
+- The top's clk skew reads 0.447 ns against 0.40 ns (run 65: 0.464 ns).
 
 make signoff's hand-off step wrote the views into build/handoff, and its
-manifest names an unrecorded run at commit 9c2c1a7, because make signoff
-passes no run number. `make handoff-check`, make signoff's last step, passed its self-test and
-all 114 read-back items.
-The record of the top's Metal5 capacitance
-(runs/2026-12-26-top-metal5.rst) gives the cause, the factor and run 65's
-figures. `bash .ci/run` with an empty HOME passed on commit 9c2c1a7, the run's
-commit, and on 8b79033, which changes only the interface, the integration notes
-and the review table (hreadyout after a fabric reset); no layout input changed
-after run 65.
+manifest names an unrecorded run at commit 4234cac, because make signoff
+passes no run number. `make handoff-check`, make signoff's last step,
+passed its self-test and every read-back item. The record of the antenna
+diodes (runs/2026-12-27-antenna-diodes.rst) gives the causes, the fix and
+run 67's figures.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
@@ -123,12 +114,13 @@ Closed:
 - Sign-off of both levels in one whole `make signoff` whose own checks and
   hand-off all finish, with the two RTL faults mended (run 65).
 - The RC correlation of every judged layer of both levels, with the top's
-  Metal5 factor from three runs (run 65).
+  Metal5 factor from three runs (run 65); run 67 misses it on the element's
+  Metal5 (below).
 - The west strip (specification, section 10.1, review findings C2 to C7):
   no sample port net leaves its planned route at global route (runs 29 and
   30), against 26 to 37 in runs 27 and 28.
 - The hand-off: `make handoff` writes every view, and `make handoff-check`
-  passes its self-test and every read-back item (runs 59 and 65).
+  passes its self-test and every read-back item (runs 59, 65 and 67).
 - The clock plan (specification, section 7.1) and its review (review table,
   section 4), and the earlier failures of the plan at their cause: the
   trial beside run 40 read element views written from the placed element,
@@ -136,9 +128,9 @@ Closed:
   tree's double-spaced rule over the SRAM rows, which the tree stage now
   takes off.
 - The element's clock tree meets every target of the plan, and the element
-  registers stand within 0.157 ns of the top's mean (run 65).
-- The element's Metal4 and Metal5 capacitance factors from six runs pass
-  the RC correlation (runs 55, 59 and 65).
+  registers stand within 0.105 ns of the top's mean (run 67).
+- The element's Metal4 capacitance factor from six runs passes the RC
+  correlation (runs 55, 59, 65 and 67).
 - The element's abstract and both hand-off abstracts carry the antenna gate
   and diffusion areas of their pins, and the hand-off check fails without
   them (record of the antenna areas).
@@ -152,17 +144,33 @@ Closed:
   trigger point one edge after its end; a core reset just before a table
   write), each with a test that failed before the mend (runs 63 and 65).
 - The element's repair after its tree aims at the tree stage's 0.2 ns
-  guard, and the tree stage holds it (+0.347 ns, run 65).
-- The top's clk mean, its own busy clock power and its placement guard,
-  missed in run 59, pass in runs 63 and 65.
+  guard, and the tree stage holds it (+0.347 ns, runs 65 and 67).
+- The top's clk mean and its placement guard, missed in run 59, pass in
+  runs 63, 65 and 67.
+- Flat setup and the routed element's guard at the element's capture path,
+  missed in runs 59 to 65, pass in run 67 (+0.662 and +0.725 ns).
+- Antenna diodes beside every input pin, every gate that an input pin
+  drives, every gate that an element output drives and every SRAM input,
+  at both levels. The antenna ratio across the hierarchy, measured by hand
+  on run 67's GDS, and TM2.bR, measured by hand on the top's GDS, show no
+  fault (record of the antenna diodes).
 - The interface's open points and the integration notes' wrong statements
   (clock ratio, smp_ready after reset, the trigger point at the last
   record, result hold, frame and drop counts, ERROR and window timing,
   snapshot and event bounds, accesses cut short by a reset, static drop).
 
 Open:
-- The two misses of run 65 above, on signoff/pending. The top's clk skew
-  passed in run 63 and misses in run 65.
+- The four misses of run 67 above, on signoff/pending. The top's hold at
+  fast, its own clock power and its hclk mean passed in run 65, and the
+  element's Metal5 capacitance in runs 55 to 65.
+- 58 input pins of the top (the AHB port, hclk and hresetn) have no diode
+  beside the pin, because no row lies within 600 um of them; their gates
+  have theirs. The element's test_mode has its pin diode 200 um from the
+  pin, beside the bank SRAMs' halo, and drives no gate.
+- The antenna ratio across the hierarchy and TM2.bR are measured by hand,
+  and neither make signoff nor CI runs them. The kit's DRC runner passes a
+  4 um TopMetal2 gap beside a wide line, so its TM2.bR does not guard the
+  layout.
 - The top's Metal5 figure rests on the result bus lying on Metal5. Without
   it, the rest of that layer reads about +10% with the new factor, so a
   layout that moves the bus to Metal3 would miss the limit there.
@@ -208,10 +216,10 @@ Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and
 docutils. It uses the IHP SG13G2 kit from `PDK_ROOT` and copies none of its
 files.
 
-The flow library in flow/lib is at version 5.0.0 ([doc/flow.rst](doc/flow.rst)),
-with which run 65 was built. Its major number changed because the top's
-Metal5 capacitance factor gives the top a different database from the same
-inputs.
+The flow library in flow/lib is at version 6.0.0 ([doc/flow.rst](doc/flow.rst)),
+with which run 67 was built. Its major number changed because the antenna
+diodes and the TopMetal2 spacing give both levels different databases from
+the same inputs.
 
 ## Build and test
 
