@@ -95,7 +95,9 @@ manifest names an unrecorded run at commit 4234cac, because make signoff
 passes no run number. `make handoff-check`, make signoff's last step,
 passed its self-test and every read-back item. The record of the antenna
 diodes (runs/2026-12-27-antenna-diodes.rst) gives the causes, the fix and
-run 67's figures.
+run 67's figures. `bash .ci/run` with an empty HOME passed on commit
+cfc15be, which adds run 67's documents, pending rows and recorded figures
+to 4234cac.
 
 Closed:
 - The specification, the interface, the review table and the integration notes.
